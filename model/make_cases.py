@@ -90,7 +90,8 @@ WORKLOAD_LENS = lens("-0.12", "0.03", 0, "0.0005", "-0.0003")
 
 
 def workload():
-    return camera(WORKLOAD_LENS, 3000, (1920, 1080), 0, (8, 2, 60, 1)), 0
+    # The strip starts at frame column 2600, where the lens bends every tile.
+    return camera(WORKLOAD_LENS, 3000, (1920, 1080), 2600, (8, 2, 60, 1)), 0
 
 
 def distortion(seed):
