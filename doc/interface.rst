@@ -237,7 +237,8 @@ returns the pending value.
      - TILES
      - RW
      - bits 7:0 TILE_COLS, bits 15:8 TILE_ROWS, bits 23:16 ROW_FIRST, bit 24
-       ALTERNATE
+       ALTERNATE. The last tile row, ROW_FIRST + (TILE_ROWS - 1) s, must not
+       exceed 255.
 
 Every register resets to zero except ID.
 
