@@ -134,6 +134,13 @@ at which ``rst_core_n`` is low or the core's reset synchronizer has not yet
 released, and the frame store and compositor share ``rst_core_n``, so both
 sides drop what is outstanding.
 
+``fs_req_valid``, ``fs_rd_ready`` and ``out_valid`` are low from the second
+rising edge of ``clk_core`` after ``rst_core_n`` goes low until the first edge
+after the synchronizer releases. Before that second edge their values are not
+defined, so neither side may count a transfer there. ``ahb_hreadyout`` is high
+and ``ahb_hresp`` low from the first rising edge of ``clk_fabric`` at which
+``ahb_hresetn`` is low.
+
 A read request asks for ``fs_req_beats`` beats (2 to 18, always even) of 16
 bytes from byte address ``fs_req_addr`` (a multiple of 32) upwards, all in one
 source row. Once ``fs_req_valid`` is high its fields hold until the request is
