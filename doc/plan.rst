@@ -610,8 +610,11 @@ The next table gives what each reset clears.
    * - Held set
      - kept
      - cleared
-   * - Request flop (fabric)
+   * - Request flop and acknowledge synchronizer (fabric)
      - cleared
+     - cleared, through its synchronizer
+   * - Core-busy synchronizer (fabric)
+     - kept
      - cleared, through its synchronizer
    * - Request synchronizer, frame tag, acknowledge (core)
      - cleared, through its synchronizer
