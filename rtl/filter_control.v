@@ -1,0 +1,664 @@
+// ============================================================================
+// filter_control.v
+// Filter issue, cache addressing, tap selects and weights
+// ============================================================================
+
+module filter_control (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [11:0]  src_width,
+
+  // Source coordinates
+  input  wire         cb_valid,
+  output wire         cb_ready,
+  input  wire [18:0]  cb_xs,
+  input  wire [18:0]  cb_ys,
+
+  // Tile windows
+  input  wire         win_valid,
+  output wire         win_ready,
+  input  wire         win_set,
+  input  wire [8:0]   win_word_lo,
+  input  wire [12:0]  win_row_lo,
+  input  wire         win_clip_x,
+  input  wire         win_clip_y,
+  output wire         set_release,
+
+  // Output space
+  input  wire         credit_return,
+
+  // Cache reads
+  output wire         read_enable,
+  output wire         read_set,
+  output wire [3:0]   read_word,
+  output wire [15:0]  read_row,
+
+  // Row filters
+  output wire [7:0]   lane_load,
+  output wire         tap_enable,
+  output wire [1:0]   tap_plane,
+  output wire [11:0]  tap_luma_lane,
+  output wire [7:0]   tap_chroma_pair,
+  output wire [42:0]  weight_luma,
+  output wire [42:0]  weight_chroma,
+
+  // Column filter
+  output wire [51:0]  weight_vertical,
+  output wire [3:0]   vertical_negative,
+  output wire         column_slot,
+  output wire [1:0]   column_plane,
+  output wire         column_odd
+);
+
+  // Pixel slots held by the output packer: three in assembly and two beats.
+  localparam [3:0] CREDITS = 4'd11;
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+
+  reg  [1:0]  gap_q;
+  reg         tile_open_q;
+  reg  [8:0]  pixel_count_q;
+  reg  [3:0]  credit_q;
+  reg  [13:0] stage_valid_q;
+
+  wire slot_free       = (gap_q == 2'd0);
+  wire credit_ok       = (credit_q != 4'd0);
+  wire tile_pixel_last = (pixel_count_q == 9'd511);
+
+  // Stages 1 to 3 read the window registers, so the next window is taken no
+  // earlier than four cycles after the last pixel of a tile, together with
+  // the first pixel of its own tile when both are there.
+  assign win_ready = slot_free & ~tile_open_q;
+  assign cb_ready  = slot_free & credit_ok & (tile_open_q | win_valid);
+
+  wire window_take = win_valid & win_ready;
+  wire issue       = cb_valid & cb_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gap_q         <= 2'd0;
+      tile_open_q   <= 1'b0;
+      pixel_count_q <= 9'd0;
+      credit_q      <= CREDITS;
+      stage_valid_q <= 14'd0;
+    end else begin
+      if (issue)
+        gap_q <= 2'd3;
+      else if (!slot_free)
+        gap_q <= gap_q - 2'd1;
+
+      if (window_take)
+        tile_open_q <= 1'b1;
+      else if (issue && tile_pixel_last)
+        tile_open_q <= 1'b0;
+
+      if (issue)
+        pixel_count_q <= pixel_count_q + 9'd1;
+
+      credit_q <= credit_q - {3'd0, issue} + {1'b0, credit_return, 2'd0};
+
+      // Bit n marks cycle n after issue. Reads take cycles 4 and 5, the row
+      // taps cycles 7 to 10 and the column cycles 11 to 14.
+      stage_valid_q <= {stage_valid_q[12:0], issue};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window and coordinate registers
+  // --------------------------------------------------------------------------
+
+  wire window_clk;
+  wire issue_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (window_take),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  clock_gate u_issue_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  reg         window_set_q;
+  reg  [8:0]  window_word_q;
+  reg  [12:0] window_row_q;
+  reg         window_clip_x_q;
+  reg         window_clip_y_q;
+
+  always @(posedge window_clk) begin
+    window_set_q    <= win_set;
+    window_word_q   <= win_word_lo;
+    window_row_q    <= win_row_lo;
+    window_clip_x_q <= win_clip_x;
+    window_clip_y_q <= win_clip_y;
+  end
+
+  reg  [18:0] coord_xs_q;
+  reg  [18:0] coord_ys_q;
+  reg         coord_odd_q;
+  reg         coord_last_q;
+
+  always @(posedge issue_clk) begin
+    coord_xs_q   <= cb_xs;
+    coord_ys_q   <= cb_ys;
+    coord_odd_q  <= pixel_count_q[4];
+    coord_last_q <= tile_pixel_last;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: window clamp
+  // --------------------------------------------------------------------------
+
+  wire stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  wire signed [19:0] xs_value   = {coord_xs_q[18], coord_xs_q};
+  wire signed [19:0] ys_value   = {coord_ys_q[18], coord_ys_q};
+  wire signed [19:0] word_start = {2'b00, window_word_q, 9'd0};
+  wire signed [19:0] x_low      = word_start + 20'sd192;
+  wire signed [19:0] x_high     = word_start + 20'sd4160;
+  wire signed [13:0] row_top    = {window_row_q[12], window_row_q};
+  wire signed [13:0] row_low    = row_top + 14'sd1;
+  wire signed [13:0] row_high   = row_top + 14'sd61;
+  wire signed [19:0] y_low      = {row_low, 6'd0};
+  wire signed [19:0] y_high     = {row_high, 6'd0};
+
+  wire [19:0] xs_limited = (window_clip_x_q && xs_value < x_low)  ? x_low  :
+                           (window_clip_x_q && xs_value > x_high) ? x_high : xs_value;
+  wire [19:0] ys_limited = (window_clip_y_q && ys_value < y_low)  ? y_low  :
+                           (window_clip_y_q && ys_value > y_high) ? y_high : ys_value;
+
+  reg  [18:0] clip_xs_q;
+  reg  [18:0] clip_ys_q;
+  reg         stage1_set_q;
+  reg         stage1_odd_q;
+  reg         stage1_last_q;
+
+  always @(posedge stage1_clk) begin
+    clip_xs_q     <= xs_limited[18:0];
+    clip_ys_q     <= ys_limited[18:0];
+    stage1_set_q  <= window_set_q;
+    stage1_odd_q  <= coord_odd_q;
+    stage1_last_q <= coord_last_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: indices and phases
+  // --------------------------------------------------------------------------
+
+  wire stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[1]),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  // Chroma position rounds xs / 2 to even on a tie.
+  wire signed [19:0] xs_clipped      = {clip_xs_q[18], clip_xs_q};
+  wire signed [19:0] chroma_sum      = xs_clipped + {19'd0, clip_xs_q[1]};
+  wire        [18:0] chroma_position = chroma_sum[19:1];
+  wire signed [12:0] row_index       = clip_ys_q[18:6];
+  wire signed [12:0] row_offset      = row_index - window_row_q - 13'sd1;
+
+  reg  [12:0] index_x_q;
+  reg  [5:0]  phase_x_q;
+  reg  [12:0] index_c_q;
+  reg  [5:0]  phase_c_q;
+  reg  [5:0]  phase_y_q;
+  reg  [5:0]  row_base_q;
+  reg         stage2_set_q;
+  reg         stage2_odd_q;
+  reg         stage2_last_q;
+
+  always @(posedge stage2_clk) begin
+    index_x_q     <= clip_xs_q[18:6];
+    phase_x_q     <= clip_xs_q[5:0];
+    index_c_q     <= chroma_position[18:6];
+    phase_c_q     <= chroma_position[5:0];
+    phase_y_q     <= clip_ys_q[5:0];
+    row_base_q    <= row_offset[5:0];
+    stage2_set_q  <= stage1_set_q;
+    stage2_odd_q  <= stage1_odd_q;
+    stage2_last_q <= stage1_last_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: tap columns clamped to the plane
+  // --------------------------------------------------------------------------
+
+  wire stage3_clk;
+
+  clock_gate u_stage3_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[2]),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clk)
+  );
+
+  // Width is a multiple of 8, so a clamped column lands on lane 0 or lane 7.
+  function [2:0] luma_lane;
+    input signed [13:0] column;
+    input signed [13:0] limit;
+    begin
+      if (column < 14'sd0)
+        luma_lane = 3'd0;
+      else if (column >= limit)
+        luma_lane = 3'd7;
+      else
+        luma_lane = column[2:0];
+    end
+  endfunction
+
+  function [1:0] chroma_pair;
+    input signed [13:0] column;
+    input signed [13:0] limit;
+    begin
+      if (column < 14'sd0)
+        chroma_pair = 2'd0;
+      else if (column >= limit)
+        chroma_pair = 2'd3;
+      else
+        chroma_pair = column[1:0];
+    end
+  endfunction
+
+  wire signed [13:0] luma_limit   = {2'b00, src_width};
+  wire signed [13:0] chroma_limit = {3'b000, src_width[11:1]};
+  wire signed [13:0] index_x      = {index_x_q[12], index_x_q};
+  wire signed [13:0] index_c      = {index_c_q[12], index_c_q};
+  wire signed [13:0] chroma_first = index_c - 14'sd1;
+
+  wire [11:0] luma_lanes = {luma_lane(index_x + 14'sd2, luma_limit),
+                            luma_lane(index_x + 14'sd1, luma_limit),
+                            luma_lane(index_x,          luma_limit),
+                            luma_lane(index_x - 14'sd1, luma_limit)};
+
+  wire [7:0]  chroma_pairs = {chroma_pair(index_c + 14'sd2, chroma_limit),
+                              chroma_pair(index_c + 14'sd1, chroma_limit),
+                              chroma_pair(index_c,          chroma_limit),
+                              chroma_pair(chroma_first,     chroma_limit)};
+
+  // Cache word holding the first chroma tap, which starts the tap span.
+  wire [8:0]  span_word = (chroma_first < 14'sd0)        ? 9'd0 :
+                          (chroma_first >= chroma_limit) ? src_width[11:3] - 9'd1 :
+                                                           chroma_first[10:2];
+
+  reg  [11:0] stage3_luma_lanes_q;
+  reg  [7:0]  stage3_chroma_pairs_q;
+  reg  [8:0]  span_word_q;
+  reg  [5:0]  stage3_row_base_q;
+  reg  [5:0]  stage3_phase_x_q;
+  reg  [5:0]  stage3_phase_c_q;
+  reg  [5:0]  stage3_phase_y_q;
+  reg         stage3_set_q;
+  reg         stage3_odd_q;
+  reg         stage3_last_q;
+
+  always @(posedge stage3_clk) begin
+    stage3_luma_lanes_q   <= luma_lanes;
+    stage3_chroma_pairs_q <= chroma_pairs;
+    span_word_q           <= span_word;
+    stage3_row_base_q     <= row_base_q;
+    stage3_phase_x_q      <= phase_x_q;
+    stage3_phase_c_q      <= phase_c_q;
+    stage3_phase_y_q      <= phase_y_q;
+    stage3_set_q          <= stage2_set_q;
+    stage3_odd_q          <= stage2_odd_q;
+    stage3_last_q         <= stage2_last_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: cache reads
+  // --------------------------------------------------------------------------
+
+  wire stage4_clk;
+  wire word_clk;
+
+  clock_gate u_stage4_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[3]),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[3] | stage_valid_q[4]),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  wire [8:0]  word_offset = span_word_q - window_word_q;
+  wire [3:0]  row_group   = stage3_row_base_q[5:2];
+  wire [1:0]  row_phase   = stage3_row_base_q[1:0];
+
+  // Bank b holds tap row (b - base) mod 4. Banks below the base phase wrap
+  // into the next group of four window rows.
+  wire [15:0] bank_rows = {row_group,
+                           row_group + {3'd0, (row_phase > 2'd2)},
+                           row_group + {3'd0, (row_phase > 2'd1)},
+                           row_group + {3'd0, (row_phase > 2'd0)}};
+
+  reg  [11:0] stage4_luma_lanes_q;
+  reg  [7:0]  stage4_chroma_pairs_q;
+  reg  [1:0]  stage4_row_phase_q;
+  reg  [5:0]  stage4_phase_x_q;
+  reg  [5:0]  stage4_phase_c_q;
+  reg  [5:0]  stage4_phase_y_q;
+  reg         stage4_odd_q;
+  reg         stage4_last_q;
+  reg  [15:0] read_row_q;
+  reg         read_set_q;
+
+  always @(posedge stage4_clk) begin
+    stage4_luma_lanes_q   <= stage3_luma_lanes_q;
+    stage4_chroma_pairs_q <= stage3_chroma_pairs_q;
+    stage4_row_phase_q    <= row_phase;
+    stage4_phase_x_q      <= stage3_phase_x_q;
+    stage4_phase_c_q      <= stage3_phase_c_q;
+    stage4_phase_y_q      <= stage3_phase_y_q;
+    stage4_odd_q          <= stage3_odd_q;
+    stage4_last_q         <= stage3_last_q;
+    read_row_q            <= bank_rows;
+    read_set_q            <= stage3_set_q;
+  end
+
+  // Low word first, then the next word when the span crosses into it.
+  reg  [3:0]  read_word_q;
+
+  always @(posedge word_clk) begin
+    if (stage_valid_q[3])
+      read_word_q <= word_offset[3:0];
+    else
+      read_word_q <= read_word_q + 4'd1;
+  end
+
+  wire [1:0] span_pair = stage4_chroma_pairs_q[1:0];
+  wire       span_high = (span_pair != 2'd0);
+
+  // Lanes at or above the span start come from the low word.
+  wire [7:0] low_lanes = (span_pair == 2'd0) ? 8'hff :
+                         (span_pair == 2'd1) ? 8'hfc :
+                         (span_pair == 2'd2) ? 8'hf0 : 8'hc0;
+
+  reg        read_enable_q;
+  reg  [7:0] lane_load_q;
+  reg        set_release_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+      lane_load_q   <= 8'd0;
+      set_release_q <= 1'b0;
+    end else begin
+      read_enable_q <= stage_valid_q[3] | (stage_valid_q[4] & span_high);
+
+      if (stage_valid_q[4])
+        lane_load_q <= low_lanes;
+      else if (stage_valid_q[5])
+        lane_load_q <= ~low_lanes;
+      else
+        lane_load_q <= 8'd0;
+
+      // The last pixel of the tile has made both reads, so a fill of its set
+      // in the next cycle cannot meet a read.
+      set_release_q <= stage_valid_q[5] & stage4_last_q;
+    end
+  end
+
+  assign read_enable = read_enable_q;
+  assign read_set    = read_set_q;
+  assign read_word   = read_word_q;
+  assign read_row    = read_row_q;
+  assign lane_load   = lane_load_q;
+  assign set_release = set_release_q;
+
+  // --------------------------------------------------------------------------
+  // Tap selects and plane sequence
+  // --------------------------------------------------------------------------
+
+  wire tap_select_clk;
+
+  clock_gate u_tap_select_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[6]),
+    .scan_en   (scan_en),
+    .gated_clk (tap_select_clk)
+  );
+
+  reg  [11:0] tap_luma_lane_q;
+  reg  [7:0]  tap_chroma_pair_q;
+  reg  [1:0]  tap_row_phase_q;
+  reg         tap_odd_q;
+
+  always @(posedge tap_select_clk) begin
+    tap_luma_lane_q   <= stage4_luma_lanes_q;
+    tap_chroma_pair_q <= stage4_chroma_pairs_q;
+    tap_row_phase_q   <= stage4_row_phase_q;
+    tap_odd_q         <= stage4_odd_q;
+  end
+
+  // Odd columns skip chroma, which comes from the even column to the left.
+  reg        tap_enable_q;
+  reg  [1:0] tap_plane_q;
+  reg        column_slot_q;
+  reg  [1:0] column_plane_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tap_enable_q   <= 1'b0;
+      tap_plane_q    <= 2'd0;
+      column_slot_q  <= 1'b0;
+      column_plane_q <= 2'd0;
+    end else begin
+      tap_enable_q   <= stage_valid_q[6] | stage_valid_q[7] |
+                        ((stage_valid_q[8] | stage_valid_q[9]) & ~tap_odd_q);
+      tap_plane_q    <= {stage_valid_q[8] | stage_valid_q[9], stage_valid_q[7] | stage_valid_q[9]};
+      column_slot_q  <= |stage_valid_q[13:10];
+      column_plane_q <= {stage_valid_q[12] | stage_valid_q[13], stage_valid_q[11] | stage_valid_q[13]};
+    end
+  end
+
+  assign tap_enable      = tap_enable_q;
+  assign tap_plane       = tap_plane_q;
+  assign tap_luma_lane   = tap_luma_lane_q;
+  assign tap_chroma_pair = tap_chroma_pair_q;
+  assign column_slot     = column_slot_q;
+  assign column_plane    = column_plane_q;
+
+  // --------------------------------------------------------------------------
+  // Catmull-Rom weights
+  // --------------------------------------------------------------------------
+
+  // One pipeline serves the luma, chroma and vertical phase in turn. With
+  // x = p (near) and y = 64 - p (far): W0 = -RNE(x y^2 / 128),
+  // W3 = -RNE(x^2 y / 128), W1 = 4096 - x^2 - RNE(3 x^2 y / 128) and W2
+  // likewise with x and y swapped. The vertical phase enters last, in cycle 7,
+  // so that its weights land when the column has finished the pixel before.
+  wire weight1_enable = stage_valid_q[4] | stage_valid_q[5] | stage_valid_q[7];
+  wire weight2_enable = stage_valid_q[5] | stage_valid_q[6] | stage_valid_q[8];
+  wire weight3_enable = stage_valid_q[6] | stage_valid_q[7] | stage_valid_q[9];
+
+  wire weight1_clk;
+  wire weight2_clk;
+  wire weight3_clk;
+
+  clock_gate u_weight1_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (weight1_enable),
+    .scan_en   (scan_en),
+    .gated_clk (weight1_clk)
+  );
+
+  clock_gate u_weight2_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (weight2_enable),
+    .scan_en   (scan_en),
+    .gated_clk (weight2_clk)
+  );
+
+  clock_gate u_weight3_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (weight3_enable),
+    .scan_en   (scan_en),
+    .gated_clk (weight3_clk)
+  );
+
+  wire [5:0] phase = stage_valid_q[4] ? stage4_phase_x_q :
+                     stage_valid_q[5] ? stage4_phase_c_q : stage4_phase_y_q;
+  wire [6:0] phase_rest = 7'd64 - {1'b0, phase};
+
+  // Squares
+  reg  [5:0]  near_q;
+  reg  [6:0]  far_q;
+  reg  [11:0] near_square_q;
+  reg  [12:0] far_square_q;
+
+  always @(posedge weight1_clk) begin
+    near_q        <= phase;
+    far_q         <= phase_rest;
+    near_square_q <= phase * phase;
+    far_square_q  <= phase_rest * phase_rest;
+  end
+
+  // Cubic terms
+  reg  [15:0] near_cube_q;
+  reg  [15:0] far_cube_q;
+  reg  [11:0] near_square2_q;
+  reg  [12:0] far_square2_q;
+
+  always @(posedge weight2_clk) begin
+    near_cube_q    <= near_square_q * far_q;
+    far_cube_q     <= far_square_q * near_q;
+    near_square2_q <= near_square_q;
+    far_square2_q  <= far_square_q;
+  end
+
+  // Rounding to whole weight units
+  wire [17:0] near_triple = {2'b00, near_cube_q} + {1'b0, near_cube_q, 1'b0};
+  wire [17:0] far_triple  = {2'b00, far_cube_q} + {1'b0, far_cube_q, 1'b0};
+  wire [16:0] near_round  = {1'b0, near_cube_q} + 17'd63 + {16'd0, near_cube_q[7]};
+  wire [16:0] far_round   = {1'b0, far_cube_q} + 17'd63 + {16'd0, far_cube_q[7]};
+  wire [18:0] near_triple_round = {1'b0, near_triple} + 19'd63 + {18'd0, near_triple[7]};
+  wire [18:0] far_triple_round  = {1'b0, far_triple} + 19'd63 + {18'd0, far_triple[7]};
+
+  reg  [8:0]  edge_near_q;
+  reg  [8:0]  edge_far_q;
+  reg  [9:0]  centre_near_q;
+  reg  [9:0]  centre_far_q;
+  reg  [11:0] near_square3_q;
+  reg  [12:0] far_square3_q;
+
+  always @(posedge weight3_clk) begin
+    edge_near_q    <= near_round[15:7];
+    edge_far_q     <= far_round[15:7];
+    centre_near_q  <= near_triple_round[16:7];
+    centre_far_q   <= far_triple_round[16:7];
+    near_square3_q <= near_square2_q;
+    far_square3_q  <= far_square2_q;
+  end
+
+  wire [12:0] centre_weight1 = 13'd4096 - {1'b0, near_square3_q} - {3'd0, centre_near_q};
+  wire [12:0] centre_weight2 = 13'd4096 - far_square3_q - {3'd0, centre_far_q};
+
+  // Magnitudes of W3, W2, W1, W0, the outer two being negative
+  wire [42:0] weight_set = {edge_near_q, centre_weight2[11:0], centre_weight1, edge_far_q};
+
+  // --------------------------------------------------------------------------
+  // Per-pixel weight registers
+  // --------------------------------------------------------------------------
+
+  wire luma_weight_clk;
+  wire chroma_weight_clk;
+  wire vertical_weight_clk;
+
+  clock_gate u_luma_weight_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[7]),
+    .scan_en   (scan_en),
+    .gated_clk (luma_weight_clk)
+  );
+
+  clock_gate u_chroma_weight_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[8]),
+    .scan_en   (scan_en),
+    .gated_clk (chroma_weight_clk)
+  );
+
+  clock_gate u_vertical_weight_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[10]),
+    .scan_en   (scan_en),
+    .gated_clk (vertical_weight_clk)
+  );
+
+  reg  [42:0] weight_luma_q;
+  reg  [42:0] weight_chroma_q;
+
+  always @(posedge luma_weight_clk) begin
+    weight_luma_q <= weight_set;
+  end
+
+  always @(posedge chroma_weight_clk) begin
+    weight_chroma_q <= weight_set;
+  end
+
+  assign weight_luma   = weight_luma_q;
+  assign weight_chroma = weight_chroma_q;
+
+  // Vertical weights follow the banks: bank b filters tap row (b - base) mod 4.
+  wire [51:0] tap_row_weights = {4'd0, edge_near_q, 1'b0, centre_weight2[11:0], centre_weight1, 4'd0, edge_far_q};
+  wire [51:0] bank_weights    = (tap_row_phase_q == 2'd0) ? tap_row_weights :
+                                (tap_row_phase_q == 2'd1) ? {tap_row_weights[38:0], tap_row_weights[51:39]} :
+                                (tap_row_phase_q == 2'd2) ? {tap_row_weights[25:0], tap_row_weights[51:26]} :
+                                                            {tap_row_weights[12:0], tap_row_weights[51:13]};
+  wire [3:0]  bank_negative   = (tap_row_phase_q == 2'd0) ? 4'b1001 :
+                                (tap_row_phase_q == 2'd1) ? 4'b0011 :
+                                (tap_row_phase_q == 2'd2) ? 4'b0110 : 4'b1100;
+
+  reg  [51:0] weight_vertical_q;
+  reg  [3:0]  vertical_negative_q;
+  reg         column_odd_q;
+
+  always @(posedge vertical_weight_clk) begin
+    weight_vertical_q   <= bank_weights;
+    vertical_negative_q <= bank_negative;
+    column_odd_q        <= tap_odd_q;
+  end
+
+  assign weight_vertical   = weight_vertical_q;
+  assign vertical_negative = vertical_negative_q;
+  assign column_odd        = column_odd_q;
+
+endmodule

@@ -1,0 +1,189 @@
+// ============================================================================
+// filter_row.v
+// Tap selection and horizontal filter of one bank
+// ============================================================================
+
+module filter_row (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [255:0] read_data,
+  input  wire [7:0]   lane_load,
+  input  wire         tap_enable,
+  input  wire [1:0]   tap_plane,
+  input  wire [11:0]  tap_luma_lane,
+  input  wire [7:0]   tap_chroma_pair,
+  input  wire [42:0]  weight_luma,
+  input  wire [42:0]  weight_chroma,
+  output wire [15:0]  row_sum
+);
+
+  // --------------------------------------------------------------------------
+  // Source lanes
+  // --------------------------------------------------------------------------
+
+  // Lane n holds the span column that is n modulo 8, taken from whichever of
+  // the two cache words carries it, so both reads share one set of flops.
+  wire [239:0] lanes;
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : lane_slot
+      wire       lane_clk;
+      reg [29:0] pixel_q;
+
+      clock_gate u_lane_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (lane_load[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always @(posedge lane_clk) begin
+        pixel_q <= read_data[32 * lane +: 30];
+      end
+
+      assign lanes[30 * lane +: 30] = pixel_q;
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Tap selection, one plane per cycle
+  // --------------------------------------------------------------------------
+
+  wire tap_clk;
+  wire cr_clk;
+
+  clock_gate u_tap_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (tap_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  // Cr is picked with Cb, because the low lanes reload before the Cr cycle.
+  clock_gate u_cr_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (tap_enable & (tap_plane == 2'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (cr_clk)
+  );
+
+  reg  [39:0] cr_hold_q;
+  wire [39:0] cr_taps;
+  wire [39:0] plane_taps;
+
+  genvar tap;
+
+  generate
+    for (tap = 0; tap < 4; tap = tap + 1) begin : tap_select
+      wire [2:0]  luma_index  = tap_luma_lane[3 * tap +: 3];
+      wire [1:0]  pair_index  = tap_chroma_pair[2 * tap +: 2];
+      wire [29:0] luma_pixel  = lanes[30 * luma_index +: 30];
+      wire [59:0] chroma_pair = lanes[60 * pair_index +: 60];
+
+      assign cr_taps[10 * tap +: 10]   = chroma_pair[49:40];
+      assign plane_taps[10 * tap +: 10] = (tap_plane == 2'd0) ? luma_pixel[9:0]   :
+                                          (tap_plane == 2'd1) ? luma_pixel[29:20] :
+                                          (tap_plane == 2'd2) ? chroma_pair[19:10] :
+                                                                cr_hold_q[10 * tap +: 10];
+    end
+  endgenerate
+
+  always @(posedge cr_clk) begin
+    cr_hold_q <= cr_taps;
+  end
+
+  reg  [39:0] tap_q;
+  reg         tap_chroma_q;
+
+  always @(posedge tap_clk) begin
+    tap_q        <= plane_taps;
+    tap_chroma_q <= tap_plane[1];
+  end
+
+  // --------------------------------------------------------------------------
+  // Horizontal sum
+  // --------------------------------------------------------------------------
+
+  reg product_valid_q;
+  reg sum_valid_q;
+  reg round_valid_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      sum_valid_q     <= 1'b0;
+      round_valid_q   <= 1'b0;
+    end else begin
+      product_valid_q <= tap_enable;
+      sum_valid_q     <= product_valid_q;
+      round_valid_q   <= sum_valid_q;
+    end
+  end
+
+  wire product_clk;
+  wire sum_clk;
+  wire round_clk;
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (product_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (sum_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  clock_gate u_round_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (round_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  // Weight magnitudes: W0 and W3 are never positive, W1 and W2 never negative.
+  wire [42:0] weight = tap_chroma_q ? weight_chroma : weight_luma;
+
+  reg  [18:0] product0_q;
+  reg  [22:0] product1_q;
+  reg  [21:0] product2_q;
+  reg  [18:0] product3_q;
+
+  always @(posedge product_clk) begin
+    product0_q <= tap_q[9:0]   * weight[8:0];
+    product1_q <= tap_q[19:10] * weight[21:9];
+    product2_q <= tap_q[29:20] * weight[33:22];
+    product3_q <= tap_q[39:30] * weight[42:34];
+  end
+
+  reg  [23:0] sum_q;
+
+  always @(posedge sum_clk) begin
+    sum_q <= {1'b0, product1_q} + {2'b00, product2_q} - {5'd0, product0_q} - {5'd0, product3_q};
+  end
+
+  // Twelve fraction bits down to four, half to even
+  wire [23:0] sum_rounded = sum_q + 24'd127 + {23'd0, sum_q[8]};
+
+  reg  [15:0] row_sum_q;
+
+  always @(posedge round_clk) begin
+    row_sum_q <= sum_rounded[23:8];
+  end
+
+  assign row_sum = row_sum_q;
+
+endmodule
