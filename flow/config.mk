@@ -1,0 +1,69 @@
+# Flow settings for lens_warper on ASAP7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export DESIGN_NAME     = lens_warper
+export DESIGN_NICKNAME = lens_warper
+export PLATFORM        = asap7
+
+# LVT first, SLVT as the fast twin
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LEFS += $(SRAM_LEFS)
+export ADDITIONAL_LIBS += $(SRAM_LIBS)
+
+# The SRAMs have a typical view only, so both corners read the same one.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform assigns this list after the design's settings, so it is overridden here.
+# Flops with a Q output have no scan twin, and scan flops come only from the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# Netlist from synthesis, taken in as 1_2_yosys.v, and its synchronizer instances
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/lens_warper.v
+export SYNCHRONIZER_LIST   = $(SYNTH_DIR)/synchronizers.txt
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Floorplan
+export TARGET_UTILIZATION = 54
+export STRIP_ASPECT       = 4
+export CORE_MARGIN        = 2.16
+export COORD_CHANNEL      = 12
+export FILTER_CHANNEL     = 14.5
+export BACK_GAP           = 4
+export EAST_END           = 10
+export MACRO_HALO         = 2
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
+# Scan
+export SCAN_CHAINS = 20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Pins and routing layers
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# Placement
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.80
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/report_place.tcl
+
+export SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
+export NUM_CORES ?= 4

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_checks.sh
+# Checks of every landing, one line each
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local start
+  start=$(date +%s)
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL ($(( $(date +%s) - start )) s)"
+  fi
+}
+
+step model-self-checks make model-check
+step cases-current make cases-check
+step signoff-function signoff run signoff/lens_warper.toml --only lock,design,bench --out build/signoff/ci-function
+step newton-loop make newton-loop
+step reset-xcheck make reset-xcheck
+step flow-to-global-place make ci-flow
+step equivalence make equivalence
+step signoff-early make early
+step floorplan-targets make check-floorplan
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
