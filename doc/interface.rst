@@ -175,7 +175,8 @@ transfers get an ERROR response:
 - an ``ahb_hsize`` other than 32 bits,
 - a write to ``ID``.
 
-A read returns the register's value in its data phase, so a read that follows
+Offset ``0x00C`` holds no register. It reads as zero and ignores writes,
+with an OKAY response. A read returns the register's value in its data phase, so a read that follows
 a write to the same register returns the written value. Reserved bits read as
 zero and ignore writes.
 

@@ -6,6 +6,7 @@
 module reset_sync (
   input  wire clk,
   input  wire rst_in_n,
+  input  wire test_mode,
   output wire rst_out_n
 );
 
@@ -22,6 +23,8 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // In test mode the reset comes straight from its pin, so scan capture
+  // controls it and the synchronizer stages stay out of the chains.
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

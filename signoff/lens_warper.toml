@@ -1,0 +1,70 @@
+# ============================================================================
+# lens_warper.toml
+# Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/lens_warper.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/lens_warper.v"
+def   = "build/layout/lens_warper.def"
+gds   = "build/layout/lens_warper.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# Scan is stitched after placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Outputs and inputs that the specification fixes
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[30]", "out_data[31]", "out_data[62]", "out_data[63]", "out_data[94]", "out_data[95]", "out_data[126]", "out_data[127]"]
+reason = "bits 31:30 of each output pixel are zero by the pixel format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] decides a transfer"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "qualified"
+from   = ["u_param_sync.held_*"]
+reason = "held parameter set, stable while a frame is open; the core loads it behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_param_sync.request_q", "u_param_sync.ack_q", "u_param_sync.busy_q", "u_param_sync.clipped_q", "u_param_sync.singular_q"]
+reason = "request and acknowledge toggles and status levels, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_hresetn"]
+modes  = ["func"]
+reason = "bus reset, synchronous to clk_fabric, reaches clk_core only through its reset synchronizer"
