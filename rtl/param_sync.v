@@ -107,7 +107,15 @@ module param_sync (
   assign drop_busy = strobe & core_rst_fabric_n & frame_open;
   assign drop_reset = strobe & ~core_rst_fabric_n;
   assign status_busy = frame_open;
-  assign status_core_reset = ~core_rst_fabric_n;
+
+  // Core reset status, sampled so that no path runs from the reset pin to the bus
+  reg core_reset_status_q;
+
+  always @(posedge clk_fabric) begin
+    core_reset_status_q <= ~core_rst_fabric_n;
+  end
+
+  assign status_core_reset = core_reset_status_q;
 
   // Request toggle
   always @(posedge clk_fabric) begin
