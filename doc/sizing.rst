@@ -1,7 +1,8 @@
 The first synthesis of the whole block (LVT with SLVT allowed, registers
 kept, slow corner, ``NEWTON_STEPS`` = 1) gave the cell counts below against
 the planned sizes of section 6. The figures are synthesized cells before scan
-and clock tree, from the synthesis run of the commit that added this table.
+and clock tree, from the synthesis of commit 6ee3dfd. The next commit, which
+samples the core-reset status in a flop, gives 59,010 cells.
 
 .. list-table:: Cells per unit at the first synthesis
    :header-rows: 1
