@@ -151,6 +151,11 @@ reset-xcheck:
 	$(SIMULATE) $(RTL_FILES) tests/models/*.v tests/unit/reset_xcheck_tb.v --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck.log
 	grep -q "^0 failed" $(SIM_DIR)/reset_xcheck.log
 
+# Local density of each floorplan region in the placed design
+.PHONY: region-density
+region-density: place
+	DESIGN_DB=$(RESULTS)/3_place.odb $(ROUTER) scripts/region_density.tcl
+
 # Early sign-off of the placed design's constraints and taps
 .PHONY: early
 early: early-def
