@@ -288,6 +288,11 @@ acknowledge of its last output beat returns through the synchronizer, which
 STATUS.BUSY shows. A frame with ``TILE_COLS`` or ``TILE_ROWS`` of zero has no
 output beats and ends at once.
 
+The fabric side sees the core leave reset through its reset synchronizer. A
+``frame_start`` edge first sampled at the first ``clk_fabric`` edge after
+``rst_core_n`` rises is still dropped with START_RESET, and one first sampled
+at the second edge or later can start a frame.
+
 6 Outcomes where requests meet
 ==============================
 
