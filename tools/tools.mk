@@ -12,6 +12,7 @@ ROUTER_EXE  := $(shell command -v laypnr)
 export OPENROAD_EXE := $(ROUTER_EXE)
 ROUTER       = $(ROUTER_EXE) -exit -no_init -threads $(NUM_CORES)
 ROUTER_STAMP = $(ROUTER_EXE) -version
+export ROUTER_SETUP_TCL := $(abspath $(TOOLS_DIR)/router_setup.tcl)
 
 # Simulation
 SIMULATE    := poppy sim
