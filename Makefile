@@ -19,12 +19,18 @@ FLOW_WORK     = $(BUILD_DIR)/flow
 RESULTS       = $(FLOW_WORK)/results/asap7/lens_warper/base
 REPORTS       = $(FLOW_WORK)/reports/asap7/lens_warper/base
 CI_RESULTS    = $(FLOW_WORK)/results/asap7/lens_warper/ci
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/lens_warper/eco
+LOGS          = $(FLOW_WORK)/logs/asap7/lens_warper/base
+LAYOUT_DIR    = $(BUILD_DIR)/layout
+VIEWS_DIR     = $(BUILD_DIR)/views
 
 RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC      = constraints/func.sdc
 FLOW_CONFIG   = flow/config.mk
+BACKEND_CONFIG = flow/backend.mk
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
-PLACE_HOOKS     = flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl
+CTS_HOOKS       = tools/router_setup.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl constraints/flow.sdc
+PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES)
@@ -46,7 +52,7 @@ define staged
 	fi
 endef
 
-.PHONY: all synth floorplan place early-def ci-flow equivalence check-floorplan clean
+.PHONY: all synth floorplan place cts grt route final eco views picture early-def ci-flow equivalence check-floorplan clean
 
 all: place
 
@@ -91,6 +97,127 @@ run-place:
 	rm -f $(RESULTS)/3_*
 	$(FLOW) do-place
 	cat $(REPORTS)/3_place_summary.txt
+
+# Clock tree and timing repair
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(BACKEND_CONFIG) $(CTS_HOOKS) $(TOOLS_DIR)/tools.mk
+
+cts: place
+	$(call staged,cts,$(CTS_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-cts,$(RESULTS)/4_cts.odb)
+
+.PHONY: run-cts
+run-cts:
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-cts
+	cat $(REPORTS)/4_clock_tree.rpt
+
+# Global routing, judged before the detailed route starts
+GRT_HOOKS = flow/global_route_prepare.tcl flow/global_route_report.tcl flow/timing_summary.tcl
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) $(GRT_HOOKS) $(TOOLS_DIR)/tools.mk
+
+grt: cts
+	$(call staged,grt,$(GRT_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-grt,$(RESULTS)/5_1_grt.odb)
+
+.PHONY: run-grt
+run-grt:
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/5_summary.txt
+	$(FLOW) do-5_1_grt
+	grep -hiE "overflow" $(LOGS)/5_1_grt.log | tail -3
+	cat $(REPORTS)/5_summary.txt
+
+# Detailed routing, antennas and fillers
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/detail_route_report.tcl $(TOOLS_DIR)/tools.mk
+
+route: grt
+	$(call staged,route,$(ROUTE_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-route,$(RESULTS)/5_route.odb)
+
+.PHONY: run-route
+run-route:
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo "Detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt || true) router violations" >> $(REPORTS)/5_summary.txt
+	cat $(REPORTS)/5_summary.txt
+
+# Final database, DEF, netlist and parasitics, and the GDS merged by KLayout
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) $(TOOLS_DIR)/tools.mk
+
+final: route
+	$(call staged,final,$(FINAL_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-final,$(RESULTS)/6_final.gds)
+
+.PHONY: run-final
+run-final:
+	rm -f $(RESULTS)/6_*
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW) do-gds
+	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(RESULTS)
+
+# Timing ECO on the routed database, written as the fill stage of its own variant and finished there
+ECO_INPUTS = $(RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/eco.tcl flow/timing_summary.tcl $(TOOLS_DIR)/tools.mk
+
+eco: final
+	$(call staged,eco,$(ECO_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-eco,$(ECO_RESULTS)/6_final.gds)
+
+.PHONY: run-eco
+run-eco:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=eco do-6_report
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(ECO_RESULTS)
+
+# Final files of the last layout stage
+.PHONY: publish-layout
+publish-layout:
+	mkdir -p $(LAYOUT_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/lens_warper.odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/lens_warper.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/lens_warper.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/lens_warper.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_DIR)/lens_warper.sdc
+	@echo "Layout: $(LAYOUT_DIR)/lens_warper.def, .gds and .odb from $(LAYOUT_RESULTS)"
+
+# Views of the final layout: one session a corner, from constraints without driving cells
+VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb flow/views.tcl $(TOOLS_DIR)/tools.mk
+
+views: eco
+	$(call staged,views,$(VIEW_INPUTS),$(ROUTER_VERSION),$(MAKE) --no-print-directory run-views,$(VIEWS_DIR)/lens_warper_fast.lib)
+
+.PHONY: run-views
+run-views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/8_views.sdc
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
+	  CORNERS= CORNER=WC VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR)
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
+	  CORNERS= CORNER=BC VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR)
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/lens_warper.gds
+	cp $(ECO_RESULTS)/8_views.sdc $(VIEWS_DIR)/lens_warper.sdc
+	ls $(VIEWS_DIR)
+
+# Picture of the final layout
+picture: eco
+	cd $(LAYOUT_DIR) && DEF_FILE=lens_warper.def PICTURE_FILE=lens_warper.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/scripts/picture.tcl
+
+# Own checks of the final layout
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x256.lef
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+            $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
+
+.PHONY: checks
+checks: views early-def
+	python3 scripts/slvt_share.py $(LAYOUT_DIR)/lens_warper.def 25
+	python3 scripts/utilization.py $(LAYOUT_DIR)/lens_warper.def $(BUILD_DIR)/lens_warper_placed.def $(LAYOUT_LEFS)
+	python3 scripts/clone_fanout.py $(LAYOUT_DIR)/lens_warper.def 16
+	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \
+	  SDC_FILE=$(FUNC_SDC) SPREAD_LIMIT=150 sta -no_splash -exit scripts/stage_slack.tcl
 
 # DEF of the placed design, for the early sign-off run
 early-def: place

@@ -50,9 +50,11 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
-# Scan
-export SCAN_CHAINS = 20
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Register copies and scan, after the first global placement
+export SCAN_CHAINS   = 20
+export CLONE_RADIUS  = 15
+export CLONE_FANOUT  = 12
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/global_place_skip_io.tcl
 
 # Pins and routing layers
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
@@ -67,3 +69,5 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/report_place.tcl
 
 export SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 export NUM_CORES ?= 4
+
+include $(FLOW_DIR)backend.mk

@@ -1,0 +1,25 @@
+# Layout settings from the clock tree on, apart from the placement's so that changing them keeps the placement
+
+# Clock tree, with timing repair after the constraints are read again against the built tree
+export FLOW_SDC_FILE          = $(PROJECT_ROOT)/constraints/flow.sdc
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -max_sink_slew 70
+export SRAM_CLOCK_LEAD        = 130
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_REACH       = 80
+
+# Repair margins in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# Global and detailed routing, signals on M2 to M7
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/global_route_report.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/detail_route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fillers alone after routing, since decap cells there can break spacing to the wires
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -1,0 +1,49 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing_summary.tcl]
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ROUTER_SETUP_TCL)]} {
+  source $::env(ROUTER_SETUP_TCL)
+}
+
+# One set of extraction rules serves every corner
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef_file} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+set summary $::env(REPORTS_DIR)/7_eco.txt
+file delete $summary
+extract_routed $::env(RESULTS_DIR)/7_eco_before.spef
+write_timing_summary $summary "Routed, before the ECO"
+
+# Repairs on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold ends that repair leaves get a delay buffer of their own
+set count 0
+foreach pin [env_var_or_empty ECO_HOLD_PINS] {
+  incr count
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+}
+
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_routed $::env(RESULTS_DIR)/7_eco_after.spef
+write_timing_summary $summary "Routed, after the ECO"
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $summary
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $summary
+
+write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,3 @@
+if {[info exists ::env(ROUTER_SETUP_TCL)]} {
+  source $::env(ROUTER_SETUP_TCL)
+}
