@@ -19,3 +19,9 @@ SIMULATE    := poppy sim
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE  = $(TOOLS_DIR)/eqcheck.sh
+
+# Simulation models of the slow LVT and SLVT cells, for netlist simulations
+CELL_MODEL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+                    --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+CELL_MODELS = $(SYNTH_EXE) models $(CELL_MODEL_LIBS) -o
