@@ -1,4 +1,5 @@
 NUM_CORES ?= 4
+PYTHON_EXE ?= python3
 BUILD     ?= build
 
 include tools/tools.mk
@@ -200,6 +201,7 @@ run-views:
 picture: eco
 	cd $(LAYOUT_DIR) && DEF_FILE=lens_warper.def PICTURE_FILE=lens_warper.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/scripts/picture.tcl
+	$(PYTHON_EXE) scripts/picture_units.py $(LAYOUT_DIR)/lens_warper.def $(LAYOUT_DIR)/lens_warper_units.png 1200 $(LAYOUT_LEFS)
 
 # Own checks of the final layout
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -267,7 +269,7 @@ model-check:
 SIM_DIR = $(BUILD_DIR)/sim
 NEWTON_FILES = rtl/clock_gate.v $(sort $(wildcard rtl/newton_*.v)) tests/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: newton-loop reset-xcheck
+.PHONY: newton-loop reset-xcheck scan-shift
 newton-loop:
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE) $(NEWTON_FILES) tests/unit/newton_loop_tb.v --top newton_loop_tb --seed 1 2>&1 | tee $(SIM_DIR)/newton_loop.log
@@ -277,6 +279,23 @@ reset-xcheck:
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE) $(RTL_FILES) tests/models/*.v tests/unit/reset_xcheck_tb.v --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck.log
 	grep -q "^0 failed" $(SIM_DIR)/reset_xcheck.log
+
+# Scan shift through every chain of the final netlist
+scan-shift: eco
+	mkdir -p $(SIM_DIR)
+	$(CELL_MODELS) $(SIM_DIR)/cells.v > $(SIM_DIR)/cells.log 2>&1
+	$(SIMULATE) -nospecify $(SIM_DIR)/cells.v tests/models/*.v $(LAYOUT_DIR)/lens_warper.v tests/unit/scan_shift_tb.v \
+	  --top scan_shift_tb --seed 1 2>&1 | tee $(SIM_DIR)/scan_shift.log
+	grep -q "^0 failed" $(SIM_DIR)/scan_shift.log
+
+# Four-state reset check of the final netlist
+.PHONY: reset-xcheck-netlist
+reset-xcheck-netlist: eco
+	mkdir -p $(SIM_DIR)
+	$(CELL_MODELS) $(SIM_DIR)/cells.v > $(SIM_DIR)/cells.log 2>&1
+	$(SIMULATE) -nospecify $(SIM_DIR)/cells.v tests/models/*.v $(LAYOUT_DIR)/lens_warper.v tests/unit/reset_xcheck_tb.v \
+	  --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck_netlist.log
+	grep -q "^0 failed" $(SIM_DIR)/reset_xcheck_netlist.log
 
 # Local density of each floorplan region in the placed design
 .PHONY: region-density

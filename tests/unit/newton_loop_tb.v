@@ -7,7 +7,7 @@
 
 module newton_loop_tb;
 
-  localparam LOOP_LIMIT = 64;
+  parameter LOOP_LIMIT = 64;
   localparam WATCHDOG   = 400;
 
   reg         clk = 1'b0;

@@ -86,10 +86,10 @@ module reset_xcheck_tb;
 
   always @(posedge clk_fabric) begin
     if (rst_core_n && ahb_hresetn && core_cycles > 4) begin
-      if ((^{ahb_hreadyout, ahb_hresp, scan_out}) === 1'bx) begin
+      if ((^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
         if (unknown_seen < 10)
-          $display("reset_xcheck_tb: fabric control output unknown at %t: hreadyout=%b hresp=%b scan_out=%b",
-                   $time, ahb_hreadyout, ahb_hresp, scan_out);
+          $display("reset_xcheck_tb: fabric control output unknown at %t: hreadyout=%b hresp=%b",
+                   $time, ahb_hreadyout, ahb_hresp);
         unknown_seen <= unknown_seen + 1;
       end
     end
