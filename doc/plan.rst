@@ -657,9 +657,10 @@ The minimum length of each reset is derived from what it must clear.
 
 Every flop but the synchronizer stages is a scan flop. Chains stay inside one
 clock domain, so no lockup latch is needed, and end on no synchronizer's first
-stage. Clock gates take their test enable from ``scan_en``. In test mode
-(``scan_mode`` high) each reset synchronizer is bypassed, so its reset comes
-straight from its pin and scan capture controls it. The block has 20
+stage. Clock gates take their test enable from ``scan_en``. The block holds no
+other test-mode logic, so ``scan_mode`` is only passed in as the chip's test
+strap. The reset synchronizers keep their functional form in test, because a
+bypass multiplexer would let the raw reset reach the core's logic. The block has 20
 chains: chain 0 holds the ``clk_fabric`` flops and chains 1 to 19 the
 ``clk_core`` flops, at most about 1,000 flops each.
 

@@ -71,21 +71,18 @@ module lens_warper #(
   reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .test_mode (scan_mode),
     .rst_out_n (core_rst_n)
   );
 
   reset_sync u_bus_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (ahb_hresetn),
-    .test_mode (scan_mode),
     .rst_out_n (bus_rst_core_n)
   );
 
   reset_sync u_core_reset_fabric_sync (
     .clk       (clk_fabric),
     .rst_in_n  (rst_core_n),
-    .test_mode (scan_mode),
     .rst_out_n (core_rst_fabric_n)
   );
 

@@ -6,7 +6,6 @@
 module reset_sync (
   input  wire clk,
   input  wire rst_in_n,
-  input  wire test_mode,
   output wire rst_out_n
 );
 
@@ -23,8 +22,6 @@ module reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from its pin, so scan capture
-  // controls it and the synchronizer stages stay out of the chains.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  assign rst_out_n = stage2;
 
 endmodule

@@ -46,6 +46,11 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] decides a transfer"
 
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the block holds no test-mode logic; the port carries the chip's test strap to the block boundary"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "qualified"
@@ -60,11 +65,13 @@ reason = "request and acknowledge toggles and status levels, each into its own t
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_fabric_sync.stage1", "u_core_reset_fabric_sync.stage2"]
 modes  = ["func"]
 reason = "core reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
+to     = ["u_bus_reset_sync.stage1", "u_bus_reset_sync.stage2"]
 modes  = ["func"]
 reason = "bus reset, synchronous to clk_fabric, reaches clk_core only through its reset synchronizer"
