@@ -75,3 +75,16 @@ from   = ["ahb_hresetn"]
 to     = ["u_bus_reset_sync.stage1", "u_bus_reset_sync.stage2"]
 modes  = ["func"]
 reason = "bus reset, synchronous to clk_fabric, reaches clk_core only through its reset synchronizer"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
