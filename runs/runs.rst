@@ -1,0 +1,58 @@
+========
+Run table
+========
+
+.. ===========================================================================
+.. runs.rst
+.. Every layout and sign-off run that decided something
+.. ===========================================================================
+
+Each row is one run of the flow or of the sign-off command, with the stage it
+reached and its figures. Timing is at the slow corner in ``func`` unless
+stated. Hold is given at SS and FF. The record of each run gives its cause,
+fix and the lines it rests on.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 10 14 10 10 14 9 7 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - f07f2fe
+     - placement
+     - -16.0
+     - -91.1
+     - not run
+     - not run
+     - not run
+     - 10,123
+     - r01_first_placement.rst
+   * - r02
+     - c8ce225
+     - ECO on routed layout
+     - +25.9
+     - 0
+     - +31.3 / +10.5
+     - 0
+     - 0 (router)
+     - 11,010
+     - r02_first_route.rst
+   * - r03
+     - c8ce225
+     - whole sign-off
+     - +34.5
+     - 0
+     - +30.8 / +9.7
+     - 0
+     - 0
+     - 11,010
+     - r03_first_signoff.rst
