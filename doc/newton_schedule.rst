@@ -69,11 +69,8 @@ when it is 1. The table lists the pipeline of one step.
    * - 19
      - ``u``, ``v``
      - ``m s`` (``u_mult_recip``, odd)
-   * - 20
-     - ``sigma u``, ``sigma v``
-     -
    * - 21
-     - ``t = 2 - e``
+     - ``t = 2 - e``, ``sigma u``, ``sigma v``
      -
    * - 22
      -

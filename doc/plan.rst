@@ -433,6 +433,13 @@ are given in the table below.
 
 .. include:: newton_schedule.rst
 
+For timing balance, a stage is the set of datapath registers that capture
+the logic of one step of the Newton pipeline or the filter. A register
+whose data input is reached through buffers and inverters alone only delays
+a value and is not a stage, and neither is a control register (valid, count,
+select, window field or cache address). The routed worst setup slacks of all
+stages must lie within 150 ps of each other at the slow corner.
+
 6 Units
 =======
 

@@ -24,48 +24,35 @@ module filter_column (
   wire column_compute = column_slot & ~(column_odd & column_plane[1]);
 
   reg        product_compute_q;
-  reg        total_compute_q;
   reg        product_slot_q;
   reg        total_slot_q;
-  reg        result_slot_q;
   reg  [1:0] product_plane_q;
   reg  [1:0] total_plane_q;
-  reg  [1:0] result_plane_q;
   reg        product_odd_q;
   reg        total_odd_q;
-  reg        result_odd_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       product_compute_q <= 1'b0;
-      total_compute_q   <= 1'b0;
       product_slot_q    <= 1'b0;
       total_slot_q      <= 1'b0;
-      result_slot_q     <= 1'b0;
       product_plane_q   <= 2'd0;
       total_plane_q     <= 2'd0;
-      result_plane_q    <= 2'd0;
       product_odd_q     <= 1'b0;
       total_odd_q       <= 1'b0;
-      result_odd_q      <= 1'b0;
     end else begin
       product_compute_q <= column_compute;
-      total_compute_q   <= product_compute_q;
       product_slot_q    <= column_slot;
       total_slot_q      <= product_slot_q;
-      result_slot_q     <= total_slot_q;
       product_plane_q   <= column_plane;
       total_plane_q     <= product_plane_q;
-      result_plane_q    <= total_plane_q;
       product_odd_q     <= column_odd;
       total_odd_q       <= product_odd_q;
-      result_odd_q      <= total_odd_q;
     end
   end
 
   wire product_clk;
   wire total_clk;
-  wire result_clk;
 
   clock_gate u_product_gate (
     .clk       (clk),
@@ -81,14 +68,6 @@ module filter_column (
     .enable    (product_compute_q),
     .scan_en   (scan_en),
     .gated_clk (total_clk)
-  );
-
-  clock_gate u_result_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (total_compute_q),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -120,32 +99,34 @@ module filter_column (
     end
   endgenerate
 
-  reg  signed [30:0] total_q;
+  // Two pair sums here, and the last add goes with the rounding
+  reg  signed [30:0] lower_total_q;
+  reg  signed [30:0] upper_total_q;
 
   always @(posedge total_clk) begin
-    total_q <= terms[30:0] + terms[61:31] + terms[92:62] + terms[123:93];
+    lower_total_q <= terms[30:0] + terms[61:31];
+    upper_total_q <= terms[92:62] + terms[123:93];
   end
 
-  // Sixteen fraction bits away, half to even, then limit to 0..1023
-  wire signed [30:0] total_rounded = total_q + 31'sd32767 + {30'd0, total_q[16]};
-  wire signed [14:0] sample        = total_rounded[30:16];
+  // Sixteen fraction bits away, half to even, then limit to 0..1023. A tie
+  // leaves the dropped bits zero after the bias, and its odd result is made
+  // even.
+  wire signed [30:0] total_biased   = lower_total_q + upper_total_q + 31'sd32768;
+  wire               total_tie      = ~|total_biased[15:0];
+  wire signed [14:0] sample         = {total_biased[30:17], total_biased[16] & ~total_tie};
   wire        [9:0]  sample_limited = sample[14]           ? 10'd0    :
                                       (sample > 15'sd1023) ? 10'd1023 : sample[9:0];
-
-  reg  [9:0] result_q;
-
-  always @(posedge result_clk) begin
-    result_q <= sample_limited;
-  end
 
   // --------------------------------------------------------------------------
   // Pixel assembly
   // --------------------------------------------------------------------------
 
-  wire luma_take  = result_slot_q & (result_plane_q == 2'd0);
-  wire key_take   = result_slot_q & (result_plane_q == 2'd1);
-  wire pixel_take = result_slot_q & (result_plane_q == 2'd2);
-  wire cr_take    = result_slot_q & (result_plane_q == 2'd3);
+  // The sample is taken straight into the assembly registers, so the last
+  // add, the rounding and the chroma select share one step.
+  wire luma_take  = total_slot_q & (total_plane_q == 2'd0);
+  wire key_take   = total_slot_q & (total_plane_q == 2'd1);
+  wire pixel_take = total_slot_q & (total_plane_q == 2'd2);
+  wire cr_take    = total_slot_q & (total_plane_q == 2'd3);
 
   wire luma_clk;
   wire key_clk;
@@ -190,20 +171,20 @@ module filter_column (
   reg  [159:0] cr_line_q;
 
   always @(posedge luma_clk) begin
-    luma_q <= result_q;
+    luma_q <= sample_limited;
   end
 
   always @(posedge key_clk) begin
-    key_q <= result_q;
+    key_q <= sample_limited;
   end
 
   // Every pixel shifts the line once, so its last entry is the Cr of the
   // pixel 16 places earlier: the even column to the left in the same row.
   always @(posedge cr_clk) begin
-    cr_line_q <= {cr_line_q[149:0], result_q};
+    cr_line_q <= {cr_line_q[149:0], sample_limited};
   end
 
-  wire [9:0] chroma = result_odd_q ? cr_line_q[159:150] : result_q;
+  wire [9:0] chroma = total_odd_q ? cr_line_q[159:150] : sample_limited;
 
   always @(posedge pixel_clk) begin
     pixel_q <= {key_q, chroma, luma_q};

@@ -169,19 +169,25 @@ module filter_row (
     product3_q <= tap_q[39:30] * weight[42:34];
   end
 
-  reg  [23:0] sum_q;
+  // Inner and outer taps are summed apart, and their difference is taken
+  // with the rounding, so that neither step is half empty.
+  reg  [23:0] inner_sum_q;
+  reg  [19:0] outer_sum_q;
 
   always @(posedge sum_clk) begin
-    sum_q <= {1'b0, product1_q} + {2'b00, product2_q} - {5'd0, product0_q} - {5'd0, product3_q};
+    inner_sum_q <= {1'b0, product1_q} + {2'b00, product2_q};
+    outer_sum_q <= {1'b0, product0_q} + {1'b0, product3_q};
   end
 
-  // Twelve fraction bits down to four, half to even
-  wire [23:0] sum_rounded = sum_q + 24'd127 + {23'd0, sum_q[8]};
+  // Twelve fraction bits down to four, half to even. After the bias a tie
+  // leaves the dropped bits zero, and the odd result is then made even.
+  wire [23:0] sum_biased = inner_sum_q - {4'd0, outer_sum_q} + 24'd128;
+  wire        sum_tie    = ~|sum_biased[7:0];
 
   reg  [15:0] row_sum_q;
 
   always @(posedge round_clk) begin
-    row_sum_q <= sum_rounded[23:8];
+    row_sum_q <= {sum_biased[23:9], sum_biased[8] & ~sum_tie};
   end
 
   assign row_sum = row_sum_q;

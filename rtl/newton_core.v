@@ -130,12 +130,11 @@ module newton_core #(
   reg [16:0]        seed_19, seed_21;
   reg signed [23:0] j22fx_19, j12fx_19;
   reg signed [23:0] u_20, v_20;
-  reg signed [24:0] us_21, us_23, us_25;
-  reg signed [24:0] vs_21, vs_23, vs_25;
+  reg signed [24:0] us_22, us_23, us_25;
+  reg signed [24:0] vs_22, vs_23, vs_25;
   reg [20:0]        t_22;
   reg [20:0]        r_25;
-  reg signed [32:0] floor_x_28, floor_y_29;
-  reg               round_x_28, round_y_29;
+  reg signed [33:0] delta_x_28, delta_y_29;
   reg signed [19:0] x_new_29, y_new_30;
 
   // --------------------------------------------------------------------------
@@ -526,8 +525,9 @@ module newton_core #(
   wire signed [61:0] update_scaled = update_wide <<< shift_27;
   wire signed [32:0] update_floor = update_scaled[57:25];
   wire               update_round = update_scaled[24] & ((|update_scaled[23:0]) | update_scaled[25]);
-  wire signed [34:0] x_update = x_27 - floor_x_28 - $signed({1'b0, round_x_28});
-  wire signed [34:0] y_update = y_29 - floor_y_29 - $signed({1'b0, round_y_29});
+  wire signed [33:0] update_delta = update_floor + $signed({1'b0, update_round});
+  wire signed [34:0] x_update = x_27 - delta_x_28;
+  wire signed [34:0] y_update = y_29 - delta_y_29;
 
   // --------------------------------------------------------------------------
   // Stage registers
@@ -682,23 +682,25 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[20]) begin
-    us_21 <= negative_20 ? -u_20 : u_20;
-    vs_21 <= negative_20 ? -v_20 : v_20;
     seed_21 <= seed_19;
     x_21 <= x_19;
     y_21 <= y_19;
     tag_21 <= tag_19;
   end
 
+  // u, v and the sign still hold at depth 21, because a pixel enters at most
+  // every second cycle
   always @(posedge stage_clk[21]) begin
+    us_22 <= negative_20 ? -u_20 : u_20;
+    vs_22 <= negative_20 ? -v_20 : v_20;
     t_22 <= correction;
     singular_22 <= singular_20;
     shift_22 <= shift_20;
   end
 
   always @(posedge stage_clk[22]) begin
-    us_23 <= us_21;
-    vs_23 <= vs_21;
+    us_23 <= us_22;
+    vs_23 <= vs_22;
     x_23 <= x_21;
     y_23 <= y_21;
     tag_23 <= tag_21;
@@ -731,8 +733,7 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[27]) begin
-    floor_x_28 <= update_floor;
-    round_x_28 <= update_round;
+    delta_x_28 <= update_delta;
     singular_28 <= singular_26;
   end
 
@@ -741,8 +742,7 @@ module newton_core #(
       x_new_29 <= x_27;
     else
       x_new_29 <= saturate_c(x_update);
-    floor_y_29 <= update_floor;
-    round_y_29 <= update_round;
+    delta_y_29 <= update_delta;
     y_29 <= y_27;
     tag_29 <= tag_27;
     singular_29 <= singular_28;
