@@ -307,6 +307,11 @@ region-density: place
 early: early-def
 	signoff run signoff/lens_warper.toml --early $(BUILD_DIR)/lens_warper_placed.def --out $(BUILD_DIR)/signoff/early
 
+# Whole sign-off from a clean checkout: layout, own checks and the sign-off command
+.PHONY: signoff
+signoff:
+	scripts/run_signoff.sh
+
 # Every check of a landing
 .PHONY: test
 test:
