@@ -49,7 +49,7 @@ Parameters = namedtuple(
 
 Window = namedtuple("Window", "word_left words row_top rows clip_x clip_y")
 
-Frame = namedtuple("Frame", "beats window_clipped singular")
+Frame = namedtuple("Frame", "beats window_clipped singular windows")
 
 
 # Rounding and limits
@@ -392,7 +392,7 @@ def tile_pixels(params, pixel, coordinates, tile_col):
                 filter_pixel(pixel, params.width, params.height, xs, ys, chroma_xs, chroma_ys, odd)
             )
         words.append(column_words)
-    return words, tile_window.clip_x or tile_window.clip_y
+    return words, tile_window
 
 
 def tile_beats(words):
@@ -409,16 +409,18 @@ def frame(registers, pattern):
     pixel = source_reader(params, pattern)
     step = 2 if params.alternate else 1
     beats = []
+    windows = []
     clipped = False
     singular = False
     if params.tile_cols == 0:
-        return Frame(beats, clipped, singular)
+        return Frame(beats, clipped, singular, windows)
     for i in range(params.tile_rows):
         tile_row = params.row_first + i * step
         coordinates, row_singular = tile_row_coordinates(params, tile_row)
         singular = singular or row_singular
         for tile_col in range(params.tile_cols):
-            words, tile_clipped = tile_pixels(params, pixel, coordinates, tile_col)
-            clipped = clipped or tile_clipped
+            words, tile_window = tile_pixels(params, pixel, coordinates, tile_col)
+            clipped = clipped or tile_window.clip_x or tile_window.clip_y
+            windows.append(tile_window)
             beats.extend(tile_beats(words))
-    return Frame(beats, clipped, singular)
+    return Frame(beats, clipped, singular, windows)

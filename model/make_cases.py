@@ -155,6 +155,26 @@ def chroma(offset_x, offset_y, row_first):
     ), 1
 
 
+def saturation():
+    # Targets out to -1.98 put the guesses on the C limits, where the
+    # residual, the update and x L saturate in steps that are not singular.
+    left = Fraction(-127, 64)
+    top = Fraction(3, 64)
+    return registers(
+        lens(Fraction(1, 256), Fraction(43, 256), Fraction(91, 256), Fraction(-27, 128), Fraction(19, 256)),
+        out_x0=left,
+        out_dx=(Fraction(53, 32) - left) / 66,
+        out_y0=top,
+        out_dy=(Fraction(9, 64) - top) / 31,
+        centre=(64, 24),
+        focal=(40, 40),
+        size=(128, 48),
+        fs_base=SMALL_BASE,
+        fs_stride=512,
+        tiles=(2, 2, 0, 0),
+    ), 0
+
+
 def small(coefficients, first_column, tile_cols):
     return camera(coefficients, 90, (64, 24), first_column, (tile_cols, 1, 1, 0), source=(128, 48),
                   fs_base=SMALL_BASE, fs_stride=512), 0
@@ -172,6 +192,7 @@ CASES = {
     "chroma_25": lambda: chroma("0.25", "0.5", 0),
     "chroma_75": lambda: chroma("0.75", "0.25", 1),
     "clip": clip,
+    "saturation": saturation,
     "small_a": lambda: small(lens("-0.1", "0.02", 0, "0.002", "-0.001"), 48, 1),
     "small_b": lambda: small(lens("0.08", 0, "-0.01", 0, "0.003"), 32, 2),
 }
@@ -195,6 +216,13 @@ def case_lines(name, writes, pattern):
     lines.append("%08X" % len(result.beats))
     for beat in result.beats:
         lines.extend("%08X" % word for word in beat)
+
+    # Windows of the tiles in fetch order, then the frame's flags
+    lines.append("%08X" % len(result.windows))
+    for tile_window in result.windows:
+        for value in (tile_window.word_left, tile_window.words, tile_window.row_top, tile_window.rows):
+            lines.append("%08X" % (value & 0xFFFFFFFF))
+    lines.append("%08X" % (int(result.window_clipped) | int(result.singular) << 1))
     lines.append("%08X" % END_MARKER)
     return lines, result
 

@@ -495,9 +495,19 @@ def test_case_files():
         tiles = dict(writes)[0x050]
         beats = words[3 + 2 * count]
         assert beats == 128 * (tiles & 0xFF) * ((tiles >> 8) & 0xFF)
+        width = dict(writes)[0x044] & 0xFFF
         body = words[4 + 2 * count:]
-        assert len(body) == 4 * beats + 1 and body[-1] == make_cases.END_MARKER
-        assert all(word >> 30 == 0 for word in body[:-1])
+        assert all(word >> 30 == 0 for word in body[:4 * beats])
+        body = body[4 * beats:]
+        tile_count = body[0]
+        assert tile_count == beats // 128
+        assert len(body) == 4 * tile_count + 3 and body[-1] == make_cases.END_MARKER
+        for tile in range(tile_count):
+            word_left, word_count, row_top, rows = body[1 + 4 * tile:5 + 4 * tile]
+            assert 1 <= word_count <= 9 and 4 <= rows <= 64, (name, tile)
+            assert 8 * (word_left + word_count) <= width, (name, tile)
+            assert model.signed(row_top, 32) >= -2, (name, tile)
+        assert body[-2] >> 2 == 0
 
 
 def test_cases_current():

@@ -27,6 +27,7 @@ module lens_warper_tb;
   localparam [31:0] STATUS_START_RESET = 32'h0000_0200;
   localparam [31:0] STATUS_START_STALE = 32'h0000_0400;
   localparam [31:0] STATUS_CLIPPED     = 32'h0000_0800;
+  localparam [31:0] STATUS_FLAGS       = 32'h0000_1800;
   localparam [31:0] STATUS_STARTS      = 32'h0000_0700;
   localparam [31:0] STATUS_STICKY      = 32'h0000_1F00;
   localparam [31:0] STATUS_CONTROL     = 32'h0000_0703;
@@ -185,6 +186,9 @@ module lens_warper_tb;
   int          case_writes [0:1];
   int          case_beats [0:1];
   int          case_beat_index [0:1];
+  int          case_tiles [0:1];
+  int          case_window_index [0:1];
+  logic [31:0] case_flags [0:1];
   logic [31:0] case_fs_base [0:1];
   logic [31:0] case_fs_stride [0:1];
   int          case_width [0:1];
@@ -215,10 +219,10 @@ module lens_warper_tb;
   int          store_width = 0;
   int          store_height = 0;
   int          store_tile = 0;
-  longint      store_last_column = -1;
-  longint      store_last_row = -1;
-  int          store_last_beats = 0;
   int          requests_taken = 0;
+  int          window_tile = 0;
+  int          window_row = 0;
+  logic        frame_bus_reset = 1'b0;
   logic        request_hold = 1'b0;
   logic [31:0] request_held_addr = 32'h0;
   logic [4:0]  request_held_beats = 5'h0;
@@ -314,6 +318,11 @@ module lens_warper_tb;
     end
   end
 
+  always @(negedge ahb_hresetn) begin
+    if (expect_active)
+      frame_bus_reset = 1'b1;
+  end
+
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] value;
     value = state;
@@ -350,6 +359,7 @@ module lens_warper_tb;
     string path;
     int count;
     int index;
+    int position;
     logic [31:0] address;
     logic [31:0] data;
     path = {"tests/cases/", name, ".hex"};
@@ -373,8 +383,13 @@ module lens_warper_tb;
     case_writes[slot] = count;
     case_beats[slot] = int'(case_word(slot, 3 + 2 * count));
     case_beat_index[slot] = 4 + 2 * count;
-    if (case_word(slot, 4 + 2 * count + 4 * case_beats[slot]) !== CASE_END) begin
-      fail($sformatf("case %s: end marker missing after %0d writes and %0d beats", name, count, case_beats[slot]));
+    position = case_beat_index[slot] + 4 * case_beats[slot];
+    case_tiles[slot] = int'(case_word(slot, position));
+    case_window_index[slot] = position + 1;
+    position = case_window_index[slot] + 4 * case_tiles[slot];
+    case_flags[slot] = case_word(slot, position);
+    if (case_word(slot, position + 1) !== CASE_END) begin
+      fail($sformatf("case %s: end marker missing after %0d writes, %0d beats and %0d windows", name, count, case_beats[slot], case_tiles[slot]));
       finish_bench;
     end
     case_fs_base[slot] = 32'h0;
@@ -521,6 +536,41 @@ module lens_warper_tb;
     endcase
   endfunction
 
+  function automatic int window_field(input int tile, input int field);
+    return int'($signed(case_word(expect_slot, case_window_index[expect_slot] + 4 * tile + field)));
+  endfunction
+
+  // Each request must be the next row of the expected window sequence.
+  task automatic check_window_request(input int beats);
+    int word_left;
+    int words;
+    int row_top;
+    int rows;
+    longint source_row;
+    logic [31:0] expected_addr;
+    if (window_tile >= case_tiles[expect_slot]) begin
+      fail($sformatf("cycle %0d: request at %h of %0d beats after the windows of all %0d tiles of %s", core_cycle, fs_req_addr, beats, case_tiles[expect_slot], case_name[expect_slot]));
+      return;
+    end
+    word_left = window_field(window_tile, 0);
+    words = window_field(window_tile, 1);
+    row_top = window_field(window_tile, 2);
+    rows = window_field(window_tile, 3);
+    source_row = longint'(row_top + window_row);
+    if (source_row < 0)
+      source_row = 0;
+    if (source_row > longint'(store_height - 1))
+      source_row = longint'(store_height - 1);
+    expected_addr = 32'(longint'(store_base) + source_row * longint'(store_stride) + 32 * longint'(word_left));
+    if (fs_req_addr !== expected_addr || beats != 2 * words)
+      fail($sformatf("cycle %0d: %s tile %0d window row %0d (RT %0d, NR %0d): request at %h of %0d beats, expected %h of %0d beats (WL %0d, NW %0d)", core_cycle, case_name[expect_slot], window_tile, window_row, row_top, rows, fs_req_addr, beats, expected_addr, 2 * words, word_left, words));
+    window_row = window_row + 1;
+    if (window_row >= rows) begin
+      window_row = 0;
+      window_tile = window_tile + 1;
+    end
+  endtask
+
   task automatic accept_request;
     longint offset;
     longint row;
@@ -546,13 +596,9 @@ module lens_warper_tb;
     else if (store_open && (column + 16 * beats > 4 * store_width || column + 16 * beats > longint'(store_stride)))
       fail($sformatf("cycle %0d: request at %h of %0d beats runs past the end of source row %0d", core_cycle, fs_req_addr, beats, row));
 
-    // A window's rows follow each other at one column, so a change of
-    // column or width, or a row going back, marks the next tile.
-    if (column != store_last_column || beats != store_last_beats || row < store_last_row)
-      store_tile = store_tile + 1;
-    store_last_column = column;
-    store_last_row = row;
-    store_last_beats = beats;
+    store_tile = window_tile + 1;
+    if (store_open)
+      check_window_request(beats);
 
     if (queue_count == QUEUE_DEPTH) begin
       fail("frame-store request queue overflow");
@@ -951,6 +997,7 @@ module lens_warper_tb;
       queue_write(case_address(slot, index), case_word(slot, 4 + 2 * index));
     ahb_run;
     queue_all_readback;
+    queue_write(ADDR_STATUS, STATUS_FLAGS);
     ahb_run;
   endtask
 
@@ -971,10 +1018,10 @@ module lens_warper_tb;
     store_width = case_width[slot];
     store_height = case_height[slot];
     store_tile = 0;
-    store_last_column = -1;
-    store_last_row = -1;
-    store_last_beats = 0;
     requests_taken = 0;
+    window_tile = 0;
+    window_row = 0;
+    frame_bus_reset = 1'b0;
     expect_slot = slot;
     expect_total = case_beats[slot];
     beats_taken = 0;
@@ -1010,6 +1057,22 @@ module lens_warper_tb;
     return real'(last_beat_cycle - first_beat_cycle) / (4.0 * real'(expect_total - 1));
   endfunction
 
+  function automatic logic [31:0] expected_flags(input int slot);
+    return {19'h0, case_flags[slot][1:0], 11'h0};
+  endfunction
+
+  // A bus reset in the frame may clear a flag that the frame has already
+  // raised, so only a flag expected clear is checked then.
+  task automatic check_frame_flags(input string label);
+    logic [31:0] mask;
+    mask = STATUS_FLAGS;
+    if (frame_bus_reset)
+      mask = mask & ~expected_flags(expect_slot);
+    check_status(expected_flags(expect_slot), mask, {"after ", label});
+    queue_write(ADDR_STATUS, STATUS_FLAGS);
+    ahb_run;
+  endtask
+
   // Waits for every beat of the open frame, then for BUSY to fall.
   task automatic finish_frame(input string label);
     longint limit;
@@ -1025,7 +1088,10 @@ module lens_warper_tb;
     repeat (8) @(posedge clk_core);
     if (queue_count != 0)
       fail($sformatf("cycle %0d: %s ended with %0d read requests not fully returned", core_cycle, label, queue_count));
+    if (window_tile != case_tiles[expect_slot])
+      fail($sformatf("cycle %0d: %s ended with the windows of %0d of %0d tiles requested and %0d rows of the next", core_cycle, label, window_tile, case_tiles[expect_slot], window_row));
     wait_not_busy({"after ", label});
+    check_frame_flags(label);
     close_frame;
   endtask
 
@@ -1082,6 +1148,25 @@ module lens_warper_tb;
     rst_core_n = 1'b0;
   endtask
 
+  // Releases the core reset in mid-cycle of clk_fabric and raises
+  // frame_start so that its edge is first sampled at the given fabric edge
+  // after the release. The release lies 42/32 of a core period after the
+  // fabric edge, which keeps it clear of the core edges by as much as the
+  // fabric edges are.
+  task automatic release_core_with_strobe(input int sampled_edge);
+    @(posedge clk_fabric);
+    #(42.0 * period_ns / 32.0);
+    rst_core_n = 1'b1;
+    if (sampled_edge > 1) begin
+      repeat (sampled_edge - 1) @(posedge clk_fabric);
+      #(DRIVE_SKEW_NS);
+    end
+    frame_start = 1'b1;
+    repeat (3) fabric_step;
+    frame_start = 1'b0;
+    fabric_step;
+  endtask
+
   // Bus reset in mid-cycle, released on an edge with a write and a read of
   // OUT_X0 in the first cycle after it.
   task automatic bus_reset_with_access(input int cycles, input logic [31:0] value);
@@ -1133,12 +1218,12 @@ module lens_warper_tb;
 
   task automatic run_clip;
     load_case(0, "clip");
+    if (case_flags[0][0] !== 1'b1)
+      fail("case clip has no clipped window");
     power_on;
-    check_status(32'h0, STATUS_CLIPPED, "before the clipped frame");
+    check_status(32'h0, STATUS_FLAGS, "before the clipped frame");
     run_case(0, "clip frame");
-    check_status(STATUS_CLIPPED, STATUS_CLIPPED, "after the clipped frame");
-    queue_write(ADDR_STATUS, STATUS_CLIPPED);
-    queue_read(ADDR_STATUS, 32'h0, STATUS_CLIPPED);
+    queue_read(ADDR_STATUS, 32'h0, STATUS_FLAGS);
     ahb_run;
   endtask
 
@@ -1338,16 +1423,21 @@ module lens_warper_tb;
     program_case(1);
     repeat (8) fabric_step;
 
-    // Release on an edge and strobe at the first edge that the fabric sees
-    // out of core reset, two edges later.
-    fabric_step;
-    rst_core_n = 1'b1;
-    repeat (2) fabric_step;
+    // Strobe first sampled at the first fabric edge after the release
+    release_core_with_strobe(1);
+    repeat (3000) @(posedge clk_core);
+    check_status(STATUS_START_RESET, STATUS_CONTROL, "after a strobe at the first fabric edge out of core reset");
+    queue_write(ADDR_STATUS, STATUS_START_RESET);
+    queue_read(ADDR_STATUS, 32'h0, STATUS_CONTROL);
+    ahb_run;
+
+    // Strobe first sampled at the second edge, after a fresh core reset
+    assert_core_reset;
+    repeat (4) fabric_step;
+    check_status(STATUS_CORE_RESET, STATUS_CONTROL, "in the second core reset");
     open_frame(1);
-    frame_start = 1'b1;
-    repeat (3) fabric_step;
-    frame_start = 1'b0;
-    finish_frame("frame after core reset");
+    release_core_with_strobe(2);
+    finish_frame("frame strobed at the second fabric edge out of core reset");
     check_status(32'h0, STATUS_CONTROL, "after the frame that followed core reset");
 
     // Core reset clears the held set, so a stale start then has no tiles.
@@ -1568,7 +1658,7 @@ module lens_warper_tb;
       "distortion": begin
         store_mode = STORE_RANDOM;
         store_ready_percent = 70;
-        run_sequence("distortion_a", "distortion_b", "");
+        run_sequence("distortion_a", "distortion_b", "saturation");
       end
       "late_fetch": begin
         store_mode = STORE_LATE;
