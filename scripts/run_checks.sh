@@ -28,7 +28,7 @@ step() {
 
 step model-self-checks make model-check
 step cases-current make cases-check
-step signoff-function signoff run signoff/lens_warper.toml --only lock,design,bench --out build/signoff/ci-function
+step signoff-function signoff run signoff/lens_warper.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step newton-loop make newton-loop
 step reset-xcheck make reset-xcheck
 step flow-to-global-place make ci-flow

@@ -64,7 +64,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model self-checks, cases up to date, sign-off's lock, design and bench checks, the Newton loop, the four-state reset, the flow through global placement with its checks, equivalence, the early sign-off and the floorplan targets (`.ci/run` calls it) |
+| `make test` | the landing checks: model self-checks, cases up to date, sign-off's lock, design, bench, coverage and mutant checks, the Newton loop, the four-state reset, the flow through global placement with its checks, equivalence, the early sign-off and the floorplan targets (`.ci/run` calls it) |
 | `make signoff` | the layout from RTL to the ECO, views and picture, the project's own checks, then the sign-off command whole |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make cases` | the testbench cases from the reference model |
