@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 BUILD     ?= build
 

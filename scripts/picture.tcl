@@ -6,7 +6,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(DEF_FILE)
 
-# Whole die with macros, the cells' placement density and the top supply mesh. Signal wires,
+# Whole die with macros and the top supply mesh. Signal wires,
 # rails and the lower straps would hide the cells, so only M8 and M9 are drawn.
 gui::show [format {
   gui::set_display_controls "Nets/Signal" visible false
@@ -15,6 +15,5 @@ gui::show [format {
   foreach layer {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6 V7} {
     gui::set_display_controls "Layers/$layer" visible false
   }
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width %d %s
 } $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)] false
