@@ -720,6 +720,61 @@ The clock enters at the west and runs along the strip's centre line. The
 active coefficient registers and the per-pixel weight registers are cloned
 after global placement, one copy per cluster of loads.
 
+The floorplan script derives the outline from the synthesized cell and macro
+areas at 54% utilization in a 4:1 strip. For the RTL of this release it gives
+a core of 501.98 x 125.28 um (62,889 um2) inside a die of 506.30 x 129.60 um
+(65,617 um2). The next table gives the local cell density of each region of
+the placed design, read by ``scripts/region_density.tcl`` from the placement
+of commit 3d5aaa1.
+
+.. list-table:: Local density of the placed regions
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Area (um2)
+     - Cells (um2)
+     - Density
+   * - West logic
+     - 13,348
+     - 3,120
+     - 23.4%
+   * - Coordinate-buffer channel
+     - 1,009
+     - 355
+     - 35.1%
+   * - North band over the coordinate buffer
+     - 894
+     - 437
+     - 48.8%
+   * - South band under the coordinate buffer
+     - 982
+     - 633
+     - 64.4%
+   * - Bank-pair channels 0 to 3
+     - 1,221 each
+     - 496, 341, 276, 175
+     - 40.6%, 27.9%, 22.6%, 14.4%
+   * - North bands of bank pairs 0 to 3
+     - 1,595 each
+     - 1,084, 744, 66, 2
+     - 67.9%, 46.6%, 4.1%, 0.1%
+   * - South bands of bank pairs 0 to 3
+     - 1,751 each
+     - 476, 346, 1,092, 199
+     - 27.2%, 19.8%, 62.4%, 11.4%
+   * - East end
+     - 1,226
+     - 0
+     - 0%
+
+The coordinate-buffer channel holds its ring control at 35%, so the 12 um
+channel is wide enough. The placer leaves the western half of the west logic
+region almost empty and spreads the Newton step into the north bands over the
+coordinate buffer and bank pairs 0 and 1, where its paths to the source map
+and the ring are short. The block meets timing with that placement, so no
+fence was added.
+
 10 Verification
 ===============
 
