@@ -56,3 +56,23 @@ fix and the lines it rests on.
      - 0
      - 11,010
      - r03_first_signoff.rst
+   * - r04
+     - 3d5aaa1
+     - ECO on routed layout
+     - +32.3
+     - 0
+     - not read
+     - 0
+     - not read
+     - 11,109
+     - r04_stage_balance.rst
+   * - r05
+     - 83f6f53
+     - whole sign-off
+     - +37.6
+     - 0
+     - +31.2 / +10.8
+     - 0
+     - 0
+     - 11,109
+     - r05_signoff_pass.rst
