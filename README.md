@@ -11,43 +11,46 @@ ASAP7 block with ten SRAM macros. The specification is `doc/plan.rst` and
 
 ![Layout, cells coloured by unit](doc/figures/layout.png)
 
-The picture shows the final layout of commit c8ce225: the Newton step
+The picture shows the final layout of commit 83f6f53: the Newton step
 (orange) at the west and over the north band, the coordinate SRAMs and the
 four bank pairs of the source cache in one row, the filter rows (blue) in the
 channels and the south band. It is drawn by `scripts/picture_units.py`.
 
 ## Status
 
-The block is **not signed off**. The figures below come from the whole
-sign-off run r03 on the layout of commit c8ce225 (`runs/r03_first_signoff.rst`)
-and from the project's own checks on that layout. That run ended `SIGNOFF
-FAIL` with 25 checks passed. Its failures in `crossings`, `sdc` and `record`
-were fixed in the configuration and RTL after it, and its `gatesim` failure
-came from case files changed during the run. Open items stand in
-`signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** (28 checks) on the layout of
+commit 83f6f53, in run r05 (`runs/r05_signoff_pass.rst`). The block is still
+**not signed off**, because one target that the project's own scripts measure
+is missed: the routed worst slacks of the Newton and filter pipeline stages
+spread over 403.8 ps against 150 ps. The placed cell count also stands well
+above the requirements' estimate, and the clock is built by the tree builder
+rather than as a trunk. These items stand in `signoff/pending` with their
+figures and causes. All figures below come from r05 and from the project's own
+checks on the same layout.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0 | +34.5 ps | r03, slack |
-| Hold at SS / FF | >= 0 | +30.8 / +9.7 ps | r03, slack |
-| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0000 | r03, bench |
+| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0 | +37.6 ps | r05, slack |
+| Hold at SS / FF | >= 0 | +31.2 / +10.8 ps | r05, slack |
+| Shift mode, setup at SS / hold at FF | >= 0 | +3,303 / +10.8 ps | r05, slack |
+| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0000 | r05, bench |
 | Newton loop, guess in to solution back | <= 64 cycles | 31 | `make newton-loop` |
-| SLVT share of cells | <= 25% | 16.5% | `make checks`, r02 |
-| Static IR drop per rail | <= 3% | 1.32% | r03, ir |
-| Stage slack spread, Newton and filter | <= 150 ps | 734 ps (open) | `make checks`, r02 |
-| Clones of coefficient and weight registers | report | 35 copies of 23 registers, largest fanout 43 to 13 | r02 |
-| Placed cells (estimate) | about 52,000 | 74,025 (59,010 synthesized) | r03, r02 |
+| SLVT share of cells | <= 25% | 15.3% | `make checks` |
+| Static IR drop per rail | <= 3% | 1.13% (estimate) | r05, ir |
+| Stage slack spread, Newton and filter | <= 150 ps | **403.8 ps (missed)** | `make checks` |
+| Clones of coefficient and weight registers | report | 69 copies of 21 registers, largest fanout left 14 | `make checks` |
+| Placed cells (estimate) | about 52,000 | **74,821** (59,190 synthesized) | r05, placement |
 | Starting utilization, 4:1 strip | 54% | 53.98%, core 502.0 x 125.3 um | `make check-floorplan` |
-| Final utilization | | 57.8% | r03, placement |
-| Routing layers | signals M1 to M7 | M2 to M7 used, nothing above M7 | r03, routing |
-| DRC beyond a stock block, LVS | 0, pass | 0, pass | r03, drc, lvs |
-| Router violations, antennas | 0 | 0, no rules in the kit | r03 |
-| Clock latency and skew, clk_core (SS) | | 324 ps, 36.6 ps | r03, clocks |
-| Port registers against the mean arrival | | 12.9 ps | r03, clocks |
-| Power, workload at TT | | 111.7 mW (84.0 mW SRAM, estimate) | r03, power |
-| Coverage, lines / branches | >= 90% | 99.2% / 97.9% | r03, coverage |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 100% | r03, mutants |
-| Scan chains | every chain shifts | 20 chains of 567 to 830 flops | `make scan-shift` |
+| Final utilization | | 58.0% | r05, placement |
+| Routing layers | signals M1 to M7 | M2 to M7 used, nothing above M7 | r05, routing |
+| DRC beyond a stock block, LVS | 0, pass | 0, pass | r05, drc, lvs |
+| Router violations, antennas | 0 | 0, no rules in the kit | r05 |
+| Clock latency and skew, clk_core (SS) | | 332 ps, 27.9 ps | r05, clocks |
+| Port registers against the mean arrival | | 14.3 ps | r05, clocks |
+| Power, workload at TT | | 112.2 mW (84.0 mW SRAM, estimate) | r05, power |
+| Coverage, lines / branches | >= 90% | 99.6% / 99.4% | r05, coverage |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 90.0% | r05, mutants |
+| Scan chains | every chain shifts | 20 chains of 574 to 830 flops | `make scan-shift` |
 | Four-state reset | no control output unknown | none, RTL and final netlist | `make reset-xcheck` |
 
 The SRAM views are typical-only abstracts, so every figure that rests on them
