@@ -251,4 +251,7 @@ puts $report "Largest fanout before: $largest_before"
 puts $report "Largest fanout left: $largest_left"
 close $report
 
+# Supply pins of the copies
+global_connect
+
 puts "Register clones: $copies_made copies of $cloned_registers registers, largest fanout $largest_before before and $largest_left left"
