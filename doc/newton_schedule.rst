@@ -58,19 +58,19 @@ when it is 1. The table lists the pipeline of one step.
      - ``fx``
      -
    * - 16
-     - ``det``, ``fy``
+     - ``det`` before saturation, ``fy``
      - ``J22 fx`` (``u_mult_fx``, even), ``J12 fx`` (``u_mult_fy``, even)
    * - 17
-     - ``A``, ``sigma``, singular test, ``lz``, ``Mn``
+     - saturation of ``det``, ``A``, ``sigma``, singular test, ``lz``
      - ``J12 fy`` (``u_mult_fx``, odd), ``J11 fy`` (``u_mult_fy``, odd)
    * - 18
-     - seed table read
+     - ``Mn``, seed table read
      -
    * - 19
-     - ``u``, ``v``
+     - ``u`` and ``v`` before saturation
      - ``m s`` (``u_mult_recip``, odd)
    * - 21
-     - ``t = 2 - e``, ``sigma u``, ``sigma v``
+     - saturation of ``u`` and ``v``, ``t = 2 - e``, ``sigma u``, ``sigma v``
      -
    * - 22
      -

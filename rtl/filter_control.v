@@ -129,34 +129,72 @@ module filter_control (
     .gated_clk (issue_clk)
   );
 
+  // Clamp limits of the incoming window: xs in 512 WL + 192 to 512 WL + 4160,
+  // ys in 64 (RT + 1) to 64 (RT + 61).
+  wire        [9:0]  win_word_high = {1'b0, win_word_lo} + 10'd8;
+  wire signed [13:0] win_row_top   = {win_row_lo[12], win_row_lo};
+  wire signed [13:0] win_row_low   = win_row_top + 14'sd1;
+  wire signed [13:0] win_row_high  = win_row_top + 14'sd61;
+
   reg         window_set_q;
   reg  [8:0]  window_word_q;
+  reg  [9:0]  window_word_high_q;
   reg  [12:0] window_row_q;
+  reg  [13:0] window_row_low_q;
+  reg  [13:0] window_row_high_q;
   reg         window_clip_x_q;
   reg         window_clip_y_q;
 
   always @(posedge window_clk) begin
-    window_set_q    <= win_set;
-    window_word_q   <= win_word_lo;
-    window_row_q    <= win_row_lo;
-    window_clip_x_q <= win_clip_x;
-    window_clip_y_q <= win_clip_y;
+    window_set_q       <= win_set;
+    window_word_q      <= win_word_lo;
+    window_word_high_q <= win_word_high;
+    window_row_q       <= win_row_lo;
+    window_row_low_q   <= win_row_low;
+    window_row_high_q  <= win_row_high;
+    window_clip_x_q    <= win_clip_x;
+    window_clip_y_q    <= win_clip_y;
   end
+
+  wire signed [19:0] x_low  = {2'b00, window_word_q, 9'd192};
+  wire signed [19:0] x_high = {1'b0, window_word_high_q, 9'd64};
+  wire signed [19:0] y_low  = {window_row_low_q, 6'd0};
+  wire signed [19:0] y_high = {window_row_high_q, 6'd0};
+
+  // The first pixel of a tile issues in the cycle its window is taken, so
+  // the clamp tests read the window ports then.
+  wire               issue_clip_x = window_take ? win_clip_x : window_clip_x_q;
+  wire               issue_clip_y = window_take ? win_clip_y : window_clip_y_q;
+  wire signed [19:0] issue_x_low  = window_take ? {2'b00, win_word_lo, 9'd192} : x_low;
+  wire signed [19:0] issue_x_high = window_take ? {1'b0, win_word_high, 9'd64} : x_high;
+  wire signed [19:0] issue_y_low  = window_take ? {win_row_low, 6'd0} : y_low;
+  wire signed [19:0] issue_y_high = window_take ? {win_row_high, 6'd0} : y_high;
+
+  wire signed [19:0] xs_value = {cb_xs[18], cb_xs};
+  wire signed [19:0] ys_value = {cb_ys[18], cb_ys};
 
   reg  [18:0] coord_xs_q;
   reg  [18:0] coord_ys_q;
+  reg         x_below_q;
+  reg         x_above_q;
+  reg         y_below_q;
+  reg         y_above_q;
   reg         coord_odd_q;
   reg         coord_last_q;
 
   always @(posedge issue_clk) begin
     coord_xs_q   <= cb_xs;
     coord_ys_q   <= cb_ys;
+    x_below_q    <= issue_clip_x & (xs_value < issue_x_low);
+    x_above_q    <= issue_clip_x & (xs_value > issue_x_high);
+    y_below_q    <= issue_clip_y & (ys_value < issue_y_low);
+    y_above_q    <= issue_clip_y & (ys_value > issue_y_high);
     coord_odd_q  <= pixel_count_q[4];
     coord_last_q <= tile_pixel_last;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: window clamp
+  // Stage 1: window clamp, indices and phases
   // --------------------------------------------------------------------------
 
   wire stage1_clk;
@@ -169,38 +207,41 @@ module filter_control (
     .gated_clk (stage1_clk)
   );
 
-  wire signed [19:0] xs_value   = {coord_xs_q[18], coord_xs_q};
-  wire signed [19:0] ys_value   = {coord_ys_q[18], coord_ys_q};
-  wire signed [19:0] word_start = {2'b00, window_word_q, 9'd0};
-  wire signed [19:0] x_low      = word_start + 20'sd192;
-  wire signed [19:0] x_high     = word_start + 20'sd4160;
-  wire signed [13:0] row_top    = {window_row_q[12], window_row_q};
-  wire signed [13:0] row_low    = row_top + 14'sd1;
-  wire signed [13:0] row_high   = row_top + 14'sd61;
-  wire signed [19:0] y_low      = {row_low, 6'd0};
-  wire signed [19:0] y_high     = {row_high, 6'd0};
+  wire [19:0] xs_limited = x_below_q ? x_low  :
+                           x_above_q ? x_high : {coord_xs_q[18], coord_xs_q};
+  wire [19:0] ys_limited = y_below_q ? y_low  :
+                           y_above_q ? y_high : {coord_ys_q[18], coord_ys_q};
 
-  wire [19:0] xs_limited = (window_clip_x_q && xs_value < x_low)  ? x_low  :
-                           (window_clip_x_q && xs_value > x_high) ? x_high : xs_value;
-  wire [19:0] ys_limited = (window_clip_y_q && ys_value < y_low)  ? y_low  :
-                           (window_clip_y_q && ys_value > y_high) ? y_high : ys_value;
+  // Chroma position rounds xs / 2 to even on a tie.
+  wire signed [19:0] chroma_sum      = xs_limited + {19'd0, xs_limited[1]};
+  wire        [18:0] chroma_position = chroma_sum[19:1];
+  wire signed [12:0] row_index       = ys_limited[18:6];
+  wire signed [12:0] row_offset      = row_index - window_row_q - 13'sd1;
 
-  reg  [18:0] clip_xs_q;
-  reg  [18:0] clip_ys_q;
+  reg  [12:0] index_x_q;
+  reg  [5:0]  phase_x_q;
+  reg  [12:0] index_c_q;
+  reg  [5:0]  phase_c_q;
+  reg  [5:0]  phase_y_q;
+  reg  [5:0]  row_base_q;
   reg         stage1_set_q;
   reg         stage1_odd_q;
   reg         stage1_last_q;
 
   always @(posedge stage1_clk) begin
-    clip_xs_q     <= xs_limited[18:0];
-    clip_ys_q     <= ys_limited[18:0];
+    index_x_q     <= xs_limited[18:6];
+    phase_x_q     <= xs_limited[5:0];
+    index_c_q     <= chroma_position[18:6];
+    phase_c_q     <= chroma_position[5:0];
+    phase_y_q     <= ys_limited[5:0];
+    row_base_q    <= row_offset[5:0];
     stage1_set_q  <= window_set_q;
     stage1_odd_q  <= coord_odd_q;
     stage1_last_q <= coord_last_q;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: indices and phases
+  // Stage 2: tap columns clamped to the plane
   // --------------------------------------------------------------------------
 
   wire stage2_clk;
@@ -211,49 +252,6 @@ module filter_control (
     .enable    (stage_valid_q[1]),
     .scan_en   (scan_en),
     .gated_clk (stage2_clk)
-  );
-
-  // Chroma position rounds xs / 2 to even on a tie.
-  wire signed [19:0] xs_clipped      = {clip_xs_q[18], clip_xs_q};
-  wire signed [19:0] chroma_sum      = xs_clipped + {19'd0, clip_xs_q[1]};
-  wire        [18:0] chroma_position = chroma_sum[19:1];
-  wire signed [12:0] row_index       = clip_ys_q[18:6];
-  wire signed [12:0] row_offset      = row_index - window_row_q - 13'sd1;
-
-  reg  [12:0] index_x_q;
-  reg  [5:0]  phase_x_q;
-  reg  [12:0] index_c_q;
-  reg  [5:0]  phase_c_q;
-  reg  [5:0]  phase_y_q;
-  reg  [5:0]  row_base_q;
-  reg         stage2_set_q;
-  reg         stage2_odd_q;
-  reg         stage2_last_q;
-
-  always @(posedge stage2_clk) begin
-    index_x_q     <= clip_xs_q[18:6];
-    phase_x_q     <= clip_xs_q[5:0];
-    index_c_q     <= chroma_position[18:6];
-    phase_c_q     <= chroma_position[5:0];
-    phase_y_q     <= clip_ys_q[5:0];
-    row_base_q    <= row_offset[5:0];
-    stage2_set_q  <= stage1_set_q;
-    stage2_odd_q  <= stage1_odd_q;
-    stage2_last_q <= stage1_last_q;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 3: tap columns clamped to the plane
-  // --------------------------------------------------------------------------
-
-  wire stage3_clk;
-
-  clock_gate u_stage3_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (stage_valid_q[2]),
-    .scan_en   (scan_en),
-    .gated_clk (stage3_clk)
   );
 
   // Width is a multiple of 8, so a clamped column lands on lane 0 or lane 7.
@@ -304,28 +302,28 @@ module filter_control (
                           (chroma_first >= chroma_limit) ? src_width[11:3] - 9'd1 :
                                                            chroma_first[10:2];
 
-  reg  [11:0] stage3_luma_lanes_q;
-  reg  [7:0]  stage3_chroma_pairs_q;
+  reg  [11:0] stage2_luma_lanes_q;
+  reg  [7:0]  stage2_chroma_pairs_q;
   reg  [8:0]  span_word_q;
-  reg  [5:0]  stage3_row_base_q;
-  reg  [5:0]  stage3_phase_x_q;
-  reg  [5:0]  stage3_phase_c_q;
-  reg  [5:0]  stage3_phase_y_q;
-  reg         stage3_set_q;
-  reg         stage3_odd_q;
-  reg         stage3_last_q;
+  reg  [5:0]  stage2_row_base_q;
+  reg  [5:0]  stage2_phase_x_q;
+  reg  [5:0]  stage2_phase_c_q;
+  reg  [5:0]  stage2_phase_y_q;
+  reg         stage2_set_q;
+  reg         stage2_odd_q;
+  reg         stage2_last_q;
 
-  always @(posedge stage3_clk) begin
-    stage3_luma_lanes_q   <= luma_lanes;
-    stage3_chroma_pairs_q <= chroma_pairs;
+  always @(posedge stage2_clk) begin
+    stage2_luma_lanes_q   <= luma_lanes;
+    stage2_chroma_pairs_q <= chroma_pairs;
     span_word_q           <= span_word;
-    stage3_row_base_q     <= row_base_q;
-    stage3_phase_x_q      <= phase_x_q;
-    stage3_phase_c_q      <= phase_c_q;
-    stage3_phase_y_q      <= phase_y_q;
-    stage3_set_q          <= stage2_set_q;
-    stage3_odd_q          <= stage2_odd_q;
-    stage3_last_q         <= stage2_last_q;
+    stage2_row_base_q     <= row_base_q;
+    stage2_phase_x_q      <= phase_x_q;
+    stage2_phase_c_q      <= phase_c_q;
+    stage2_phase_y_q      <= phase_y_q;
+    stage2_set_q          <= stage1_set_q;
+    stage2_odd_q          <= stage1_odd_q;
+    stage2_last_q         <= stage1_last_q;
   end
 
   // --------------------------------------------------------------------------
@@ -351,9 +349,11 @@ module filter_control (
     .gated_clk (word_clk)
   );
 
+  // No register stage sits between stage 2 and the reads. Stage 2 holds its
+  // values until the next pixel reaches it, two cycles after these loads.
   wire [8:0]  word_offset = span_word_q - window_word_q;
-  wire [3:0]  row_group   = stage3_row_base_q[5:2];
-  wire [1:0]  row_phase   = stage3_row_base_q[1:0];
+  wire [3:0]  row_group   = stage2_row_base_q[5:2];
+  wire [1:0]  row_phase   = stage2_row_base_q[1:0];
 
   // Bank b holds tap row (b - base) mod 4. Banks below the base phase wrap
   // into the next group of four window rows.
@@ -374,16 +374,16 @@ module filter_control (
   reg         read_set_q;
 
   always @(posedge stage4_clk) begin
-    stage4_luma_lanes_q   <= stage3_luma_lanes_q;
-    stage4_chroma_pairs_q <= stage3_chroma_pairs_q;
+    stage4_luma_lanes_q   <= stage2_luma_lanes_q;
+    stage4_chroma_pairs_q <= stage2_chroma_pairs_q;
     stage4_row_phase_q    <= row_phase;
-    stage4_phase_x_q      <= stage3_phase_x_q;
-    stage4_phase_c_q      <= stage3_phase_c_q;
-    stage4_phase_y_q      <= stage3_phase_y_q;
-    stage4_odd_q          <= stage3_odd_q;
-    stage4_last_q         <= stage3_last_q;
+    stage4_phase_x_q      <= stage2_phase_x_q;
+    stage4_phase_c_q      <= stage2_phase_c_q;
+    stage4_phase_y_q      <= stage2_phase_y_q;
+    stage4_odd_q          <= stage2_odd_q;
+    stage4_last_q         <= stage2_last_q;
     read_row_q            <= bank_rows;
-    read_set_q            <= stage3_set_q;
+    read_set_q            <= stage2_set_q;
   end
 
   // Low word first, then the next word when the span crosses into it.

@@ -121,15 +121,15 @@ module newton_core #(
   reg signed [23:0] j22_14, j22_16;
   reg signed [23:0] jj12_16;
   reg signed [23:0] fx_16, fy_17;
-  reg signed [23:0] det_17;
+  reg signed [24:0] det_17;
   reg               negative_18, negative_20;
   reg               singular_18, singular_20, singular_22, singular_24, singular_26, singular_28;
   reg               singular_29;
   reg [3:0]         shift_18, shift_20, shift_22, shift_24, shift_25, shift_27;
-  reg [23:0]        mn_18;
+  reg [23:0]        magnitude_18, mn_19;
   reg [16:0]        seed_19, seed_21;
   reg signed [23:0] j22fx_19, j12fx_19;
-  reg signed [23:0] u_20, v_20;
+  reg signed [24:0] u_20, v_20;
   reg signed [24:0] us_22, us_23, us_25;
   reg signed [24:0] vs_22, vs_23, vs_25;
   reg [20:0]        t_22;
@@ -434,7 +434,7 @@ module newton_core #(
     .load_sum     (valid[20] | valid[23]),
     .even_a       ({1'b0, t_22, 3'b000}),
     .even_b       ({1'b0, seed_21}),
-    .odd_a        ({1'b0, mn_18}),
+    .odd_a        ({1'b0, mn_19}),
     .odd_b        ({1'b0, seed_19}),
     .product      (recip_product)
   );
@@ -510,13 +510,17 @@ module newton_core #(
   wire signed [24:0] v_sum = fy_term - j12fx_19;
 
   // Reciprocal
-  wire [23:0] magnitude = det_17[23] ? -det_17 : det_17;
+  wire signed [23:0] det_limited = saturate_v(det_17);
+  wire [23:0] magnitude = det_limited[23] ? -det_limited : det_limited;
   wire [3:0]  magnitude_shift = leading_zeros(magnitude);
+  wire [23:0] magnitude_normal = magnitude_18 << shift_18;
   wire [16:0] seed;
   wire [20:0] correction = 21'd0 - recip_product[20:0];
+  wire signed [23:0] u_limited = saturate_v(u_20);
+  wire signed [23:0] v_limited = saturate_v(v_20);
 
   newton_seed_rom u_seed_rom (
-    .index (mn_18[22:16]),
+    .index (magnitude_normal[22:16]),
     .seed  (seed)
   );
 
@@ -649,7 +653,7 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[16]) begin
-    det_17 <= saturate_v(det_sum);
+    det_17 <= det_sum;
     fy_17 <= saturate_v(fy_sum);
     j12_17 <= j12_15;
     x_17 <= x_15;
@@ -658,14 +662,15 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[17]) begin
-    negative_18 <= det_17[23];
+    negative_18 <= det_17[24];
     singular_18 <= ~|magnitude[23:10];
     shift_18 <= magnitude_shift;
-    mn_18 <= magnitude << magnitude_shift;
+    magnitude_18 <= magnitude;
   end
 
   always @(posedge stage_clk[18]) begin
     seed_19 <= seed;
+    mn_19 <= magnitude_normal;
     j22fx_19 <= fx_term;
     j12fx_19 <= fy_term;
     x_19 <= x_17;
@@ -674,8 +679,8 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[19]) begin
-    u_20 <= saturate_v(u_sum);
-    v_20 <= saturate_v(v_sum);
+    u_20 <= u_sum;
+    v_20 <= v_sum;
     negative_20 <= negative_18;
     singular_20 <= singular_18;
     shift_20 <= shift_18;
@@ -691,8 +696,8 @@ module newton_core #(
   // u, v and the sign still hold at depth 21, because a pixel enters at most
   // every second cycle
   always @(posedge stage_clk[21]) begin
-    us_22 <= negative_20 ? -u_20 : u_20;
-    vs_22 <= negative_20 ? -v_20 : v_20;
+    us_22 <= negative_20 ? -u_limited : u_limited;
+    vs_22 <= negative_20 ? -v_limited : v_limited;
     t_22 <= correction;
     singular_22 <= singular_20;
     shift_22 <= shift_20;
