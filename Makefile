@@ -236,7 +236,7 @@ run-ci-flow:
 	rm -rf $(CI_RESULTS) $(CI_DIR)
 	mkdir -p $(CI_RESULTS) $(CI_DIR)
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CI_RESULTS)/
-	$(FLOW) FLOW_VARIANT=ci do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW) FLOW_VARIANT=ci CLONE_REGISTERS=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	DESIGN_DB=$(CI_RESULTS)/3_3_place_gp.odb SDC_FILE=$(FUNC_SDC) CHECK_DIR=$(CI_DIR) \
 	  $(ROUTER) scripts/check_ci.tcl 2>&1 | tee $(CI_DIR)/check.log
 
