@@ -721,11 +721,11 @@ active coefficient registers and the per-pixel weight registers are cloned
 after global placement, one copy per cluster of loads.
 
 The floorplan script derives the outline from the synthesized cell and macro
-areas at 54% utilization in a 4:1 strip. For the RTL of this release it gives
-a core of 501.98 x 125.28 um (62,889 um2) inside a die of 506.30 x 129.60 um
-(65,617 um2). The next table gives the local cell density of each region of
-the placed design, read by ``scripts/region_density.tcl`` from the placement
-of commit 3d5aaa1.
+areas at 54% utilization in a 4:1 strip. For the frozen RTL (commit 636ee61)
+it gives a core of 502.416 x 125.280 um (62,943 um2) inside a die of
+506.736 x 129.600 um (65,673 um2). The next table gives the local cell
+density of each region of the placed design, read by
+``scripts/region_density.tcl`` from the placement of that commit.
 
 .. list-table:: Local density of the placed regions
    :header-rows: 1
@@ -736,39 +736,39 @@ of commit 3d5aaa1.
      - Cells (um2)
      - Density
    * - West logic
-     - 13,348
-     - 3,120
-     - 23.4%
+     - 13,402
+     - 2,854
+     - 21.3%
    * - Coordinate-buffer channel
      - 1,009
-     - 355
-     - 35.1%
+     - 466
+     - 46.2%
    * - North band over the coordinate buffer
      - 894
-     - 437
-     - 48.8%
+     - 531
+     - 59.4%
    * - South band under the coordinate buffer
      - 982
-     - 633
-     - 64.4%
+     - 681
+     - 69.4%
    * - Bank-pair channels 0 to 3
      - 1,221 each
-     - 496, 341, 276, 175
-     - 40.6%, 27.9%, 22.6%, 14.4%
+     - 637, 230, 260, 165
+     - 52.1%, 18.8%, 21.3%, 13.5%
    * - North bands of bank pairs 0 to 3
      - 1,595 each
-     - 1,084, 744, 66, 2
-     - 67.9%, 46.6%, 4.1%, 0.1%
+     - 981, 607, 84, 2
+     - 61.5%, 38.1%, 5.3%, 0.1%
    * - South bands of bank pairs 0 to 3
      - 1,751 each
-     - 476, 346, 1,092, 199
-     - 27.2%, 19.8%, 62.4%, 11.4%
+     - 708, 473, 994, 243
+     - 40.5%, 27.0%, 56.8%, 13.9%
    * - East end
      - 1,226
      - 0
      - 0%
 
-The coordinate-buffer channel holds its ring control at 35%, so the 12 um
+The coordinate-buffer channel holds its ring control at 46%, so the 12 um
 channel is wide enough. The placer leaves the western half of the west logic
 region almost empty and spreads the Newton step into the north bands over the
 coordinate buffer and bank pairs 0 and 1, where its paths to the source map

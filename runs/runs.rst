@@ -76,3 +76,23 @@ fix and the lines it rests on.
      - 0
      - 11,109
      - r05_signoff_pass.rst
+   * - r06
+     - 636ee61
+     - ECO on routed layout
+     - +20.5
+     - 0
+     - not read
+     - 0
+     - not read
+     - 11,158
+     - r06_stage_balance_third.rst
+   * - r07
+     - 636ee61
+     - whole sign-off
+     - +28.4
+     - 0
+     - +24.5 / +9.7
+     - 0
+     - 0
+     - 11,158
+     - r07_frozen_signoff.rst

@@ -11,51 +11,61 @@ ASAP7 block with ten SRAM macros. The specification is `doc/plan.rst` and
 
 ![Layout, cells coloured by unit](doc/figures/layout.png)
 
-The picture shows the final layout of commit 83f6f53: the Newton step
+The picture shows the final layout of commit 636ee61: the Newton step
 (orange) at the west and over the north band, the coordinate SRAMs and the
 four bank pairs of the source cache in one row, the filter rows (blue) in the
 channels and the south band. It is drawn by `scripts/picture_units.py`.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** (28 checks) on the layout of
-commit 83f6f53, in run r05 (`runs/r05_signoff_pass.rst`). The block is still
-**not signed off**, because one target that the project's own scripts measure
-is missed: the routed worst slacks of the Newton and filter pipeline stages
-spread over 403.8 ps against 150 ps. The placed cell count also stands well
+The RTL is frozen at commit 636ee61 (`runs/r07_frozen_signoff.rst`). At 54%
+starting utilization in a 4:1 strip its synthesized area gives a core of
+502.416 x 125.280 um (62,943 um2) and a die of 506.736 x 129.600 um
+(65,673 um2).
+
+The sign-off command gives **SIGNOFF PASS** (28 checks) on the layout of that
+commit, in run r07. The block is still **not signed off**, because one target
+that the project's own scripts measure is missed after three attempts: the
+routed worst slacks of the Newton and filter pipeline stages spread over
+254.4 ps against 150 ps (`runs/r04_stage_balance.rst`,
+`runs/r06_stage_balance_third.rst`). The placed cell count also stands well
 above the requirements' estimate, and the clock is built by the tree builder
 rather than as a trunk. These items stand in `signoff/pending` with their
-figures and causes. All figures below come from r05 and from the project's own
-checks on the same layout.
+figures and causes, as does a locked limit (cells = 104000) that misstates
+the requirements' 52,000. All figures below come from r07 and from the
+project's own checks on the same layout.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0 | +37.6 ps | r05, slack |
-| Hold at SS / FF | >= 0 | +31.2 / +10.8 ps | r05, slack |
-| Shift mode, setup at SS / hold at FF | >= 0 | +3,303 / +10.8 ps | r05, slack |
-| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0000 | r05, bench |
+| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0 | +28.4 ps | r07, slack |
+| Hold at SS / FF | >= 0 | +24.5 / +9.7 ps | r07, slack |
+| Shift mode, setup at SS / hold at FF | >= 0 | +3,305 / +9.7 ps | r07, slack |
+| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0000 | r07, bench |
 | Newton loop, guess in to solution back | <= 64 cycles | 31 | `make newton-loop` |
-| SLVT share of cells | <= 25% | 15.3% | `make checks` |
-| Static IR drop per rail | <= 3% | 1.13% (estimate) | r05, ir |
-| Stage slack spread, Newton and filter | <= 150 ps | **403.8 ps (missed)** | `make checks` |
-| Clones of coefficient and weight registers | report | 69 copies of 21 registers, largest fanout left 14 | `make checks` |
-| Placed cells (estimate) | about 52,000 | **74,821** (59,190 synthesized) | r05, placement |
-| Starting utilization, 4:1 strip | 54% | 53.98%, core 502.0 x 125.3 um | `make check-floorplan` |
-| Final utilization | | 58.0% | r05, placement |
-| Routing layers | signals M1 to M7 | M2 to M7 used, nothing above M7 | r05, routing |
-| DRC beyond a stock block, LVS | 0, pass | 0, pass | r05, drc, lvs |
-| Router violations, antennas | 0 | 0, no rules in the kit | r05 |
-| Clock latency and skew, clk_core (SS) | | 332 ps, 27.9 ps | r05, clocks |
-| Port registers against the mean arrival | | 14.3 ps | r05, clocks |
-| Power, workload at TT | | 112.2 mW (84.0 mW SRAM, estimate) | r05, power |
-| Coverage, lines / branches | >= 90% | 99.6% / 99.4% | r05, coverage |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 90.0% | r05, mutants |
+| SLVT share of cells | <= 25% | 13.2% | `make checks` |
+| Static IR drop per rail | <= 3% | 1.37% (estimate) | r07, ir |
+| Stage slack spread, Newton and filter | <= 150 ps | **254.4 ps (missed)** | `make checks` |
+| Clones of coefficient and weight registers | report | 123 copies of 37 registers, largest fanout 46 before, 12 left | `make checks` |
+| Placed cells (estimate) | about 52,000 | **75,221** (59,474 synthesized) | r07, placement |
+| Starting utilization, 4:1 strip | 54% | 53.98%, core 502.4 x 125.3 um | `make check-floorplan` |
+| Final utilization | | 58.0% | r07, placement |
+| Routing layers | signals M1 to M7 | M2 to M7 used, nothing above M7 | r07, routing |
+| DRC beyond a stock block, LVS | 0, pass | 0, pass | r07, drc, lvs |
+| Router violations, antennas | 0 | 0, no rules in the kit | r07 |
+| Clock latency and skew, clk_core (SS) | | 339 ps, 24.9 ps | r07, clocks |
+| Port registers against the mean arrival | | 13.7 ps | r07, clocks |
+| Power, workload at TT | | 112.0 mW (84.0 mW SRAM, estimate) | r07, power |
+| Coverage, lines / branches | >= 90% | 99.6% / 99.4% | r07, coverage |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 90.0% | r07, mutants |
 | Scan chains | every chain shifts | 20 chains of 574 to 830 flops | `make scan-shift` |
 | Four-state reset | no control output unknown | none, RTL and final netlist | `make reset-xcheck` |
 
 The SRAM views are typical-only abstracts, so every figure that rests on them
 (SRAM timing, SRAM power, IR drop) is an estimate. Flat timing across a
-hierarchy does not apply: the block is flat.
+hierarchy does not apply: the block is flat. The equivalence proof in CI runs
+on a flow variant without register cloning, because the equivalence tool
+pairs no register copies; the sign-off command's equiv and rtl checks prove
+the cloned final netlist.
 
 ## Building and testing
 
