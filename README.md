@@ -65,7 +65,9 @@ The SRAM views are typical-only abstracts, so every figure that rests on them
 hierarchy does not apply: the block is flat. The equivalence proof in CI runs
 on a flow variant without register cloning, because the equivalence tool
 pairs no register copies; the sign-off command's equiv and rtl checks prove
-the cloned final netlist.
+the cloned final netlist. The constraints set no slew limit on clock paths,
+so no clock-slew check of the project's own applies; the sign-off command's
+clocks check holds the clock-pin slew (24.9 ps at TT against 60 ps).
 
 ## Building and testing
 
