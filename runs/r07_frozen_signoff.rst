@@ -100,3 +100,10 @@ The project's own checks on the same layout:
 
 CI passed in a fresh clone with an empty HOME (9 steps, about 10 minutes on
 seven cores).
+
+``make signoff`` was then run in a fresh clone of commit 58d0b4a. It rebuilt
+the layout from the RTL in 193 s with the same figures (SLVT 13.15%, 123
+clones, stage slack spread 254.4 ps), ran the project's own checks, and ran
+the sign-off command whole, which gave ``SIGNOFF PASS lens_warper: 29
+passed``, the record check among them. The run ended ``7 passed, 1 failed``,
+the failure being the stage-slack check.

@@ -33,7 +33,10 @@ above the requirements' estimate, and the clock is built by the tree builder
 rather than as a trunk. These items stand in `signoff/pending` with their
 figures and causes, as does a locked limit (cells = 104000) that misstates
 the requirements' 52,000. All figures below come from r07 and from the
-project's own checks on the same layout.
+project's own checks on the same layout. `make signoff` in a fresh clone
+rebuilt that layout with the same figures and gave SIGNOFF PASS again (29
+checks, the record check among them), with only the stage-slack check
+failing.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
