@@ -87,3 +87,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 4.0
+
+# Outline at RTL freeze: 54% starting utilization in a 4:1 strip
+
+[[goal]]
+figure = "die_area_um2"
+max = 65673
