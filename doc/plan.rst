@@ -433,12 +433,27 @@ are given in the table below.
 
 .. include:: newton_schedule.rst
 
-For timing balance, a stage is the set of datapath registers that capture
-the logic of one step of the Newton pipeline or the filter. A register
-whose data input is reached through buffers and inverters alone only delays
-a value and is not a stage, and neither is a control register (valid, count,
-select, window field or cache address). The routed worst setup slacks of all
-stages must lie within 150 ps of each other at the slow corner.
+For timing balance, a stage is the set of registers of the Newton step and
+the filter path (``u_newton_step`` and ``u_filter_path``) that load at one
+pipeline depth. A register's depth is the cycle of the schedule in which it
+loads, read from its load condition, which is the enable of its clock gate or,
+on the free clock, its data input. Newton depths count from the cycle in which
+``seq_valid`` pops the guess, so ``start_q`` marks depth 1 and bit k of the
+valid chain ``valid_q`` marks depth k. Filter depths count from the issue
+cycle, so bit k of ``stage_valid_q`` marks depth k + 1. A condition that holds
+a chain bit or an issue source (the sequencer for the Newton step, the
+coordinate buffer and fetch engine for the filter) takes those depths. A
+condition that holds neither takes the depths of the free-clock registers of
+the unit in it, one cycle after their own loads. A register that loads at two
+depths, such as a shared multiplier's partial products, belongs to both.
+
+Every register that captures logic is measured, whatever its name. A register
+whose data input repeats another register, a port or a tie through buffers and
+inverters, alone or gated by the synchronous reset, only delays a value and
+belongs to no stage. A stage's worst slack is the minimum routed setup slack
+at the slow corner over its registers, and the worst slacks of all stages
+must lie within 150 ps of each other. ``scripts/stage_slack.tcl`` measures
+this and writes the stage table.
 
 6 Units
 =======

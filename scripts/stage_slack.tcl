@@ -1,4 +1,10 @@
-# Run in sta: LIB_FILES, NETLIST, SPEF_FILE, SDC_FILE and SPREAD_LIMIT (ps) come from the environment
+# ============================================================================
+# stage_slack.tcl
+# Worst setup slack of each pipeline depth
+# ============================================================================
+
+# Run in sta with LIB_FILES, NETLIST, SPEF_FILE, SDC_FILE, SPREAD_LIMIT (ps) and
+# STAGE_TABLE (CSV out) from the environment. EXTRA_SDC is read last when set.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -7,26 +13,44 @@ link_design lens_warper
 read_spef $::env(SPEF_FILE)
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
-# A stage is the set of datapath registers that capture the logic of one
-# pipeline step. A register whose data input is reached from a register or
-# port through buffers and inverters alone only delays a value, and is left
-# out. Control registers of the filter are left out by name: valids, counts,
-# credits, gaps, open flags, enables, loads, releases, slots, planes, odd and
-# last flags, set and compute tags, window fields, signs (negative), lane and
-# pair selects and cache addresses (read_*, span_word, row_phase).
-set control_pattern {(^|_)(valid|count|credit|gap|open|enable|load|release|slot|plane|odd|last|set|compute|negative|lanes?|pairs?|row_phase)$|^window_|^read_|^span_word$}
+# Valid chains of the schedule
+# A chain bit is high in the depth given here. Newton depths count from the
+# cycle in which seq_valid pops the guess, filter depths from the issue cycle.
+set chains {
+  {newton {^u_newton_step\.u_core\.valid_q\[([0-9]+)\]} 0}
+  {newton {^u_newton_step\.start_q()$} 1}
+  {filter {^u_filter_path\.u_filter_control\.stage_valid_q\[([0-9]+)\]} 1}
+}
 
-# Steps of the filter that load the same logic under separate gates
-set step_alias {
-  {filter_row cr} tap
-  {filter_control luma_weight} weight
-  {filter_control chroma_weight} weight
-  {filter_column luma} result
-  {filter_column key} result
-  {filter_column cr} result
-  {filter_column pixel} result
+# Sources of the issue cycle, depth 0
+set issue_sources {
+  {newton {^u_tile_sequencer\.}}
+  {filter {^u_coord_buffer\.|^u_fetch_engine\.}}
+}
+
+proc base_name {name} {
+  regsub {\$.*$} $name {} name
+  return $name
+}
+
+proc register_name {name} {
+  regsub {\[[0-9]+\]$} $name {} name
+  return $name
+}
+
+proc unit_of {name} {
+  if {[string match u_newton_step.* $name]} {
+    return newton
+  }
+  if {[string match u_filter_path.* $name]} {
+    return filter
+  }
+  return ""
 }
 
 set registers [dict create]
@@ -46,30 +70,56 @@ proc is_buffer {cell} {
   return [regexp {^(BUF|INV|HB[0-9])} [get_property $cell ref_name]]
 }
 
-# True when the data input only repeats another register or a port
-proc is_copy {data_pin} {
-  global registers
-  set pin $data_pin
+# Cell that drives a pin through buffers and inverters, or nothing for a port
+proc source_of {pin} {
   while {1} {
     set driver [driver_of $pin]
     if {$driver eq ""} {
-      return 1
+      return ""
     }
     set cell [get_cells -of_objects $driver]
-    if {[dict exists $registers [get_full_name $cell]]} {
-      return 1
-    }
-    if {[regexp {^TIE} [get_property $cell ref_name]]} {
-      return 1
-    }
     if {![is_buffer $cell]} {
-      return 0
+      return $cell
     }
     set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
 }
 
-# Clock gate that drives a register, through the clock tree buffers
+proc is_held_value {cell} {
+  global registers
+  return [expr {$cell eq "" || [dict exists $registers [get_full_name $cell]]
+                || [regexp {^TIE} [get_property $cell ref_name]]}]
+}
+
+proc is_reset {cell} {
+  return [expr {$cell ne "" && [regexp {reset[a-z_]*sync\.stage2} [get_full_name $cell]]}]
+}
+
+# True when the data input only repeats another register, a port or a tie,
+# alone or qualified by the synchronous reset
+proc is_copy {data_pin} {
+  set cell [source_of $data_pin]
+  if {[is_held_value $cell]} {
+    return 1
+  }
+  if {![regexp {^(AND2|NAND2|OR2|NOR2)x} [get_property $cell ref_name]]} {
+    return 0
+  }
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set resets 0
+  set values 0
+  foreach input $inputs {
+    set source [source_of $input]
+    if {[is_reset $source]} {
+      incr resets
+    } elseif {[is_held_value $source]} {
+      incr values
+    }
+  }
+  return [expr {$resets == 1 && $values == 1}]
+}
+
+# Clock gate of a register, through the clock tree buffers
 proc gate_of {clock_pin} {
   set pin $clock_pin
   while {1} {
@@ -88,113 +138,169 @@ proc gate_of {clock_pin} {
   }
 }
 
-# Depths at which a multiplier register loads, from the valid bits of its gate
-set gate_depths [dict create]
-proc load_depths {gate} {
-  global gate_depths
-  set name [get_full_name $gate]
-  if {![dict exists $gate_depths $name]} {
-    set depths {}
-    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    foreach start [get_fanin -to $enable -flat -startpoints_only -only_cells] {
-      set start_name [get_full_name $start]
-      if {[regexp {valid_q\[([0-9]+)\]} $start_name -> depth]} {
-        lappend depths [format %02d $depth]
-      } elseif {[regexp {\.start_q} $start_name]} {
-        lappend depths 01
-      }
-    }
-    dict set gate_depths $name [join [lsort $depths] +]
-  }
-  return [dict get $gate_depths $name]
+proc data_pin_of {cell} {
+  return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
 }
 
-# Stage of a register, or nothing for copies, control and other units
-proc stage_of {cell data_pin clock_pin} {
-  global control_pattern step_alias
-  regsub {\$.*$} [get_full_name $cell] {} base
-  regsub {\[[0-9]+\]$} $base {} base
-  set path [split $base .]
-  set leaf [lindex $path end]
-  set top [lindex $path 0]
-  if {$top ne "u_newton_step" && $top ne "u_filter_path"} {
-    return ""
+proc clock_pin_of {cell} {
+  return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+}
+
+# Depth of a chain bit, or nothing
+proc chain_depth {unit name} {
+  global chains
+  foreach chain $chains {
+    lassign $chain chain_unit pattern offset
+    if {$chain_unit eq $unit && [regexp $pattern $name -> index]} {
+      if {$index eq ""} {
+        return $offset
+      }
+      return [expr {[scan $index %d] + $offset}]
+    }
+  }
+  return ""
+}
+
+proc is_issue_source {unit name} {
+  global issue_sources
+  foreach source $issue_sources {
+    lassign $source source_unit pattern
+    if {$source_unit eq $unit && [regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Depths at which a register loads, read from its load condition: the enable
+# of its clock gate, or its data input on the free clock. Chain bits and issue
+# sources in the condition decide. Only without either do the free-clock
+# registers of the unit in it count, each one depth after its own loads, since
+# stall and credit state would otherwise add depths that no data sees.
+set load_cache [dict create]
+set open_loads [dict create]
+proc load_depths {unit cell} {
+  global load_cache open_loads
+  set gate [gate_of [clock_pin_of $cell]]
+  if {$gate ne ""} {
+    set key [get_full_name $gate]
+    set to [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  } else {
+    set key [get_full_name $cell]
+    set to [data_pin_of $cell]
+  }
+  if {[dict exists $load_cache $key]} {
+    return [dict get $load_cache $key]
+  }
+  if {[dict exists $open_loads $key]} {
+    return {}
+  }
+  dict set open_loads $key 1
+
+  set depths {}
+  set held {}
+  foreach start [get_fanin -to $to -flat -startpoints_only -only_cells] {
+    set name [base_name [get_full_name $start]]
+    if {[register_name $name] eq [register_name [base_name [get_full_name $cell]]]} {
+      continue
+    }
+    set depth [chain_depth $unit $name]
+    if {$depth ne ""} {
+      lappend depths $depth
+    } elseif {[is_issue_source $unit $name]} {
+      lappend depths 0
+    } elseif {[unit_of $name] eq $unit && [gate_of [clock_pin_of $start]] eq ""} {
+      lappend held $start
+    }
+  }
+  if {$depths eq ""} {
+    foreach start $held {
+      foreach depth [load_depths $unit $start] {
+        lappend depths [expr {$depth + 1}]
+      }
+    }
+  }
+
+  set depths [lsort -integer -unique $depths]
+  dict unset open_loads $key
+  dict set load_cache $key $depths
+  return $depths
+}
+
+# Stages
+set worst [dict create]
+set endpoint [dict create]
+set count [dict create]
+set unscheduled {}
+set measured 0
+set copies 0
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  set unit [unit_of $name]
+  if {$unit eq ""} {
+    continue
+  }
+  set data_pin [data_pin_of $cell]
+  if {[llength $data_pin] != 1 || [llength [clock_pin_of $cell]] != 1} {
+    continue
   }
   if {[is_copy $data_pin]} {
-    return ""
-  }
-
-  # Newton: registers named _N capture the logic of depth N - 1
-  if {$top eq "u_newton_step"} {
-    set unit [lindex $path end-1]
-    if {[string match u_mult_* $unit]} {
-      if {$leaf eq "select_odd"} {
-        return ""
-      }
-      set kind [expr {[string match partial* $leaf] ? "partial" : "sum"}]
-      set gate [gate_of $clock_pin]
-      if {$gate eq ""} {
-        return ""
-      }
-      return "newton [load_depths $gate] $unit $kind"
-    }
-    if {[regexp {_([0-9]+)$} $leaf -> depth]} {
-      return [format "newton %02d" [expr {[scan $depth %d] - 1}]]
-    }
-    return ""
-  }
-
-  # Filter: the step is the clock gate of the register
-  if {[llength $path] < 3 || ![regexp {^u_(filter_[a-z]+)} [lindex $path 1] -> kind]} {
-    return ""
-  }
-  regsub {_q$} $leaf {} leaf
-  if {[regexp $control_pattern $leaf]} {
-    return ""
-  }
-  set gate [gate_of $clock_pin]
-  if {$gate eq "" || ![regexp {\.u_([a-z0-9_]+)_gate\.} [get_full_name $gate] -> step]} {
-    return ""
-  }
-  if {[dict exists $step_alias [list $kind $step]]} {
-    set step [dict get $step_alias [list $kind $step]]
-  }
-  return "$kind $step"
-}
-
-set worst [dict create]
-set count [dict create]
-foreach cell [all_registers -cells] {
-  set data_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-  if {[llength $data_pin] != 1 || [llength $clock_pin] != 1} {
+    incr copies
     continue
   }
-  set stage [stage_of $cell $data_pin $clock_pin]
-  if {$stage eq ""} {
-    continue
-  }
-  dict incr count $stage
+  incr measured
   set slack [get_property $data_pin slack_max]
   if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    puts "FAIL no setup slack at $name"
+    exit 1
+  }
+  set depths [load_depths $unit $cell]
+  if {$depths eq ""} {
+    lappend unscheduled [list $name $slack]
     continue
   }
-  if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
-    dict set worst $stage $slack
+  foreach depth $depths {
+    set stage [format "%s %02d" $unit $depth]
+    dict incr count $stage
+    if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
+      dict set worst $stage $slack
+      dict set endpoint $stage [base_name $name]
+    }
   }
 }
 
-puts [format "  %-40s %8s %9s" stage slack registers]
-foreach stage [lsort [dict keys $count]] {
-  set slack [expr {[dict exists $worst $stage] ? [format "%8.1f" [dict get $worst $stage]] : "       -"}]
-  puts [format "  %-40s %s ps %6d" $stage $slack [dict get $count $stage]]
+if {[dict size $worst] == 0} {
+  puts "FAIL no stage found"
+  exit 1
+}
+
+set table [open $::env(STAGE_TABLE) w]
+puts $table "unit,depth,registers,worst_slack_ps,endpoint"
+puts [format "  %-10s %9s %9s  %s" stage slack registers endpoint]
+foreach stage [lsort [dict keys $worst]] {
+  lassign $stage unit depth
+  set slack [dict get $worst $stage]
+  puts [format "  %-10s %6.1f ps %9d  %s" $stage $slack [dict get $count $stage] [dict get $endpoint $stage]]
+  puts $table [format "%s,%d,%d,%.1f,%s" $unit [scan $depth %d] [dict get $count $stage] $slack [dict get $endpoint $stage]]
+}
+close $table
+
+puts "Registers without a depth of the schedule, not in a stage:"
+foreach entry [lsort -index 0 $unscheduled] {
+  lassign $entry name slack
+  puts [format "  %-64s %8.1f ps" $name $slack]
 }
 
 set slacks [dict values $worst]
-set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
+set best [tcl::mathfunc::max {*}$slacks]
+set least [tcl::mathfunc::min {*}$slacks]
+set spread [expr {$best - $least}]
+puts [format "FIGURE stage_registers_measured %d" $measured]
+puts [format "FIGURE stage_registers_copies %d" $copies]
+puts [format "FIGURE stage_registers_unscheduled %d" [llength $unscheduled]]
 puts [format "FIGURE stage_count %d" [llength $slacks]]
-puts [format "FIGURE stage_worst_slack_ps %.1f" [tcl::mathfunc::min {*}$slacks]]
-puts [format "FIGURE stage_best_slack_ps %.1f" [tcl::mathfunc::max {*}$slacks]]
+puts [format "FIGURE stage_worst_slack_ps %.1f" $least]
+puts [format "FIGURE stage_best_slack_ps %.1f" $best]
 puts [format "FIGURE stage_slack_spread_ps %.1f" $spread]
 if {$spread > $::env(SPREAD_LIMIT)} {
   puts "FAIL stage slack spread [format %.1f $spread] ps over $::env(SPREAD_LIMIT) ps"
