@@ -19,6 +19,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Transition limits
+# Clock edges are held to the 60 ps that sign-off holds at the typical corner, at every corner.
+# Data stays within the Liberty tables' 160 ps point, a sixth of the core period.
+set_max_transition 60 -clock_path [all_clocks]
+set_max_transition 160 -data_path [all_clocks]
+set_max_transition 160 [current_design]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
