@@ -1,11 +1,12 @@
-# Registers whose loads spread over the strip: the active coefficients, their copies in the
-# Newton step and the per-pixel filter weights
+# Coefficient and filter-weight registers, whose loads spread over the strip: the active
+# coefficients, their copies in the Newton step, and the horizontal and vertical weights
 set clone_patterns {
   {u_param_sync.active_k*}
   {u_param_sync.active_p*}
   {u_newton_step.coef_*}
   {u_filter_path.u_filter_control.weight_luma_q*}
   {u_filter_path.u_filter_control.weight_chroma_q*}
+  {u_filter_path.u_filter_control.weight_vertical_q*}
 }
 
 proc clone_target {name patterns} {
@@ -145,6 +146,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set radius [expr {$::env(CLONE_RADIUS) * $dbu}]
 set fanout_limit $::env(CLONE_FANOUT)
+set slack_limit $::env(CLONE_SLACK)
 
 estimate_parasitics -placement
 set core [$block getCoreArea]
@@ -158,6 +160,7 @@ foreach inst [$block getInsts] {
 
 set report [open $::env(REPORTS_DIR)/3_clones.rpt w]
 puts $report [format "%-64s %6s %6s %8s  %s" register before after slack copies]
+set kept_registers 0
 set copies_made 0
 set cloned_registers 0
 set largest_left 0
@@ -176,16 +179,22 @@ foreach inst $targets {
   foreach load $loads {
     lappend points [pin_location $load]
   }
-  if {$fanout < 2} {
+
+  # Placed slack decides: a register whose paths meet the limit keeps one driver
+  set slack [get_property [get_pins -of_objects [get_cells $name] -filter "name == QN"] slack_max]
+  if {$fanout < 2 || $slack >= $slack_limit} {
     set largest_left [expr {max($largest_left, $fanout)}]
+    incr kept_registers
+    puts $report [format "%-64s %6d %6s %8.1f  %s" $name $fanout - $slack "none, slack met"]
     continue
   }
   set clusters [split_loads $points $radius $fanout_limit]
   if {[llength $clusters] < 2} {
     set largest_left [expr {max($largest_left, $fanout)}]
+    incr kept_registers
+    puts $report [format "%-64s %6d %6s %8.1f  %s" $name $fanout - $slack "none, loads within the radius"]
     continue
   }
-  set slack [get_property [get_pins -of_objects [get_cells $name] -filter "name == QN"] slack_max]
 
   # The original keeps the cluster nearest to where it stands
   set here [pin_location $output]
@@ -237,6 +246,9 @@ foreach inst $targets {
     set y [expr {max([$core yMin], min([$core yMax] - [[$clone getMaster] getHeight], round($y)))}]
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $clone
+    }
     lappend copy_names $copy_name
     incr copies_made
   }
@@ -246,6 +258,8 @@ foreach inst $targets {
 puts $report ""
 puts $report "Registers considered: [llength $targets]"
 puts $report "Registers cloned: $cloned_registers"
+puts $report "Registers left with one driver: $kept_registers"
+puts $report "Slack limit: $slack_limit ps"
 puts $report "Copies: $copies_made"
 puts $report "Largest fanout before: $largest_before"
 puts $report "Largest fanout left: $largest_left"

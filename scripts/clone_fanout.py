@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Copies of the coefficient and weight registers in a DEF, and the largest fanout left among them.
+"""Copies of the coefficient and weight registers in a DEF, and their fanouts.
 
-clone_fanout.py DEF [FANOUT_LIMIT]
+clone_fanout.py DEF
+
+The fanout before copying is the sum over a register and its copies.
 """
 
 import fnmatch
@@ -14,9 +16,9 @@ PATTERNS = (
     "u_newton_step.coef_*",
     "u_filter_path.u_filter_control.weight_luma_q*",
     "u_filter_path.u_filter_control.weight_chroma_q*",
+    "u_filter_path.u_filter_control.weight_vertical_q*",
 )
 
-limit = int(sys.argv[2]) if len(sys.argv) > 2 else 16
 text = open(sys.argv[1]).read()
 nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
 
@@ -36,18 +38,19 @@ for name in fanout:
     if match:
         copies.setdefault(match.group(1), []).append(name)
 
+before = {}
+for name, count in fanout.items():
+    original = re.sub(r"_clone\d+$", "", name)
+    before[original] = before.get(original, 0) + count
+
 for original in sorted(copies):
     members = [original] + sorted(copies[original])
     print(f"  {original}: {' '.join(str(fanout.get(member, 0)) for member in members)}")
-largest = max(fanout.values()) if fanout else 0
+if not fanout:
+    print(f"FAIL no coefficient or weight register found in {sys.argv[1]}")
+    sys.exit(1)
+print(f"FIGURE clone_registers_considered {len(before)}")
 print(f"FIGURE clone_registers {len(copies)}")
 print(f"FIGURE clone_copies {sum(len(names) for names in copies.values())}")
-print(f"FIGURE clone_max_fanout {largest}")
-failures = []
-if not copies:
-    failures.append("no register copies")
-if largest > limit:
-    failures.append(f"largest fanout {largest} over {limit}")
-for failure in failures:
-    print(f"FAIL {failure}")
-sys.exit(1 if failures else 0)
+print(f"FIGURE clone_max_fanout_before {max(before.values())}")
+print(f"FIGURE clone_max_fanout {max(fanout.values())}")
