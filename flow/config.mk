@@ -24,7 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform assigns this list after the design's settings, so it is overridden here.
 # Flops with a Q output have no scan twin, and scan flops come only from the swap.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# The weak xp cells are barred family by family, so that hold repair may use the kit's
+# delay cells HB1xp67 to HB4xp67.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                                 O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 # Netlist from synthesis, taken in as 1_2_yosys.v, and its synchronizer instances
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/lens_warper.v
@@ -32,8 +35,9 @@ export SYNCHRONIZER_LIST   = $(SYNTH_DIR)/synchronizers.txt
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Floorplan
-export TARGET_UTILIZATION = 54
-export STRIP_ASPECT       = 4
+# Outline fixed at RTL freeze from 54% starting utilization in a 4:1 strip
+export CORE_WIDTH         = 502.416
+export CORE_HEIGHT        = 125.280
 export CORE_MARGIN        = 2.16
 export COORD_CHANNEL      = 12
 export FILTER_CHANNEL     = 14.5
@@ -54,6 +58,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 export SCAN_CHAINS   = 20
 export CLONE_RADIUS  = 15
 export CLONE_FANOUT  = 12
+export CLONE_SLACK   = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/global_place_skip_io.tcl
 
 # Pins and routing layers

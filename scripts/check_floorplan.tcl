@@ -17,8 +17,9 @@ close $config
 proc setting {name} {
   dict get $::settings $name
 }
-check {[setting TARGET_UTILIZATION] == 54} "TARGET_UTILIZATION is [setting TARGET_UTILIZATION], not 54"
-check {[setting STRIP_ASPECT] == 4} "STRIP_ASPECT is [setting STRIP_ASPECT], not 4"
+check {[setting CORE_WIDTH] == 502.416} "CORE_WIDTH is [setting CORE_WIDTH], not 502.416"
+check {[setting CORE_HEIGHT] == 125.280} "CORE_HEIGHT is [setting CORE_HEIGHT], not 125.280"
+check {[setting CORE_MARGIN] == 2.16} "CORE_MARGIN is [setting CORE_MARGIN], not 2.16"
 check {[setting MACRO_HALO] == 2} "MACRO_HALO is [setting MACRO_HALO], not 2"
 check {[setting BACK_GAP] == 4} "BACK_GAP is [setting BACK_GAP], not 4"
 check {[setting COORD_CHANNEL] == 12} "COORD_CHANNEL is [setting COORD_CHANNEL], not 12"
@@ -41,7 +42,9 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
-check {abs($utilization - 54.0) <= 0.5} [format "start utilization %.2f%%, not 54%%" $utilization]
+check {$utilization <= 54.5} [format "start utilization %.2f%%, over 54%%" $utilization]
+check {abs($core_width - 502.416) < 0.001 && abs($core_height - 125.280) < 0.001} \
+  [format "core %.3f x %.3f um, not the outline of RTL freeze" $core_width $core_height]
 check {abs($core_width / $core_height - 4.0) <= 0.1} [format "core aspect %.2f, not 4:1" [expr {$core_width / $core_height}]]
 
 # One macro row at mid-height, west to east, facing partners
