@@ -47,7 +47,6 @@ export MACRO_HALO         = 2
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
-export NEWTON_REGION      = 1
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl

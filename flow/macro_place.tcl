@@ -86,30 +86,3 @@ foreach {inst orientation gap} $row {
   set previous [list $east $orientation]
   set x [expr {$core_lx + ceil(($east + $gap - $core_lx) / $site_width - 1e-6) * $site_width}]
 }
-
-# Newton step in the west logic region
-# The step's loads are the sequencer, the coefficient registers and the coordinate SRAMs, all
-# west of the cache. Held there, it leaves the north band to the cache fill wires. The region
-# is a suggestion, so other west units, the clock tree and later buffers may share it.
-if {$::env(NEWTON_REGION)} {
-  set first_macro [lindex $row 0]
-  set west_ux [expr {double([[$first_macro getBBox] xMin]) / $dbu - $halo}]
-  set region [odb::dbRegion_create $block newton_west]
-  $region setRegionType SUGGESTED
-  odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    [expr {round($west_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
-  set group [odb::dbGroup_create $region newton_west]
-  set members 0
-  set member_area 0.0
-  foreach inst [$block getInsts] {
-    if {[string match u_newton_step.* [$inst getName]]} {
-      $group addInst $inst
-      incr members
-      set master [$inst getMaster]
-      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  set region_area [expr {($west_ux - $core_lx) * ($core_uy - $core_ly)}]
-  puts [format "Region newton_west: %.2f x %.2f um, %d cells of %.1f um2 (%.1f%% of the region)" \
-    [expr {$west_ux - $core_lx}] [expr {$core_uy - $core_ly}] $members $member_area [expr {100 * $member_area / $region_area}]]
-}

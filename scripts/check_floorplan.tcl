@@ -268,26 +268,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 check {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a chain"
 
-# Newton step inside its region
-set region [$block findRegion newton_west]
-check {$region ne "NULL"} "no region newton_west"
-set outside 0
-set newton_cells 0
-if {$region ne "NULL"} {
-  set box [lindex [$region getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    if {![string match u_newton_step.* [$inst getName]]} {
-      continue
-    }
-    incr newton_cells
-    set cell [$inst getBBox]
-    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-      incr outside
-    }
-  }
-}
-check {$newton_cells > 0 && $outside == 0} "$outside of $newton_cells Newton cells outside region newton_west"
-
 puts [format "Floorplan: core %.2f x %.2f um, start utilization %.2f%%, %d macros" $core_width $core_height $utilization [llength $macros]]
 puts "Scan: [llength $lengths] chains, lengths $lengths"
 foreach failure $failures {
