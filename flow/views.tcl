@@ -1,8 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 8_views.sdc
-set_propagated_clock [all_clocks]
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+
+# Hand-off constraints, written out resolved so that they stand without the flow
+if {$corner eq "shift"} {
+  load_design 6_final.odb 8_views_shift.sdc
+  write_sdc -no_timestamp $views/lens_warper_shift.sdc
+  exit
+}
+load_design 6_final.odb 8_views_func.sdc
+set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -14,6 +21,7 @@ read_spef $views/lens_warper_$corner.spef
 write_timing_model -library_name lens_warper_$corner $views/lens_warper_$corner.lib
 
 if {$corner eq "slow"} {
+  write_sdc -no_timestamp $views/lens_warper_func.sdc
   write_abstract_lef -bloat_occupied_layers $views/lens_warper.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/lens_warper.v
 }
