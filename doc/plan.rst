@@ -854,7 +854,9 @@ expected stream. Its runs are listed below.
      - Identity lens on pattern 1 at quarter-pixel offsets, and odd columns
        (R1, second review case 1).
    * - ``clip``
-     - A window over 64 rows and nine words.
+     - A window over 64 rows and nine words, then the same frame twice with
+       ``OUT_Y0`` at each end of the range that keeps every row's rounded
+       target, where one row's sum lies on a rounding boundary.
    * - ``ahb``
      - Register access, error responses, writes during a parameter transfer,
        a strobe while busy, a strobe without COMMIT (second review case 3).

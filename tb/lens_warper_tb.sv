@@ -13,6 +13,8 @@ module lens_warper_tb;
   localparam [11:0] ADDR_STATUS    = 12'h008;
   localparam [11:0] ADDR_K1        = 12'h010;
   localparam [11:0] ADDR_OUT_X0    = 12'h024;
+  localparam [11:0] ADDR_OUT_Y0    = 12'h02C;
+  localparam [11:0] ADDR_OUT_DY    = 12'h030;
   localparam [11:0] ADDR_SRC_SIZE  = 12'h044;
   localparam [11:0] ADDR_FS_BASE   = 12'h048;
   localparam [11:0] ADDR_FS_STRIDE = 12'h04C;
@@ -1216,13 +1218,107 @@ module lens_warper_tb;
     end
   endtask
 
+  // Section 3.2 gives each row y the target RNE_18(OUT_Y0 + y OUT_DY) of
+  // the exact sum, half to even. This finds the offsets from the case's
+  // OUT_Y0, in steps of 2^-28, that keep that target for every row of the
+  // frame's tile rows (main and priming pixels share the rows). Any OUT_Y0 in
+  // that range gives the same targets as the case, and so its beats,
+  // windows and flags. At each end one row sits at a rounding boundary.
+  task automatic out_y0_range(input int slot, output logic [31:0] out_y0, output longint low, output longint high);
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [31:0] tiles;
+    longint y0;
+    longint dy;
+    longint sum;
+    longint quotient;
+    longint remainder;
+    longint rounded;
+    longint lowest;
+    longint highest;
+    int index;
+    int tile_row;
+    int line;
+    int step;
+    longint y;
+    out_y0 = 32'h0;
+    dy = 0;
+    tiles = 32'h0;
+    for (index = 0; index < case_writes[slot]; index = index + 1) begin
+      address = case_word(slot, 3 + 2 * index);
+      data = case_word(slot, 4 + 2 * index);
+      if (address[11:0] == ADDR_OUT_Y0)
+        out_y0 = data;
+      if (address[11:0] == ADDR_OUT_DY)
+        dy = longint'($signed(data));
+      if (address[11:0] == ADDR_TILES)
+        tiles = data;
+    end
+    y0 = longint'($signed(out_y0));
+    step = tiles[24] ? 2 : 1;
+    low = -64'sd1048576;
+    high = 64'sd1048576;
+    for (tile_row = 0; tile_row < int'(tiles[15:8]); tile_row = tile_row + 1) begin
+      for (line = 0; line < 16; line = line + 1) begin
+        y = 16 * (longint'(tiles[23:16]) + tile_row * step) + line;
+        sum = y0 + y * dy;
+        quotient = sum >>> 10;
+        remainder = sum - quotient * 1024;
+        rounded = quotient;
+        if (remainder > 512 || (remainder == 512 && quotient[0]))
+          rounded = quotient + 1;
+        // Sums that round to an even multiple keep both ties.
+        lowest = rounded * 1024 - 512 + (rounded[0] ? 1 : 0);
+        highest = rounded * 1024 + 512 - (rounded[0] ? 1 : 0);
+        if (lowest - sum > low)
+          low = lowest - sum;
+        if (highest - sum < high)
+          high = highest - sum;
+      end
+    end
+    if (y0 + low < -64'sd2147483648 || y0 + high > 64'sd2147483647) begin
+      low = 0;
+      high = 0;
+    end
+  endtask
+
+  // The case's frame with OUT_Y0 replaced; its targets must not change.
+  task automatic run_case_out_y0(input int slot, input logic [31:0] out_y0, input string label);
+    program_case(slot);
+    queue_write(ADDR_OUT_Y0, out_y0);
+    queue_write(ADDR_CTRL, 32'h1);
+    queue_read_shadow(ADDR_OUT_Y0);
+    queue_read_shadow(ADDR_CTRL);
+    ahb_run;
+    check_status(32'h0, STATUS_STARTS | STATUS_BUSY, {"before ", label});
+    open_frame(slot);
+    pulse_frame_start;
+    finish_frame(label);
+    check_status(32'h0, STATUS_STARTS | STATUS_BUSY, {"after ", label});
+  endtask
+
   task automatic run_clip;
+    logic [31:0] out_y0;
+    longint low;
+    longint high;
     load_case(0, "clip");
     if (case_flags[0][0] !== 1'b1)
       fail("case clip has no clipped window");
     power_on;
     check_status(32'h0, STATUS_FLAGS, "before the clipped frame");
     run_case(0, "clip frame");
+
+    // The same frame with OUT_Y0 at each end of the range that keeps every
+    // row's target, where one row's sum lies at a rounding boundary. The
+    // case's SRC_FY of 3000 source pixels makes one step of a target
+    // (2^-18) about 0.7 of a step of ys (2^-6), so a target one step off
+    // moves the taps of some pixels of its row.
+    out_y0_range(0, out_y0, low, high);
+    $display("clip: OUT_Y0 %h keeps every row's target from %0d to %0d steps of 2^-28 away", out_y0, low, high);
+    if (low == high)
+      fail("case clip leaves OUT_Y0 no room inside the rounding of its targets");
+    run_case_out_y0(0, 32'(longint'($signed(out_y0)) + low), "clip frame with OUT_Y0 at the low end of its rounding range");
+    run_case_out_y0(0, 32'(longint'($signed(out_y0)) + high), "clip frame with OUT_Y0 at the high end of its rounding range");
     queue_read(ADDR_STATUS, 32'h0, STATUS_FLAGS);
     ahb_run;
   endtask
