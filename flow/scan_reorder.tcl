@@ -46,6 +46,22 @@ proc leaf_of {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+# Clock net that feeds the driver of a leaf net
+proc parent_of {leaf} {
+  set net [[ord::get_db_block] findNet $leaf]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        return [[$input getNet] getName]
+      }
+    }
+  }
+  return ""
+}
+
 # Repair may have put a buffer or an inverter pair between two links, so the search
 # passes through both.
 # Flops of one leaf, nearest first from a starting point
@@ -129,20 +145,35 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     dict lappend positions $leaf $index
     incr index
   }
-  set keyed {}
+
+  # Leaves of one parent follow each other, so that a link between two leaves
+  # shares the most tree
+  set parents [dict create]
   foreach leaf [dict keys $positions] {
     set sum [tcl::mathop::+ {*}[dict get $positions $leaf]]
     set mean [expr {double($sum) / [llength [dict get $positions $leaf]]}]
     if {$leaf eq [leaf_of $last]} {
       set mean 1e30
     }
-    lappend keyed [list $mean $leaf]
+    dict lappend parents [parent_of $leaf] [list $mean $leaf]
   }
+  set keyed {}
+  dict for {parent leaves} $parents {
+    set means [lmap item $leaves {lindex $item 0}]
+    set parent_mean [tcl::mathfunc::max {*}$means]
+    if {$parent_mean < 1e30} {
+      set parent_mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+    }
+    foreach item $leaves {
+      lappend keyed [list $parent_mean {*}$item]
+    }
+  }
+  set keyed [lsort -real -index 0 [lsort -real -index 1 $keyed]]
 
   set ordered {}
   set here [flop_centre [lindex $flops 0]]
-  foreach item [lsort -real -index 0 $keyed] {
-    set leaf [lindex $item 1]
+  foreach item $keyed {
+    set leaf [lindex $item 2]
     if {![dict exists $members $leaf]} {
       continue
     }
