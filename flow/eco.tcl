@@ -1,3 +1,4 @@
+set eco_start [clock milliseconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_summary.tcl]
 load_design 6_final.odb 6_final.sdc
@@ -47,3 +48,4 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $summ
 
 write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+puts [format "ECO elapsed: %.1f s" [expr {([clock milliseconds] - $eco_start) / 1000.0}]]
