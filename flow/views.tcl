@@ -2,9 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 
+# Port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+
 # Hand-off constraints, written out resolved so that they stand without the flow
 if {$corner eq "shift"} {
   load_design 6_final.odb 8_views_shift.sdc
+  set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/lens_warper_shift.sdc
   exit
 }
