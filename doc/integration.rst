@@ -10,64 +10,574 @@ Lens-distortion warper: integration notes
 1 Block
 =======
 
-``lens_warper`` is delivered as a hardened ASAP7 block with its GDS, LEF,
-Liberty at the slow and fast corners, gate-level netlist, SPEF and SDC. The
-Makefile builds every view from the repository (``make views``). The block
-takes one ``clk_core`` at 1.0625 GHz and one ``clk_fabric`` at up to 400 MHz,
-which are asynchronous to each other.
+``lens_warper`` is a flat ASAP7 hardened block of 506.736 x 129.600 um that
+holds ten SRAM macros. Two copies are placed between the frame-store arbiter
+and the compositor, and each computes alternate tile rows of a 3840 x 2160
+frame. The block takes ``clk_core`` at 1.0625 GHz (941.176 ps) and
+``clk_fabric`` at 400 MHz (2.5 ns), which are asynchronous to each other.
 
-2 Programming sequence
-======================
+1.1 Views
+---------
+
+The views are listed below. ``make views`` builds them from the routed layout
+after the ECO into ``build/views/``, in one session for each corner and one
+for the shift constraints. The LEF and both Liberty files are also committed
+in ``views/``.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``lens_warper.gds``
+     - Routed layout after the ECO
+   * - Abstract
+     - ``lens_warper.lef``
+     - Outline, signal pins, M9 supply straps, obstructions
+   * - Netlist
+     - ``lens_warper.v``
+     - Gate-level netlist without physical-only cells
+   * - Liberty, SS
+     - ``lens_warper_slow.lib``
+     - 0.63 V, 100 C, written with only the slow corner loaded
+   * - Liberty, FF
+     - ``lens_warper_fast.lib``
+     - 0.77 V, 0 C, written with only the fast corner loaded
+   * - SPEF
+     - ``lens_warper_slow.spef``, ``lens_warper_fast.spef``
+     - Routed parasitics, one file for each corner
+   * - SDC, func
+     - ``lens_warper_func.sdc``
+     - ``constraints/func.sdc`` resolved, without ``set_driving_cell``
+   * - SDC, shift
+     - ``lens_warper_shift.sdc``
+     - ``constraints/shift.sdc`` resolved, without ``set_driving_cell``
+
+The Liberty views are written in ``func`` with ``scan_en`` and ``scan_mode``
+tied low, so they model functional timing only.
+
+2 Pins
+======
+
+The signal pins sit on the west, north and south edges, and the east edge has
+none. ``flow/pins.tcl`` places the read-request pins on the north edge over
+the coordinate SRAMs, the read-data pins on the north edge and the output
+stream on the south edge over the middle half of the cache bank pairs, and all
+other signals on the west edge. The port groups are listed below with the
+layer and the pin centres read from ``lens_warper.lef``, as distances along
+the edge from the block's lower left corner.
+
+.. list-table:: Pin map
+   :header-rows: 1
+   :widths: 16 34 7 8 7 16 12
+
+   * - Group
+     - Ports
+     - Pins
+     - Side
+     - Layer
+     - Centres (um)
+     - Clock
+   * - Clocks
+     - ``clk_core``, ``clk_fabric``
+     - 2
+     - west
+     - M4
+     - 65.388, 13.260
+     -
+   * - Resets
+     - ``rst_core_n``, ``ahb_hresetn``
+     - 2
+     - west
+     - M4
+     - 8.556, 12.300
+     - async, clk_fabric
+   * - AHB inputs
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - 52
+     - west
+     - M4
+     - 0.780 to 14.028, ``ahb_htrans[0]`` at 128.556
+     - clk_fabric
+   * - AHB outputs
+     - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 34
+     - west
+     - M4
+     - 1.164 to 13.740
+     - clk_fabric
+   * - Frame start
+     - ``frame_start``
+     - 1
+     - west
+     - M4
+     - 6.060
+     - clk_fabric
+   * - Read request
+     - ``fs_req_valid``, ``fs_req_addr[31:0]``, ``fs_req_beats[4:0]``,
+       ``fs_req_ready``
+     - 39
+     - north
+     - M5
+     - 150.924 to 154.572
+     - clk_core
+   * - Read data
+     - ``fs_rd_valid``, ``fs_rd_data[127:0]``, ``fs_rd_ready``
+     - 130
+     - north
+     - M5
+     - 258.828 to 348.012
+     - clk_core
+   * - Output stream
+     - ``out_valid``, ``out_data[127:0]``, ``out_first``, ``out_last``,
+       ``out_ready``
+     - 132
+     - south
+     - M5
+     - 277.260 to 340.236
+     - clk_core
+   * - Scan control
+     - ``scan_en``, ``scan_mode``
+     - 2
+     - west
+     - M4
+     - 56.268, 128.460
+     - static
+   * - Scan chains
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 40
+     - west
+     - M4
+     - 1.260 to 127.020
+     - by chain (section 7)
+   * - Supply
+     - ``VDD``, ``VSS``
+     - 47 straps
+     - top
+     - M9
+     - section 6
+     -
+
+Each signal pin is a shape 0.084 um deep from the edge and 0.024 um wide, and
+the closest pin centres stand 0.096 um apart. The abstract obstructs M1 to M9
+over the whole outline, so the chip's routing passes around the block and not
+over it.
+
+3 Port timing
+=============
+
+3.1 Clocks and modes
+--------------------
+
+The block is signed off in two modes, whose clocks are given below from
+``constraints/func.sdc`` and ``constraints/shift.sdc``. Both modes use a setup
+uncertainty of 28 ps, a hold uncertainty of 8 ps and an on-chip variation
+derate of 5% (0.95 early, 1.05 late).
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - clk_core
+     - clk_fabric
+     - scan_en
+     - scan_mode
+   * - ``func``
+     - 941.176 ps
+     - 2.5 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 5 ns
+     - 5 ns
+     - 1
+     - 1
+
+Crossings between the clocks inside the block are bounded by one ``clk_core``
+period and have no hold check.
+
+3.2 Port budgets
+----------------
+
+The external delays that the block was closed to in ``func`` are given below
+(``doc/interface.rst`` section 1, ``constraints/func.sdc``). The minimum
+delays are all 0.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+   :widths: 24 36 14 13 13
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input max
+     - Output max
+   * - Read request
+     - ``fs_req_*``
+     - clk_core
+     - 424 ps
+     - 424 ps
+   * - Read data
+     - ``fs_rd_*``
+     - clk_core
+     - 376 ps
+     - 376 ps
+   * - Output stream
+     - ``out_*``
+     - clk_core
+     - 376 ps
+     - 376 ps
+   * - AHB, bus reset and strobe
+     - ``ahb_*``, ``frame_start``
+     - clk_fabric
+     - 1.25 ns
+     - 1.25 ns
+   * - Scan chain 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - clk_fabric
+     - 200 ps
+     - 200 ps
+   * - Scan chains 1 to 19
+     - ``scan_in[19:1]``, ``scan_out[19:1]``
+     - clk_core
+     - 200 ps
+     - 200 ps
+
+The delays count from the mean arrival of the clock at the block's registers,
+not from the clock pin. The chip's registers at the far end of each interface
+therefore get these budgets when they are clocked at the block's mean
+insertion delay (section 3.3). ``rst_core_n`` has no budget. Its path inside
+the block is bounded by one ``clk_core`` period and has no removal check.
+
+The hand-off SDCs carry the same values, each with its reference pin, a
+register clock pin whose arrival lies nearest the mean at both corners.
+
+3.3 Clock insertion delay
+-------------------------
+
+The insertion delay of each clock at the rising edge is given below from two
+sources. The first four figures come from ``4_clock_tree.rpt``, the tree after
+the clock-tree step with estimated wires, over the register clock pins with
+the SRAMs and clock gates left out. "Ports" is the largest distance of a
+register next to a port from the mean. The last two are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock pins
+of ``lens_warper_slow.lib`` and ``lens_warper_fast.lib``, from the routed
+layout, at 0 ps transition on the clock pin.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+   :widths: 14 9 9 10 10 10 10 14 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - First
+     - Mean
+     - Last
+     - Ports
+     - Liberty min
+     - Liberty max
+   * - clk_core
+     - SS
+     - 10,901
+     - 354.0
+     - 367.0
+     - 393.5
+     - 26.5
+     - 218.55
+     - 346.29
+   * - clk_core
+     - FF
+     - 10,901
+     - 217.0
+     - 225.3
+     - 246.6
+     - 21.4
+     - 139.03
+     - 215.76
+   * - clk_fabric
+     - SS
+     - 840
+     - 187.7
+     - 189.7
+     - 191.3
+     - 2.0
+     - 151.89
+     - 167.03
+   * - clk_fabric
+     - FF
+     - 840
+     - 113.4
+     - 115.5
+     - 118.3
+     - 2.8
+     - 94.51
+     - 103.52
+
+The Liberty tables are indexed by the transition at the clock pin, from 0 to
+159 ps, and give no mean, so the mean that the budgets count from is the
+report's. The routed maximum of the Liberty views lies below the report's
+first register for both clocks at both corners. The routed figures of the
+release run are in ``runs/``.
+
+4 Resets
+========
+
+The two resets are listed below (``doc/plan.rst`` section 8.3).
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 18 40 24
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum low time
+   * - ``ahb_hresetn``
+     - asynchronous
+     - on a ``clk_fabric`` edge, within the AHB input budget
+     - 2 clk_fabric cycles (5.0 ns)
+   * - ``rst_core_n``
+     - asynchronous
+     - at any time, through a two-stage synchronizer
+     - 2 clk_fabric cycles (5.0 ns)
+
+Each reset clears its own domain and reaches the other only through a reset
+synchronizer, so either can be applied alone and no order is required between
+them. The bus takes a transfer in the ``clk_fabric`` cycle after
+``ahb_hresetn`` rises. A ``frame_start`` edge first sampled at the first
+``clk_fabric`` edge after ``rst_core_n`` rises is dropped with START_RESET,
+and one first sampled at the second edge or later can start a frame.
+``STATUS.CORE_RESET`` shows whether the core is in reset.
+
+``fs_req_valid``, ``fs_rd_ready`` and ``out_valid`` are low from the second
+``clk_core`` edge after ``rst_core_n`` falls until the first edge after the
+synchronizer releases, and are not defined before that second edge.
+``ahb_hreadyout`` is high and ``ahb_hresp`` low from the first ``clk_fabric``
+edge at which ``ahb_hresetn`` is low. The frame store and the compositor must
+share ``rst_core_n`` with the block, because a core reset drops all
+outstanding requests and beats and ends an open frame at once. A bus reset
+lets an open frame run to its end.
+
+5 Programming
+=============
+
+5.1 Frame sequence
+------------------
 
 A frame is set up and started as follows:
 
-1. Write the parameter registers (``0x010`` to ``0x050``) for the frame.
+1. Write the parameter registers (``0x010`` to ``0x050``).
 2. Set ``CTRL.COMMIT``.
-3. Give a rising edge on ``frame_start`` at the frame's start.
-4. Read ``STATUS`` at any time. BUSY falls when the frame's last output beat
-   has been taken. Bits 8 to 12 are sticky and cleared by writing 1.
+3. Give a rising edge on ``frame_start``, which is sampled on ``clk_fabric``.
+4. Read ``STATUS`` at any time. BUSY falls when the acknowledge of the frame's
+   last output beat has returned from the core. Bits 8 to 12 are sticky and
+   cleared by writing 1.
 
-Any write to a parameter register clears COMMIT, so a strobe that arrives
-while the host is still updating the set starts the frame with the last
-complete set and sets START_STALE. The pending set may be rewritten while a
-frame runs.
+A write to a parameter register clears COMMIT. A strobe with COMMIT clear
+starts the frame with the held set of the frame before and sets START_STALE,
+so a strobe that arrives while the host is still writing runs the frame with a
+complete set. A strobe while a frame is open or the core is in reset is
+dropped and sets START_BUSY or START_RESET. The pending set may be rewritten
+while a frame runs, and the writes take effect at the next committed frame
+start.
 
-The two warpers of an inserter are programmed alike, with ``TILES.ALTERNATE``
-set and ``ROW_FIRST`` of 0 and 1. Each then returns 68 or 67 tile rows of a
-2160-line frame.
+5.2 Two warpers
+---------------
 
-3 Clocks and resets
-===================
+The two copies of an inserter are programmed alike except for ``ROW_FIRST``
+and ``TILE_ROWS``. The fields of ``TILES`` for each copy are given below. Tile
+row ``i`` of a copy is output tile row ``ROW_FIRST + 2 i``, so the copies
+share the 135 tile rows of a 2160-line frame.
 
-``ahb_hresetn`` must be released on a ``clk_fabric`` edge, with the setup and
-hold of an ordinary input. ``rst_core_n`` may be released at any time and is
-synchronized inside. Both resets must stay low for at least 5 ns. The frame
-store and the compositor must share ``rst_core_n`` with the block, because
-the block drops all outstanding requests and beats in a core reset.
+.. list-table:: TILES of the two copies
+   :header-rows: 1
+   :widths: 40 30 30
 
-4 Ports and budgets
-===================
+   * - Field
+     - First copy
+     - Second copy
+   * - ``ALTERNATE``
+     - 1
+     - 1
+   * - ``ROW_FIRST``
+     - 0
+     - 1
+   * - ``TILE_ROWS``
+     - 68
+     - 67
+   * - ``TILE_COLS``
+     - 120
+     - 120
 
-Read-request and read-data ports sit on the north edge, the output stream on
-the south edge, and clocks, resets, AHB, strobe and scan on the west edge. The
-external delays that the block's timing assumes are given in the interface
-specification, section 1. They count from the mean clock arrival at the
-block's registers, which the block's Liberty views report as the clock pins'
-insertion delay.
+The copy with 68 tile rows needs 208.9 Mpixel/s, against the 265.6 Mpixel/s
+that one copy gives at one pixel every four ``clk_core`` cycles
+(``doc/plan.rst`` section 1).
 
-5 Power
+6 Power
 =======
 
-The supplies ``VDD`` and ``VSS`` are on the M9 straps of the block, which the
-chip's M9 or bump grid must join along their length. The static IR-drop
-figure of the block assumes feed along the whole strap. The SRAM power in it
-is an estimate (6 mW for each 256x256 and 3 mW for each 256x128 macro),
-because the SRAM views are abstract.
+``VDD`` and ``VSS`` leave the block as M9 straps that run north to south from
+y = 2.151 to 127.449 um, 23 of ``VDD`` and 24 of ``VSS`` in
+``lens_warper.lef``. Each strap is 1.6 um wide and the straps of one net stand
+21.6 um apart, with ``VSS`` centres from 6.480 to 503.280 um and ``VDD``
+centres from 9.680 to 484.880 um. The grid of ``flow/pdn.tcl`` is given below.
 
-6 Test
+.. list-table:: Supply grid
+   :header-rows: 1
+   :widths: 14 34 13 13 13 13
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     -
+     -
+     -
+   * - M5
+     - straps, also onto the SRAMs' M4 pins
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - straps, east to west
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - straps joining M6 and M8
+     - 0.544
+     - 0.544
+     - 21.6
+     - 4.32
+   * - M8
+     - mesh, east to west
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.32
+   * - M9
+     - mesh and block pins
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.32
+
+The static IR-drop limit is 3% per rail (``signoff/lens_warper.limits.toml``).
+The block's IR-drop figure assumes feed along the whole length of each M9
+strap, so the chip's grid must join each strap along its length. Because the
+abstract obstructs the rest of M9, the chip connects at the strap shapes only.
+The SRAM power in the figure is an estimate, 6 mW for each of the eight
+256x256 and 3 mW for each of the two 256x128 macros (54 mW in all), because
+the SRAM views are abstract. The IR-drop figure of the release run is in
+``runs/``.
+
+7 Scan
 ======
 
-The block has 20 scan chains, with ``scan_in`` and ``scan_out`` on the west
-edge. Chain 0 is clocked by ``clk_fabric`` and chains 1 to 19 by ``clk_core``.
-Shift runs at up to 200 MHz with ``scan_en`` and ``scan_mode`` high. The
-SRAMs are not in the chains and are not tested by scan.
+The block has 20 scan chains, each inside one clock domain, so none needs a
+lockup latch. Their ports are listed below.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - clk_fabric
+   * - 1 to 19
+     - ``scan_in[1]`` to ``scan_in[19]``
+     - ``scan_out[1]`` to ``scan_out[19]``
+     - clk_core
+
+In shift ``scan_en`` and ``scan_mode`` are held high and both clocks run at up
+to 200 MHz (5 ns period, ``constraints/shift.sdc``). Each data and scan port
+then has a maximum delay of 1 ns and a minimum of 0 from the mean clock
+arrival. The clock gates take their test enable from ``scan_en``.
+``scan_mode`` drives no logic in the block and is passed in as the chip's test
+strap. Neither SDC times a change of ``scan_en`` or ``scan_mode``, so both are
+static in use. The layout built the ``scan_en`` tree against an input budget
+of 0.2 ``clk_core`` periods (188.2 ps, ``constraints/flow.sdc``), which
+sign-off does not check.
+
+The chains were reordered by clock leaf after the clock tree
+(``flow/scan_reorder.tcl``), which keeps each chain's flops and ends. The
+chain order is therefore that of the delivered netlist, and test patterns must
+be generated from it. The SRAMs are outside the chains and are not tested by
+scan. The synchronizer stages are not scan flops, and the reset synchronizers
+keep their functional form in test.
+
+The Liberty views carry no arc on ``scan_en``, so shift timing at the chip
+needs the netlist, SPEF and shift SDC. The shift SDC leaves both clocks ideal.
+
+8 SRAM views
+============
+
+The ten SRAM macros are eight ``fakeram7_256x256`` for the source cache and
+two ``fakeram_256x128`` for the coordinate ring. Their views are typical-only
+abstracts, with 218 ps clock to output and 50 ps setup and hold. Both SDCs
+derate the SRAM cell delays by 10% (0.90 early, 1.10 late) against 5% on the
+rest of the block. Every figure that rests on these views is an estimate,
+which covers the timing of paths to and from the SRAMs at SS and FF, the SRAM
+power and the IR drop.
+
+9 Transition limits
+===================
+
+Both SDCs limit transitions to 60 ps on clock paths and to 160 ps on data
+paths and on the design, at all corners. The chip's top must hold the same at
+the block's ports, with at most 60 ps at ``clk_core`` and ``clk_fabric`` and
+160 ps at the other ports. The Liberty views do not carry the clock limit,
+because their clock pins give a ``max_transition`` of about 159 ps, the top of
+their tables. The chip's constraints must therefore set the 60 ps limit at the
+block's clock pins.
+
+Sign-off assumed a ``BUFx4_ASAP7_75t_L`` driver and a 4 fF load at each port
+(``signoff/lens_warper.limits.toml``). The hand-off SDCs keep the loads and
+leave the drivers to the chip.
+
+10 Open items
+=============
+
+The items below are open. Their figures are from run r08 of commit ``a20b464``
+and will be restated from the release run.
+
+.. list-table:: Open items (r08, a20b464)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Figure
+     - Target
+   * - Stage-slack spread of the Newton step and filter
+     - 418.8 ps
+     - 150 ps
+   * - Placed cells
+     - not recorded
+     - requirements' estimate, not recorded
+   * - Hold inside the block at the chip's flat timing
+     - 4 to 6 ps worse than the block's own figure
+     -
+
+The stage-slack spread is set by the cache read-address stage of the filter at
+depth 4 and the Newton FIFO pointers at depth 30. Their logic is a few gates
+deep, so their slack stands far above that of the other stages. The placed
+cell count stands above the estimate of the requirements.
