@@ -689,11 +689,16 @@ chains: chain 0 holds the ``clk_fabric`` flops and chains 1 to 19 the
 9 Floorplan
 ===========
 
-The core is a 4:1 strip whose outline follows from the synthesized area at 54%
-utilization. At the planned size (about 9,000 um2 of cells and 25,150 um2 of
-macros) that is about 503 x 126 um. All ten macros stand in one row, 84 um
-tall, leaving a band of about 21 um above and below. From west to east the
-strip holds the regions below.
+9.1 Outline and regions
+-----------------------
+
+The core is a 4:1 strip. At RTL freeze (commit 636ee61) the synthesized cell
+and macro areas at 54% utilization gave a core of 502.416 x 125.280 um
+(62,943 um2) inside a die of 506.736 x 129.600 um (65,673 um2). From then on
+the floorplan takes this outline as given (``CORE_WIDTH`` and
+``CORE_HEIGHT``), so that a later netlist cannot move it. All ten macros
+stand in one row, 84 um tall, leaving a band of about 21 um above and below.
+From west to east the strip holds the regions below.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -703,7 +708,7 @@ strip holds the regions below.
      - Width (um)
      - Contents
    * - West logic
-     - about 100
+     - about 107
      - ``ahb_regs``, ``param_sync``, ``tile_sequencer``, ``newton_step``,
        ``source_map``
    * - Coordinate buffer
@@ -714,8 +719,8 @@ strip holds the regions below.
      - about 85 each
      - bank Ai mirrored, channel with ``filter_row`` i, bank Bi
    * - East end
-     - about 10
-     - spare for repair and the clock trunk's end
+     - 10
+     - spare for repair
 
 The north band carries the fill path from ``fs_rd_data`` to the SRAMs' upper
 pins. The south band carries the filter from their lower pins, with
@@ -725,24 +730,10 @@ stream on the south edge, and AHB, strobe, clocks, resets and scan on the west
 edge. Macros keep a 2 um halo and sit on the row grid. Back-to-back SRAMs
 stand 4 um apart with a hard placement blockage between them.
 
-Signals route on M1 to M7 and cross the SRAMs on M5 to M7. The grid has rails
-on M1 and M2, straps on M5 and M6 that also reach the SRAMs' M4 pins, and a
-mesh on M8 and M9 whose M9 straps are the block's supply pins. The static IR
-limit is 3% per rail, with 6 mW for each 256x256 and 3 mW for each 256x128
-SRAM.
+The next table gives the local cell density of each region of the placed
+design of run r08, read by ``scripts/region_density.tcl``.
 
-The clock enters at the west and runs along the strip's centre line. The
-active coefficient registers and the per-pixel weight registers are cloned
-after global placement, one copy per cluster of loads.
-
-The floorplan script derives the outline from the synthesized cell and macro
-areas at 54% utilization in a 4:1 strip. For the frozen RTL (commit 636ee61)
-it gives a core of 502.416 x 125.280 um (62,943 um2) inside a die of
-506.736 x 129.600 um (65,673 um2). The next table gives the local cell
-density of each region of the placed design, read by
-``scripts/region_density.tcl`` from the placement of that commit.
-
-.. list-table:: Local density of the placed regions
+.. list-table:: Local density of the placed regions (r08)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -752,43 +743,160 @@ density of each region of the placed design, read by
      - Density
    * - West logic
      - 13,402
-     - 2,854
-     - 21.3%
+     - 3,135
+     - 23.4%
    * - Coordinate-buffer channel
      - 1,009
-     - 466
-     - 46.2%
+     - 426
+     - 42.2%
    * - North band over the coordinate buffer
      - 894
-     - 531
-     - 59.4%
+     - 594
+     - 66.4%
    * - South band under the coordinate buffer
      - 982
-     - 681
-     - 69.4%
+     - 689
+     - 70.1%
    * - Bank-pair channels 0 to 3
      - 1,221 each
-     - 637, 230, 260, 165
-     - 52.1%, 18.8%, 21.3%, 13.5%
+     - 539, 340, 298, 189
+     - 44.1%, 27.8%, 24.4%, 15.4%
    * - North bands of bank pairs 0 to 3
      - 1,595 each
-     - 981, 607, 84, 2
-     - 61.5%, 38.1%, 5.3%, 0.1%
+     - 1,031, 741, 102, 55
+     - 64.6%, 46.4%, 6.4%, 3.4%
    * - South bands of bank pairs 0 to 3
      - 1,751 each
-     - 708, 473, 994, 243
-     - 40.5%, 27.0%, 56.8%, 13.9%
+     - 708, 417, 1,119, 273
+     - 40.4%, 23.8%, 63.9%, 15.6%
    * - East end
      - 1,226
      - 0
      - 0%
 
-The coordinate-buffer channel holds its ring control at 46%, so the 12 um
-channel is wide enough. The placer leaves the western half of the west logic
-region almost empty and spreads the Newton step into the north bands over the
-coordinate buffer and bank pairs 0 and 1, where its paths to the source map
-and the ring are short. The block meets timing with that placement, so no
-fence was added.
+The placer leaves the western half of the west logic region almost empty and
+spreads the Newton step into the north bands over the coordinate buffer and
+bank pairs 0 and 1, where its paths to the source map and the ring are short.
+A region that held the Newton step in the west logic was tried (run r08). The
+router keeps cells outside a region's group out of the region, so the clock
+buffers of the Newton gates stood east of it, and clock skew rose from 21.6 ps
+to 264.7 ps after the tree. The block therefore has no region or fence.
+
+9.2 Power grid
+--------------
+
+Signals route on M1 to M7 and cross the SRAMs on M5 to M7. The grid has rails
+on M1 and M2, straps on M5 and M6 that also reach the SRAMs' M4 pins, and a
+mesh on M8 and M9 whose M9 straps are the block's supply pins. The static IR
+limit is 3% per rail, with 6 mW for each 256x256 and 3 mW for each 256x128
+SRAM.
+
+9.3 Clock tree
+--------------
+
+Each clock is built by the tree builder from BUFx12f cells, with clock wires
+priced as M5 and skew bounded to 25 ps. The root buffer stands beside its
+clock pin on the west edge, so that the port's driver carries no long wire.
+The SRAM clock pins leave the net before the tree is built, because the
+builder would give them a tree of their own far ahead of the registers. After
+the tree, each SRAM takes a buffer of its own, halfway to the tree branch near
+its pin whose arrival lies closest to 130 ps ahead of the mean register
+arrival at SS. Its 50 ps of hold are then met through the tree. Clock gates
+are sinks of the main tree, and each has its own subtree below it.
+
+The tree of run r08 has the figures below, from the clock report and the
+SRAM lines of the tree step (estimated wires) and from the clock-slew check
+of the routed layout.
+
+.. list-table:: Clock tree (r08)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - clk_core
+     - clk_fabric
+   * - Mean register arrival at SS / FF
+     - 367.0 / 225.3 ps
+     - 189.7 / 115.5 ps
+   * - Register arrivals at SS
+     - 354.0 to 393.5 ps
+     - 187.7 to 191.3 ps
+   * - Worst clock slew, SS / TT / FF, both modes
+     - 54.9 / 47.0 / 44.3 ps
+     - within the same figures
+   * - SRAM clock lead at SS
+     - 3.4 to 89.4 ps, aim 130 ps
+     -
+   * - Hold delay cells at SRAM inputs
+     - 3
+     -
+
+9.4 Hold
+--------
+
+Hold is repaired at both corners after the tree, after global routing and in
+the ECO, with a margin of 10 ps, so that hold at FF keeps at least 6 ps inside
+the block. The repair may use the kit's delay cells HB1xp67 to HB4xp67. The
+next table gives the hold cells of the routed layout by the path that they
+delay, read by ``scripts/hold_buffers.py``.
+
+.. list-table:: Hold delay cells by class
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 636ee61 (r07)
+     - r08
+     - Cause of what remains
+   * - Shift path to a scan input
+     - 7,307
+     - 622
+     - links between two clock leaves
+   * - Register or clock-gate input
+     - 1,934
+     - 2,028
+     - copies between registers behind different gates
+   * - Port path
+     - 851
+     - 488
+     - inputs with a zero minimum budget
+   * - SRAM input
+     - 18
+     - 3
+     -
+   * - Total
+     - 10,110
+     - 3,141
+     -
+
+Shift paths between flops of one clock leaf meet hold through the flop's own
+clock-to-output, so the chains are reordered after the tree to visit the
+flops of each leaf in one run, with sibling leaves next to each other
+(``flow/scan_reorder.tcl``). Of 11,705 shift links, 10,416 then lie within
+one leaf. Most register inputs that need delay cells take a pure copy from a
+register of another pipeline depth, behind another clock gate. The 5% derate
+on the part of the two clock paths below their common buffer, the 8 ps of
+uncertainty and the margin leave such a path a few picoseconds short of the
+flop's clock-to-output. An input with a minimum delay of 0 ps needs the same.
+
+9.5 Transition limits
+---------------------
+
+Both modes limit clock transitions to 60 ps, the bar that sign-off holds at
+the typical corner, and hold it at every corner. Data transitions are limited
+to 160 ps, about a sixth of the core period and a characterization point of
+the Liberty tables, whose own limit is 320 ps. The tree builder aims at 50 ps
+at the sinks, and the repairs hold data to the limit.
+
+9.6 Register copies
+-------------------
+
+The active coefficient registers, their copies in the Newton step and the
+luma, chroma and vertical weight registers are considered for copying after
+the first global placement. A register whose placed setup slack is under
+``CLONE_SLACK`` (0 ps) is copied once for each cluster of loads that no
+single copy can serve within 15 um or 12 loads. The others keep one driver.
+The report (``3_clones.rpt``) lists every register with its slack.
 
 10 Verification
 ===============

@@ -79,3 +79,41 @@ buffers and repair, so the placed design is about 64,600 cells against the
 multipliers, about 30,000 cells, and take the placed design to about 95,000
 cells, far from 52,000, while one step already lies above it. The plan's
 condition for the second step, room left by the trial synthesis, is not met.
+
+The planned size of the placed block is therefore corrected to the measured
+count. The routed layout of run r08 holds 74,189 cells without taps, fillers
+and macros, made up as the next table gives.
+
+.. list-table:: Placed cells of run r08
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Kind
+     - Cells
+     - Share
+   * - Logic and registers of the synthesized netlist
+     - 58,348
+     - 78.6%
+   * - Setup repair buffers
+     - 10,354
+     - 14.0%
+   * - Hold delay cells
+     - 3,141
+     - 4.2%
+   * - Clock tree buffers
+     - 1,040
+     - 1.4%
+   * - Port, slew and other buffers
+     - 1,306
+     - 1.8%
+   * - Total
+     - 74,189
+     - 100%
+
+The count stands 43% above the 52,000 of the requirements for three causes.
+The Newton step synthesizes to about 30,400 cells against 21,000 planned,
+setup repair adds 10,354 buffers to meet 941 ps at SS with the 5% derate, and
+hold repair adds 3,141 delay cells. Register-to-register copies behind
+different clock gates and inputs with a zero minimum budget take most of
+these, because the derate and 8 ps of uncertainty leave them a few
+picoseconds short (section 9.4).

@@ -88,3 +88,16 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# Committed views, compared with the ones that make views builds
+[[rebuilt]]
+committed = "views/lens_warper.lef"
+built     = "build/views/lens_warper.lef"
+
+[[rebuilt]]
+committed = "views/lens_warper_slow.lib"
+built     = "build/views/lens_warper_slow.lib"
+
+[[rebuilt]]
+committed = "views/lens_warper_fast.lib"
+built     = "build/views/lens_warper_fast.lib"
