@@ -240,6 +240,14 @@ stage-slack: views
 	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \
 	  SDC_FILE=$(FUNC_SDC) SPREAD_LIMIT=150 STAGE_TABLE=$(BUILD_DIR)/stages.csv $(STA) scripts/stage_slack.tcl
 
+# Stage table page from the stage check's CSV and the flow's records
+STAGE_PAGE ?= $(BUILD_DIR)/stages.rst
+RUN_NAME   ?= latest
+.PHONY: stage-table
+stage-table:
+	python3 scripts/stage_table.py --stages $(BUILD)/stages.csv --flow $(BUILD)/flow --synth $(BUILD)/synth \
+	  --run $(RUN_NAME) --commit $$(git rev-parse --short HEAD) -o $(STAGE_PAGE)
+
 # The stage check on a probe input that leaves one Newton depth light: it must fail there
 .PHONY: stage-slack-probe
 stage-slack-probe: views

@@ -96,3 +96,13 @@ fix and the lines it rests on.
      - 0
      - 11,158
      - r07_frozen_signoff.rst
+   * - r08
+     - a20b464
+     - ECO on routed layout, timing checks
+     - +40.0
+     - 0
+     - +30.3 / +11.8
+     - 9 tracks
+     - 0 (router)
+     - 11,378
+     - r08_closure.rst

@@ -32,6 +32,11 @@ step layout make views picture NUM_CORES="$cores"
 
 # Own checks of what the sign-off command does not measure
 step layout-checks make checks NUM_CORES="$cores"
+step stage-slack make stage-slack NUM_CORES="$cores"
+step stage-table make stage-table
+step stage-slack-probe make stage-slack-probe NUM_CORES="$cores"
+step clock-slew make clock-slew NUM_CORES="$cores"
+step views-check make views-check NUM_CORES="$cores"
 step region-density make region-density NUM_CORES="$cores"
 step newton-loop make newton-loop
 step reset-xcheck make reset-xcheck
