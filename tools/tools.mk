@@ -13,6 +13,7 @@ export OPENROAD_EXE := $(ROUTER_EXE)
 ROUTER       = $(ROUTER_EXE) -exit -no_init -threads $(NUM_CORES)
 ROUTER_STAMP = $(ROUTER_EXE) -version
 export ROUTER_SETUP_TCL := $(abspath $(TOOLS_DIR)/router_setup.tcl)
+export VIEW_SETUP_TCL   := $(abspath $(TOOLS_DIR)/view_setup.tcl)
 
 # Simulation
 SIMULATE    := poppy sim
