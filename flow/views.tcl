@@ -14,6 +14,9 @@ if {$corner eq "shift"} {
 }
 load_design 6_final.odb 8_views_func.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEW_SETUP_TCL)]} {
+  source $::env(VIEW_SETUP_TCL)
+}
 
 # Parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
