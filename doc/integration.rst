@@ -321,10 +321,45 @@ layout, at 0 ps transition on the clock pin.
      - 103.52
 
 The Liberty tables are indexed by the transition at the clock pin, from 0 to
-159 ps, and give no mean, so the mean that the budgets count from is the
-report's. The routed maximum of the Liberty views lies below the report's
-first register for both clocks at both corners. The routed figures of the
-release run are in ``runs/``.
+159 ps, and give no mean. The report's figures rest on the wire estimates of
+the tree step and stand above the routed ones. The mean that the budgets
+count from, read by the sign-off command on the routed layout of run r09, is
+given below. It lies between the Liberty minimum and maximum of each clock
+at each corner.
+
+.. list-table:: Routed mean register arrival (r09, ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 333.0
+     - 250.0
+     - 203.2
+   * - clk_fabric
+     - 181.0
+     - 135.8
+     - 109.7
+
+3.4 Accuracy of the timing views
+--------------------------------
+
+``make views-check`` times the routed netlist in OpenSTA at each corner, with
+that corner's Liberty and SPEF and ``func.sdc`` without driving cells, and
+compares setup and hold at every input, clock-to-output at every output and
+the clock tree paths with the view (``scripts/check_views.tcl``). The view is
+read at the netlist's own conditions, a 0 ps port transition and the 4 fF
+load. Clock-to-output and the tree paths carry no derate in the view, so they
+are scaled by the 5% derate before the comparison, while setup and hold
+already hold it. Each quantity may differ by the interpolation error of its
+table between two load points (at most 1.2 ps at SS and 0.8 ps at FF) plus
+0.3% of its clock and data delay, for the two timers, and at least 0.5 ps.
+On release 1.0 all 1,693 quantities of each view lie within it, the worst
+1.42 ps apart at SS and 0.84 ps at FF. A fast view written with both corners
+loaded failed 1,683 of them.
 
 4 Resets
 ========
@@ -557,10 +592,9 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-The items below are open. Their figures are from run r08 of commit ``a20b464``
-and will be restated from the release run.
+The items below are open on the layout of release 1.0 (run r09).
 
-.. list-table:: Open items (r08, a20b464)
+.. list-table:: Open items (r09)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -568,16 +602,17 @@ and will be restated from the release run.
      - Figure
      - Target
    * - Stage-slack spread of the Newton step and filter
-     - 418.8 ps
+     - 410.1 ps
      - 150 ps
    * - Placed cells
-     - not recorded
-     - requirements' estimate, not recorded
-   * - Hold inside the block at the chip's flat timing
-     - 4 to 6 ps worse than the block's own figure
-     -
+     - 74,189
+     - about 52,000 (estimate)
+   * - Hold at FF inside the block
+     - +11.8 ps
+     - read 4 to 6 ps worse at the chip's flat timing
 
-The stage-slack spread is set by the cache read-address stage of the filter at
-depth 4 and the Newton FIFO pointers at depth 30. Their logic is a few gates
-deep, so their slack stands far above that of the other stages. The placed
-cell count stands above the estimate of the requirements.
+The stage-slack spread is set by the cache read address of the filter at
+depth 4 (445.5 ps) and the Newton FIFO pointers at depth 30 (294.7 ps), whose
+logic is a few gates deep. The other 50 stages lie between 35.4 and 176.7 ps
+(``doc/stages.rst``). The placed count and its make-up are given in
+``doc/sizing.rst``.
