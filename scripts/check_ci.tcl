@@ -4,12 +4,13 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Every query of the constraints finds something
+# A query with -quiet may find nothing on purpose, as current_design's own lookups do.
 set unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query real_$query
   proc $query {args} [format {
     set found [real_%1$s {*}$args]
-    if {[llength $found] == 0} {
+    if {[llength $found] == 0 && "-quiet" ni $args} {
       lappend ::unmatched "%1$s $args"
     }
     return $found
