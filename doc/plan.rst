@@ -981,6 +981,52 @@ expected stream. Its runs are listed below.
      - Each reset at its minimum length in each cycle of a parameter
        transfer.
 
+10.4 Own checks
+---------------
+
+The targets that the sign-off command does not measure are held by the
+project's own scripts, which ``make signoff`` runs before the command. The
+next table lists them.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Target
+     - Make target
+     - Holds
+   * - Stage slack balance
+     - ``stage-slack``, ``stage-slack-probe``
+     - every stage's routed worst setup slack within 150 ps of the others
+       (section 5), and the check fails on a probe that leaves one Newton
+       depth light
+   * - Clock slew
+     - ``clock-slew``
+     - every pin of the clock network at or under the SDC's 60 ps, at SS, TT
+       and FF in both modes
+   * - Timing views
+     - ``views-check``
+     - each Liberty view's port timing against the routed netlist at its
+       corner
+   * - Utilization, SLVT share, copies, hold cells
+     - ``checks``
+     - the outline and utilization, at most 25% SLVT cells, the copy report
+       and the hold cells by class
+   * - Newton loop
+     - ``newton-loop``
+     - at most 64 cycles from guess in to solution back
+   * - Scan shift
+     - ``scan-shift``
+     - a pattern through every chain of the final netlist
+   * - Four-state reset
+     - ``reset-xcheck``, ``reset-xcheck-netlist``
+     - no control output unknown after reset, in the RTL and the final
+       netlist
+   * - Floorplan and scan targets
+     - ``check-floorplan``, ``region-density``
+     - keep-outs, pin sides, macro orientation, chains and routing layers,
+       and the local density of each region
+
 11 Sizing
 =========
 
