@@ -120,9 +120,66 @@ every cycle against the unchanged design.
 Clean make signoff
 ==================
 
-CLEAN_RESULT
+A fresh clone of commit 3b43ade, with ``build/`` a new link, ran ``make
+signoff`` at eight threads in 49 minutes. The flow gave the same DEF as the
+working checkout, byte for byte, and the same views. The sign-off command
+passed whole, with its record check against the ``runs/signoff.csv`` of the
+recording run. The lock check had nothing to compare in that folder, which
+has no locked limits beside it, and passed in the recording run.
+
+.. code-block:: text
+
+   === layout: pass (182 s)
+   === layout-checks: pass (14 s)
+   === stage-slack: FAIL (87 s)
+   === stage-table: pass (0 s)
+   === stage-slack-probe: pass (96 s)
+   === clock-slew: pass (267 s)
+   === views-check: pass (452 s)
+   === region-density: pass (0 s)
+   === newton-loop: pass (1 s)
+   === reset-xcheck: pass (0 s)
+   === reset-xcheck-netlist: pass (1 s)
+   === scan-shift: pass (4 s)
+   === signoff: pass (1623 s)
+   failed steps: stage-slack
+   12 passed, 1 failed
+
+   SIGNOFF PASS lens_warper: 29 passed; not applicable: lock, frozen,
+   antenna, levels, faults
+
+The one failed step is the stage-slack spread of 410.1 ps, the open item of
+``signoff/pending``. The project's own checks gave these figures.
+
+.. code-block:: text
+
+   FIGURE stage_slack_spread_ps 410.1
+   FIGURE clock_slew_ss_func_ps 54.9    (tt 47.0, ff 44.3, the same in shift)
+   FIGURE views_over_tolerance 0        (1,693 quantities at SS and at FF)
+   FIGURE slvt_share_pct 19.07
+   FIGURE hold_buffers 3141             (port 488, sram 3, scan 622, functional 2,028)
+   FIGURE clone_copies 34               (11 of 318 registers, fanout 40 before, 13 left)
+   0 failed: all 20 chains shift        (573 to 830 flops a chain)
+   0 failed: no control output unknown for 300 cycles after reset
+   FIGURE newton_loop_cycles 31
 
 Release run
 ===========
 
-RELEASE_RESULT
+The sign-off command then ran once with ``--release`` on the same layout, in
+the working checkout, in 25 minutes at eight threads. Every release bar was
+applied and nothing was refused.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design, crossings, bench, placement,
+         coverage, grid, lvs, parasitics, electrical, slack, corners, macros,
+         equiv, power, constrained, clocks, exceptions, sdc, rtl, routing,
+         gatesim, ir, mutants, drc, goals, record
+   N/A   frozen, antenna, levels, faults
+   SIGNOFF PASS lens_warper: 30 passed; not applicable: frozen, antenna,
+   levels, faults
+
+The command judges no stage balance, so its release verdict leaves the
+stage-slack spread of the project's own check open, as ``signoff/pending``
+states.

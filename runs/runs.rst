@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 .. ===========================================================================
 .. runs.rst
@@ -9,7 +9,8 @@ Run table
 
 Each row is one run of the flow or of the sign-off command, with the stage it
 reached and its figures. Timing is at the slow corner in ``func`` unless
-stated. Hold is given at SS and FF. The record of each run gives its cause,
+stated. Hold is given at SS and FF. Overflow is the global router's last
+count in its log. The record of each run gives its cause,
 fix and the lines it rests on.
 
 .. list-table:: Runs
@@ -106,3 +107,13 @@ fix and the lines it rests on.
      - 0 (router)
      - 11,378
      - r08_closure.rst
+   * - r09
+     - 3b43ade
+     - whole sign-off, clean make signoff, release
+     - +40.0
+     - 0
+     - +30.3 / +11.8
+     - 9 tracks
+     - 0
+     - 11,176
+     - r09_closing_signoff.rst

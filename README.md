@@ -27,8 +27,9 @@ other stages lie within 141 ps of each other, and two stages of a few gates
 each (the filter's cache read address and the Newton FIFO pointers) set the
 spread. It stands in `signoff/pending` with its cause, after four attempts of
 two kinds (`runs/r04_stage_balance.rst`, `runs/r06_stage_balance_third.rst`,
-`runs/r08_closure.rst`). The release verdict of the sign-off command is in
-`doc/release.rst`.
+`runs/r08_closure.rst`). The release run of the sign-off command
+(`--release`) also gives SIGNOFF PASS (30 checks); `doc/release.rst` lists
+what release 1.0 contains and how to rebuild it.
 
 The RTL is frozen at commit 636ee61. The layout and every figure below come
 from commit 3b43ade (run r09). Later commits change documents and checks
