@@ -11,8 +11,9 @@ The RTL is that of the freeze (636ee61) but for the bench. This run changed
 the stage check, the scan order, the clock edges, the copy rule, the views and
 the hold cells, each judged after the tree or on the routed layout, and built
 the layout of commit a20b464 from synthesis to the ECO at eight threads in
-about three minutes. A rerun from an emptied build gave the same DEF, byte
-for byte.
+about three minutes. A rerun of an earlier state of these scripts, from an
+emptied build, gave the same DEF byte for byte, and r09 shows the same for
+this layout from a clean checkout.
 
 Stage figure
 ============
