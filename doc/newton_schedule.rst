@@ -67,10 +67,11 @@ when it is 1. The table lists the pipeline of one step.
      - ``Mn``, seed table read
      -
    * - 19
-     - ``u`` and ``v`` before saturation
+     - saturation of the products ``J12 fy`` and ``J11 fy``
      - ``m s`` (``u_mult_recip``, odd)
    * - 21
-     - saturation of ``u`` and ``v``, ``t = 2 - e``, ``sigma u``, ``sigma v``
+     - ``u`` and ``v`` with their saturation, ``t = 2 - e``, ``sigma u``,
+       ``sigma v``
      -
    * - 22
      -
@@ -85,23 +86,22 @@ when it is 1. The table lists the pipeline of one step.
      -
      - ``sigma v r`` (``u_mult_update``, even)
    * - 27
-     - ``2^n`` scaling and rounding of ``dx``
+     - ``2^n`` scaling of ``dx``, its half and sticky bits
      -
    * - 28
-     - ``x'``, scaling and rounding of ``dy``
+     - rounding of ``dx`` and ``x'``, ``2^n`` scaling of ``dy``
      -
    * - 29
-     - ``y'``
+     - rounding of ``dy`` and ``y'``, push into the solution or seed FIFO
      -
    * - 30
-     - ``nt_valid`` for a main pixel, push into the solution or seed FIFO
-     -
-   * - 31
-     - the pushed solution can be popped
+     - ``nt_valid`` for a main pixel, the pushed solution can be popped
      -
 
-The measured loop depth is 31 cycles from the cycle in which a guess is
+The measured loop depth is 30 cycles from the cycle in which a guess is
 popped to the first cycle in which its pixel's solution can be popped. The
+FIFOs take ``y'`` in the cycle in which it is formed, so a solution can be
+popped in the cycle in which ``nt_valid`` reports it. The
 latency from ``seq_valid`` to ``nt_valid`` is 30 cycles with one step. With
 ``NEWTON_STEPS`` = 2 the second step repeats the table from depth 30 on its
 own 15 multipliers, and ``nt_valid`` follows ``seq_valid`` by 60 cycles.

@@ -220,7 +220,7 @@ module filter_control (
 
   reg  [12:0] index_x_q;
   reg  [5:0]  phase_x_q;
-  reg  [12:0] index_c_q;
+  reg  [13:0] chroma_first_q;
   reg  [5:0]  phase_c_q;
   reg  [5:0]  phase_y_q;
   reg  [5:0]  row_base_q;
@@ -228,16 +228,17 @@ module filter_control (
   reg         stage1_odd_q;
   reg         stage1_last_q;
 
+  // The column of the first chroma tap, one left of the rounded position
   always @(posedge stage1_clk) begin
-    index_x_q     <= xs_limited[18:6];
-    phase_x_q     <= xs_limited[5:0];
-    index_c_q     <= chroma_position[18:6];
-    phase_c_q     <= chroma_position[5:0];
-    phase_y_q     <= ys_limited[5:0];
-    row_base_q    <= row_offset[5:0];
-    stage1_set_q  <= window_set_q;
-    stage1_odd_q  <= coord_odd_q;
-    stage1_last_q <= coord_last_q;
+    index_x_q      <= xs_limited[18:6];
+    phase_x_q      <= xs_limited[5:0];
+    chroma_first_q <= {chroma_position[18], chroma_position[18:6]} - 14'd1;
+    phase_c_q      <= chroma_position[5:0];
+    phase_y_q      <= ys_limited[5:0];
+    row_base_q     <= row_offset[5:0];
+    stage1_set_q   <= window_set_q;
+    stage1_odd_q   <= coord_odd_q;
+    stage1_last_q  <= coord_last_q;
   end
 
   // --------------------------------------------------------------------------
@@ -284,27 +285,29 @@ module filter_control (
   wire signed [13:0] luma_limit   = {2'b00, src_width};
   wire signed [13:0] chroma_limit = {3'b000, src_width[11:1]};
   wire signed [13:0] index_x      = {index_x_q[12], index_x_q};
-  wire signed [13:0] index_c      = {index_c_q[12], index_c_q};
-  wire signed [13:0] chroma_first = index_c - 14'sd1;
+  wire signed [13:0] chroma_first = chroma_first_q;
 
   wire [11:0] luma_lanes = {luma_lane(index_x + 14'sd2, luma_limit),
                             luma_lane(index_x + 14'sd1, luma_limit),
                             luma_lane(index_x,          luma_limit),
                             luma_lane(index_x - 14'sd1, luma_limit)};
 
-  wire [7:0]  chroma_pairs = {chroma_pair(index_c + 14'sd2, chroma_limit),
-                              chroma_pair(index_c + 14'sd1, chroma_limit),
-                              chroma_pair(index_c,          chroma_limit),
-                              chroma_pair(chroma_first,     chroma_limit)};
+  wire [7:0]  chroma_pairs = {chroma_pair(chroma_first + 14'sd3, chroma_limit),
+                              chroma_pair(chroma_first + 14'sd2, chroma_limit),
+                              chroma_pair(chroma_first + 14'sd1, chroma_limit),
+                              chroma_pair(chroma_first,          chroma_limit)};
 
-  // Cache word holding the first chroma tap, which starts the tap span.
+  // Cache word holding the first chroma tap, which starts the tap span, and
+  // its offset in the window. The window registers hold until stage 4, so
+  // the offset is formed here.
   wire [8:0]  span_word = (chroma_first < 14'sd0)        ? 9'd0 :
                           (chroma_first >= chroma_limit) ? src_width[11:3] - 9'd1 :
                                                            chroma_first[10:2];
+  wire [8:0]  span_offset = span_word - window_word_q;
 
   reg  [11:0] stage2_luma_lanes_q;
   reg  [7:0]  stage2_chroma_pairs_q;
-  reg  [8:0]  span_word_q;
+  reg  [3:0]  span_offset_q;
   reg  [5:0]  stage2_row_base_q;
   reg  [5:0]  stage2_phase_x_q;
   reg  [5:0]  stage2_phase_c_q;
@@ -316,7 +319,7 @@ module filter_control (
   always @(posedge stage2_clk) begin
     stage2_luma_lanes_q   <= luma_lanes;
     stage2_chroma_pairs_q <= chroma_pairs;
-    span_word_q           <= span_word;
+    span_offset_q         <= span_offset[3:0];
     stage2_row_base_q     <= row_base_q;
     stage2_phase_x_q      <= phase_x_q;
     stage2_phase_c_q      <= phase_c_q;
@@ -351,7 +354,6 @@ module filter_control (
 
   // No register stage sits between stage 2 and the reads. Stage 2 holds its
   // values until the next pixel reaches it, two cycles after these loads.
-  wire [8:0]  word_offset = span_word_q - window_word_q;
   wire [3:0]  row_group   = stage2_row_base_q[5:2];
   wire [1:0]  row_phase   = stage2_row_base_q[1:0];
 
@@ -365,8 +367,6 @@ module filter_control (
   reg  [11:0] stage4_luma_lanes_q;
   reg  [7:0]  stage4_chroma_pairs_q;
   reg  [1:0]  stage4_row_phase_q;
-  reg  [5:0]  stage4_phase_x_q;
-  reg  [5:0]  stage4_phase_c_q;
   reg  [5:0]  stage4_phase_y_q;
   reg         stage4_odd_q;
   reg         stage4_last_q;
@@ -377,8 +377,6 @@ module filter_control (
     stage4_luma_lanes_q   <= stage2_luma_lanes_q;
     stage4_chroma_pairs_q <= stage2_chroma_pairs_q;
     stage4_row_phase_q    <= row_phase;
-    stage4_phase_x_q      <= stage2_phase_x_q;
-    stage4_phase_c_q      <= stage2_phase_c_q;
     stage4_phase_y_q      <= stage2_phase_y_q;
     stage4_odd_q          <= stage2_odd_q;
     stage4_last_q         <= stage2_last_q;
@@ -391,7 +389,7 @@ module filter_control (
 
   always @(posedge word_clk) begin
     if (stage_valid_q[3])
-      read_word_q <= word_offset[3:0];
+      read_word_q <= span_offset_q;
     else
       read_word_q <= read_word_q + 4'd1;
   end
@@ -497,11 +495,14 @@ module filter_control (
   // One pipeline serves the luma, chroma and vertical phase in turn. With
   // x = p (near) and y = 64 - p (far): W0 = -RNE(x y^2 / 128),
   // W3 = -RNE(x^2 y / 128), W1 = 4096 - x^2 - RNE(3 x^2 y / 128) and W2
-  // likewise with x and y swapped. The vertical phase enters last, in cycle 7,
-  // so that its weights land when the column has finished the pixel before.
-  wire weight1_enable = stage_valid_q[4] | stage_valid_q[5] | stage_valid_q[7];
-  wire weight2_enable = stage_valid_q[5] | stage_valid_q[6] | stage_valid_q[8];
-  wire weight3_enable = stage_valid_q[6] | stage_valid_q[7] | stage_valid_q[9];
+  // likewise with x and y swapped. The squares take the luma phase in cycle
+  // 4 and the chroma phase in cycle 5, both from stage 2, which holds them
+  // until cycle 6, and the vertical phase in cycle 7 from stage 4. The
+  // vertical weights wait one cycle in a copy, so that they land when the
+  // column has finished the pixel before.
+  wire weight1_enable = stage_valid_q[3] | stage_valid_q[4] | stage_valid_q[6];
+  wire weight2_enable = stage_valid_q[4] | stage_valid_q[5] | stage_valid_q[7];
+  wire weight3_enable = stage_valid_q[5] | stage_valid_q[6] | stage_valid_q[8];
 
   wire weight1_clk;
   wire weight2_clk;
@@ -531,8 +532,8 @@ module filter_control (
     .gated_clk (weight3_clk)
   );
 
-  wire [5:0] phase = stage_valid_q[4] ? stage4_phase_x_q :
-                     stage_valid_q[5] ? stage4_phase_c_q : stage4_phase_y_q;
+  wire [5:0] phase = stage_valid_q[3] ? stage2_phase_x_q :
+                     stage_valid_q[4] ? stage2_phase_c_q : stage4_phase_y_q;
   wire [6:0] phase_rest = 7'd64 - {1'b0, phase};
 
   // Squares
@@ -599,10 +600,12 @@ module filter_control (
   wire chroma_weight_clk;
   wire vertical_weight_clk;
 
+  // Luma weights load in cycle 7: the row filter reads them in cycles 9 and
+  // 10, and the pixel before read them in cycle 6 at the latest.
   clock_gate u_luma_weight_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (stage_valid_q[7]),
+    .enable    (stage_valid_q[6]),
     .scan_en   (scan_en),
     .gated_clk (luma_weight_clk)
   );
@@ -623,6 +626,24 @@ module filter_control (
     .gated_clk (vertical_weight_clk)
   );
 
+  // The vertical weights stand in the weight pipeline in cycle 10 only, and
+  // wait here for cycle 11.
+  wire vertical_set_clk;
+
+  clock_gate u_vertical_set_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (stage_valid_q[9]),
+    .scan_en   (scan_en),
+    .gated_clk (vertical_set_clk)
+  );
+
+  reg  [42:0] vertical_set_q;
+
+  always @(posedge vertical_set_clk) begin
+    vertical_set_q <= weight_set;
+  end
+
   reg  [42:0] weight_luma_q;
   reg  [42:0] weight_chroma_q;
 
@@ -638,7 +659,7 @@ module filter_control (
   assign weight_chroma = weight_chroma_q;
 
   // Vertical weights follow the banks: bank b filters tap row (b - base) mod 4.
-  wire [51:0] tap_row_weights = {4'd0, edge_near_q, 1'b0, centre_weight2[11:0], centre_weight1, 4'd0, edge_far_q};
+  wire [51:0] tap_row_weights = {4'd0, vertical_set_q[42:34], 1'b0, vertical_set_q[33:9], 4'd0, vertical_set_q[8:0]};
   wire [51:0] bank_weights    = (tap_row_phase_q == 2'd0) ? tap_row_weights :
                                 (tap_row_phase_q == 2'd1) ? {tap_row_weights[38:0], tap_row_weights[51:39]} :
                                 (tap_row_phase_q == 2'd2) ? {tap_row_weights[25:0], tap_row_weights[51:26]} :

@@ -25,7 +25,11 @@ module newton_core #(
   output wire signed [19:0]   solution_x,
   output wire signed [19:0]   solution_y,
   output wire                 singular,
-  output wire [TAG_WIDTH-1:0] done_tag
+  output wire [TAG_WIDTH-1:0] done_tag,
+  output wire                 push,
+  output wire signed [19:0]   push_x,
+  output wire signed [19:0]   push_y,
+  output wire [TAG_WIDTH-1:0] push_tag
 );
 
   localparam signed [23:0] ONE = 24'sd262144;
@@ -129,12 +133,13 @@ module newton_core #(
   reg [23:0]        magnitude_18, mn_19;
   reg [16:0]        seed_19, seed_21;
   reg signed [23:0] j22fx_19, j12fx_19;
-  reg signed [24:0] u_20, v_20;
+  reg signed [23:0] j22fx_20, fx_20, fy_20, j12fx_20;
   reg signed [24:0] us_22, us_23, us_25;
   reg signed [24:0] vs_22, vs_23, vs_25;
   reg [20:0]        t_22;
   reg [20:0]        r_25;
-  reg signed [33:0] delta_x_28, delta_y_29;
+  reg signed [32:0] dx_floor_28, dy_floor_29;
+  reg               dx_half_28, dx_sticky_28, dy_half_29, dy_sticky_29;
   reg signed [19:0] x_new_29, y_new_30;
 
   // --------------------------------------------------------------------------
@@ -506,8 +511,8 @@ module newton_core #(
   wire signed [25:0] fx_sum = scale_term + wx_14;
   wire signed [25:0] fy_sum = scale_term + wy_16;
   wire signed [24:0] det_sum = det_term - jj12_16;
-  wire signed [24:0] u_sum = j22fx_19 - fx_term;
-  wire signed [24:0] v_sum = fy_term - j12fx_19;
+  wire signed [24:0] u_sum = j22fx_20 - fx_20;
+  wire signed [24:0] v_sum = fy_20 - j12fx_20;
 
   // Reciprocal
   wire signed [23:0] det_limited = saturate_v(det_17);
@@ -516,22 +521,27 @@ module newton_core #(
   wire [23:0] magnitude_normal = magnitude_18 << shift_18;
   wire [16:0] seed;
   wire [20:0] correction = 21'd0 - recip_product[20:0];
-  wire signed [23:0] u_limited = saturate_v(u_20);
-  wire signed [23:0] v_limited = saturate_v(v_20);
+  wire signed [23:0] u_limited = saturate_v(u_sum);
+  wire signed [23:0] v_limited = saturate_v(v_sum);
 
   newton_seed_rom u_seed_rom (
     .index (magnitude_normal[22:16]),
     .seed  (seed)
   );
 
-  // Update, with 2^n applied as a left shift by the leading zeros
+  // Update, with 2^n applied as a left shift by the leading zeros. The shift
+  // stage keeps the floor, the half bit and the sticky bit; the rounding
+  // increment is added in the stage of the subtraction.
   wire signed [61:0] update_wide = {{15{update_product[46]}}, update_product};
   wire signed [61:0] update_scaled = update_wide <<< shift_27;
   wire signed [32:0] update_floor = update_scaled[57:25];
-  wire               update_round = update_scaled[24] & ((|update_scaled[23:0]) | update_scaled[25]);
-  wire signed [33:0] update_delta = update_floor + $signed({1'b0, update_round});
-  wire signed [34:0] x_update = x_27 - delta_x_28;
-  wire signed [34:0] y_update = y_29 - delta_y_29;
+  wire               update_sticky = |update_scaled[23:0];
+  wire               dx_round = dx_half_28 & (dx_sticky_28 | dx_floor_28[0]);
+  wire               dy_round = dy_half_29 & (dy_sticky_29 | dy_floor_29[0]);
+  wire signed [33:0] delta_x = dx_floor_28 + $signed({1'b0, dx_round});
+  wire signed [33:0] delta_y = dy_floor_29 + $signed({1'b0, dy_round});
+  wire signed [34:0] x_update = x_27 - delta_x;
+  wire signed [34:0] y_update = y_29 - delta_y;
 
   // --------------------------------------------------------------------------
   // Stage registers
@@ -679,8 +689,10 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[19]) begin
-    u_20 <= u_sum;
-    v_20 <= v_sum;
+    j22fx_20 <= j22fx_19;
+    fx_20 <= fx_term;
+    fy_20 <= fy_term;
+    j12fx_20 <= j12fx_19;
     negative_20 <= negative_18;
     singular_20 <= singular_18;
     shift_20 <= shift_18;
@@ -693,8 +705,9 @@ module newton_core #(
     tag_21 <= tag_19;
   end
 
-  // u, v and the sign still hold at depth 21, because a pixel enters at most
-  // every second cycle
+  // The operands of u and v and the sign still hold at depth 21, because a
+  // pixel enters at most every second cycle. u and v are formed there, with
+  // their saturation and sign.
   always @(posedge stage_clk[21]) begin
     us_22 <= negative_20 ? -u_limited : u_limited;
     vs_22 <= negative_20 ? -v_limited : v_limited;
@@ -738,7 +751,9 @@ module newton_core #(
   end
 
   always @(posedge stage_clk[27]) begin
-    delta_x_28 <= update_delta;
+    dx_floor_28 <= update_floor;
+    dx_half_28 <= update_scaled[24];
+    dx_sticky_28 <= update_sticky;
     singular_28 <= singular_26;
   end
 
@@ -747,22 +762,30 @@ module newton_core #(
       x_new_29 <= x_27;
     else
       x_new_29 <= saturate_c(x_update);
-    delta_y_29 <= update_delta;
+    dy_floor_29 <= update_floor;
+    dy_half_29 <= update_scaled[24];
+    dy_sticky_29 <= update_sticky;
     y_29 <= y_27;
     tag_29 <= tag_27;
     singular_29 <= singular_28;
   end
 
+  wire signed [19:0] y_new = singular_28 ? y_29 : saturate_c(y_update);
+
   always @(posedge stage_clk[29]) begin
-    if (singular_28)
-      y_new_30 <= y_29;
-    else
-      y_new_30 <= saturate_c(y_update);
+    y_new_30 <= y_new;
   end
 
   assign solution_x = x_new_29;
   assign solution_y = y_new_30;
   assign singular = singular_29;
   assign done_tag = tag_29;
+
+  // The solution leaves for the guess FIFOs at depth 29, straight from the
+  // y update, one cycle ahead of done.
+  assign push = valid[29];
+  assign push_x = x_new_29;
+  assign push_y = y_new;
+  assign push_tag = tag_29;
 
 endmodule

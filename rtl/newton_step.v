@@ -65,9 +65,13 @@ module newton_step #(
   wire [19:0] step_y;
   wire        step_singular;
   wire [TAG_WIDTH-1:0] step_tag;
+  wire        step_push;
+  wire [19:0] step_push_x;
+  wire [19:0] step_push_y;
+  wire [TAG_WIDTH-1:0] step_push_tag;
 
   wire        done_main = step_tag[2];
-  wire [1:0]  done_push = step_tag[1:0];
+  wire [1:0]  done_push = step_push_tag[1:0];
   wire [39:0] solution_head;
   wire [39:0] seed_head;
 
@@ -78,8 +82,8 @@ module newton_step #(
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (frame_go),
-    .push      (step_done && done_push == PUSH_SOLUTION),
-    .push_data ({step_y, step_x}),
+    .push      (step_push && done_push == PUSH_SOLUTION),
+    .push_data ({step_push_y, step_push_x}),
     .pop       (seq_valid && seq_guess_src == GUESS_SOLUTION),
     .head      (solution_head),
     .avail     (sol_avail)
@@ -92,8 +96,8 @@ module newton_step #(
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (frame_go),
-    .push      (step_done && done_push == PUSH_SEED),
-    .push_data ({step_y, step_x}),
+    .push      (step_push && done_push == PUSH_SEED),
+    .push_data ({step_push_y, step_push_x}),
     .pop       (seq_valid && seq_guess_src == GUESS_SEED),
     .head      (seed_head),
     .avail     (seed_avail)
@@ -171,7 +175,11 @@ module newton_step #(
     .solution_x (step_x),
     .solution_y (step_y),
     .singular   (step_singular),
-    .done_tag   (step_tag)
+    .done_tag   (step_tag),
+    .push       (step_push),
+    .push_x     (step_push_x),
+    .push_y     (step_push_y),
+    .push_tag   (step_push_tag)
   );
 
   generate
@@ -238,7 +246,11 @@ module newton_step #(
         .solution_x (last_x),
         .solution_y (last_y),
         .singular   (last_singular),
-        .done_tag   (last_tag)
+        .done_tag   (last_tag),
+        .push       (),
+        .push_x     (),
+        .push_y     (),
+        .push_tag   ()
       );
 
       // Priming pixels report only the singular determinant of their first step
