@@ -1,3 +1,8 @@
+# ============================================================================
+# Makefile
+# Build, layout, views and own checks of lens_warper
+# ============================================================================
+
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 BUILD     ?= build
@@ -239,7 +244,8 @@ checks: views early-def
 # Worst routed setup slack of each pipeline depth at SS
 stage-slack: views
 	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \
-	  SDC_FILE=$(FUNC_SDC) SPREAD_LIMIT=150 STAGE_TABLE=$(BUILD_DIR)/stages.csv $(STA) scripts/stage_slack.tcl
+	  SDC_FILE=$(FUNC_SDC) SPREAD_LIMIT=150 STAGE_TABLE=$(BUILD_DIR)/stages.csv \
+	  STAGE_REGISTERS=$(BUILD_DIR)/stage_registers.csv $(STA) scripts/stage_slack.tcl
 
 # Stage table page from the stage check's CSV and the flow's records
 STAGE_PAGE ?= $(BUILD_DIR)/stages.rst
@@ -256,6 +262,15 @@ stage-slack-probe: views
 	  SDC_FILE=$(FUNC_SDC) EXTRA_SDC=tests/probes/light_newton_depth.sdc SPREAD_LIMIT=450 \
 	  STAGE_TABLE=$(BUILD_DIR)/stages_probe.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe.log
 	grep -E "newton 12|FIGURE stage_slack_spread|FAIL" $(BUILD_DIR)/stage_slack_probe.log
+
+# The stage check without the filter's valid chain: registers then lack a depth, and it must fail on them
+.PHONY: stage-slack-probe-depthless
+stage-slack-probe-depthless: views
+	! LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \
+	  SDC_FILE=$(FUNC_SDC) DROP_CHAIN='*stage_valid_q*' SPREAD_LIMIT=100000 \
+	  STAGE_TABLE=$(BUILD_DIR)/stages_probe_depthless.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe_depthless.log
+	grep -E "FIGURE stage_registers_unscheduled|FAIL" $(BUILD_DIR)/stage_slack_probe_depthless.log
+	grep -q "measured registers have no depth" $(BUILD_DIR)/stage_slack_probe_depthless.log
 
 # Each corner's Liberty view against the routed netlist timed at that corner
 .PHONY: views-check
@@ -334,6 +349,45 @@ newton-loop:
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE) $(NEWTON_FILES) tests/unit/newton_loop_tb.v --top newton_loop_tb --seed 1 2>&1 | tee $(SIM_DIR)/newton_loop.log
 	grep -q "^0 failed" $(SIM_DIR)/newton_loop.log
+
+# Unit test of the guess FIFO, and the same test on a copy of it whose avail
+# stays high through a clear, which it must fail
+.PHONY: newton-fifo newton-fifo-probe
+newton-fifo:
+	mkdir -p $(SIM_DIR)
+	$(SIMULATE) rtl/clock_gate.v rtl/newton_fifo.v tests/models/ICGx2_ASAP7_75t_L.v tests/unit/newton_fifo_tb.v \
+	  --top newton_fifo_tb --seed 1 2>&1 | tee $(SIM_DIR)/newton_fifo.log
+	grep -q "^0 failed" $(SIM_DIR)/newton_fifo.log
+
+newton-fifo-probe:
+	mkdir -p $(SIM_DIR)/probe
+	sed "s/avail <= 1'b0;/avail <= 1'b1;/" rtl/newton_fifo.v > $(SIM_DIR)/probe/newton_fifo.v
+	! cmp -s rtl/newton_fifo.v $(SIM_DIR)/probe/newton_fifo.v
+	$(SIMULATE) rtl/clock_gate.v $(SIM_DIR)/probe/newton_fifo.v tests/models/ICGx2_ASAP7_75t_L.v tests/unit/newton_fifo_tb.v \
+	  --top newton_fifo_tb --seed 1 > $(SIM_DIR)/newton_fifo_probe.log 2>&1 || true
+	grep -E "^FAIL|failed:" $(SIM_DIR)/newton_fifo_probe.log
+	grep -qE "^[1-9][0-9]* failed" $(SIM_DIR)/newton_fifo_probe.log
+
+# The Newton step against the model's vectors, saturated solutions among them, and the same
+# test on a copy whose positive saturation of y' is off by one bit, which it must fail
+.PHONY: newton-saturation newton-saturation-probe
+newton-saturation:
+	mkdir -p $(SIM_DIR)
+	python3 tests/unit/newton_vectors.py $(SIM_DIR)/newton_vectors.txt
+	$(SIMULATE) $(NEWTON_FILES) tests/unit/newton_saturation_tb.v --top newton_saturation_tb --seed 1 \
+	  +vectors=$(SIM_DIR)/newton_vectors.txt 2>&1 | tee $(SIM_DIR)/newton_saturation.log
+	grep -q "^0 failed" $(SIM_DIR)/newton_saturation.log
+
+newton-saturation-probe:
+	mkdir -p $(SIM_DIR)/probe
+	python3 tests/unit/newton_vectors.py $(SIM_DIR)/newton_vectors.txt
+	sed "s/value\[39\] ? 20'sh80000 : 20'sh7ffff/value[39] ? 20'sh80000 : 20'sh7fffd/" rtl/newton_core.v > $(SIM_DIR)/probe/newton_core.v
+	! cmp -s rtl/newton_core.v $(SIM_DIR)/probe/newton_core.v
+	$(SIMULATE) $(filter-out rtl/newton_core.v,$(NEWTON_FILES)) $(SIM_DIR)/probe/newton_core.v tests/unit/newton_saturation_tb.v \
+	  --top newton_saturation_tb --seed 1 +vectors=$(SIM_DIR)/newton_vectors.txt \
+	  > $(SIM_DIR)/newton_saturation_probe.log 2>&1 || true
+	grep -E "^FAIL|failed:" $(SIM_DIR)/newton_saturation_probe.log
+	grep -qE "^[1-9][0-9]* failed" $(SIM_DIR)/newton_saturation_probe.log
 
 reset-xcheck:
 	mkdir -p $(SIM_DIR)

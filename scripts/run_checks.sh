@@ -30,6 +30,10 @@ step model-self-checks make model-check
 step cases-current make cases-check
 step signoff-function signoff run signoff/lens_warper.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step newton-loop make newton-loop
+step newton-fifo make newton-fifo
+step newton-fifo-probe make newton-fifo-probe
+step newton-saturation make newton-saturation
+step newton-saturation-probe make newton-saturation-probe
 step reset-xcheck make reset-xcheck
 step flow-to-global-place make ci-flow
 step equivalence make equivalence

@@ -35,10 +35,15 @@ step layout-checks make checks NUM_CORES="$cores"
 step stage-slack make stage-slack NUM_CORES="$cores"
 step stage-table make stage-table
 step stage-slack-probe make stage-slack-probe NUM_CORES="$cores"
+step stage-slack-probe-depthless make stage-slack-probe-depthless NUM_CORES="$cores"
 step clock-slew make clock-slew NUM_CORES="$cores"
 step views-check make views-check NUM_CORES="$cores"
 step region-density make region-density NUM_CORES="$cores"
 step newton-loop make newton-loop
+step newton-fifo make newton-fifo
+step newton-fifo-probe make newton-fifo-probe
+step newton-saturation make newton-saturation
+step newton-saturation-probe make newton-saturation-probe
 step reset-xcheck make reset-xcheck
 step reset-xcheck-netlist make reset-xcheck-netlist NUM_CORES="$cores"
 step scan-shift make scan-shift NUM_CORES="$cores"

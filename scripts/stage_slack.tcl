@@ -5,6 +5,19 @@
 
 # Run in sta with LIB_FILES, NETLIST, SPEF_FILE, SDC_FILE, SPREAD_LIMIT (ps) and
 # STAGE_TABLE (CSV out) from the environment. EXTRA_SDC is read last when set.
+# STAGE_REGISTERS, when set, names a CSV that lists every measured register
+# with its depths and both slacks. DROP_CHAIN, when set, names a chain pattern
+# to leave out, so that a probe can see the check fail on registers without a
+# depth.
+#
+# The check fails when the spread of the stage slacks exceeds SPREAD_LIMIT, and
+# when any measured register has no depth of the schedule.
+#
+# Beside each stage's worst slack it gives two internal slacks, over paths
+# that start at a register or memory, not at a port: into all registers of
+# the stage, and into the registers that load at that depth alone. A stage
+# whose internal slack lies outside the window [floor, floor + SPREAD_LIMIT]
+# of the stage slacks is listed as such; that list does not fail the check.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -25,6 +38,19 @@ set chains {
   {newton {^u_newton_step\.u_core\.valid_q\[([0-9]+)\]} 0}
   {newton {^u_newton_step\.start_q()$} 1}
   {filter {^u_filter_path\.u_filter_control\.stage_valid_q\[([0-9]+)\]} 1}
+}
+if {[info exists ::env(DROP_CHAIN)] && $::env(DROP_CHAIN) ne ""} {
+  set kept {}
+  foreach chain $chains {
+    if {![string match $::env(DROP_CHAIN) [lindex $chain 1]]} {
+      lappend kept $chain
+    }
+  }
+  if {[llength $kept] == [llength $chains]} {
+    puts "FAIL DROP_CHAIN $::env(DROP_CHAIN) matches no chain"
+    exit 1
+  }
+  set chains $kept
 }
 
 # Sources of the issue cycle, depth 0
@@ -232,6 +258,7 @@ set worst [dict create]
 set endpoint [dict create]
 set count [dict create]
 set unscheduled {}
+set scheduled {}
 set measured 0
 set copies 0
 foreach cell [all_registers -cells] {
@@ -249,6 +276,7 @@ foreach cell [all_registers -cells] {
     continue
   }
   incr measured
+  set unit_of_cache($name) $unit
   set slack [get_property $data_pin slack_max]
   if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
     puts "FAIL no setup slack at $name"
@@ -259,6 +287,7 @@ foreach cell [all_registers -cells] {
     lappend unscheduled [list $name $slack]
     continue
   }
+  lappend scheduled [list $cell $name $depths $slack]
   foreach depth $depths {
     set stage [format "%s %02d" $unit $depth]
     dict incr count $stage
@@ -274,16 +303,98 @@ if {[dict size $worst] == 0} {
   exit 1
 }
 
+set slacks [dict values $worst]
+set best [tcl::mathfunc::max {*}$slacks]
+set least [tcl::mathfunc::min {*}$slacks]
+set spread [expr {$best - $least}]
+
+# Own slacks: port paths are cut, then the registers of one depth alone are read
+set_false_path -from [all_inputs -no_clocks]
+set internal [dict create]
+set internal_endpoint [dict create]
+set alone [dict create]
+set alone_endpoint [dict create]
+set own_slack [dict create]
+foreach entry $scheduled {
+  lassign $entry cell name depths slack
+  set value [get_property [data_pin_of $cell] slack_max]
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+    set value ""
+  }
+  dict set own_slack $name $value
+  if {$value eq ""} {
+    continue
+  }
+  foreach depth $depths {
+    set stage [format "%s %02d" $unit_of_cache($name) $depth]
+    if {![dict exists $internal $stage] || $value < [dict get $internal $stage]} {
+      dict set internal $stage $value
+      dict set internal_endpoint $stage [base_name $name]
+    }
+    if {[llength $depths] == 1 &&
+        (![dict exists $alone $stage] || $value < [dict get $alone $stage])} {
+      dict set alone $stage $value
+      dict set alone_endpoint $stage [base_name $name]
+    }
+  }
+}
+
+proc figure_of {table stage} {
+  if {[dict exists $table $stage]} {
+    return [format %.1f [dict get $table $stage]]
+  }
+  return ""
+}
+
+proc name_of {table stage} {
+  if {[dict exists $table $stage]} {
+    return [dict get $table $stage]
+  }
+  return ""
+}
+
 set table [open $::env(STAGE_TABLE) w]
-puts $table "unit,depth,registers,worst_slack_ps,endpoint"
-puts [format "  %-10s %9s %9s  %s" stage slack registers endpoint]
+puts $table "unit,depth,registers,worst_slack_ps,endpoint,internal_slack_ps,internal_endpoint,alone_slack_ps,alone_endpoint"
+puts [format "  %-10s %9s %9s %9s %9s  %s" stage slack registers internal alone endpoint]
+set outside {}
 foreach stage [lsort [dict keys $worst]] {
   lassign $stage unit depth
   set slack [dict get $worst $stage]
-  puts [format "  %-10s %6.1f ps %9d  %s" $stage $slack [dict get $count $stage] [dict get $endpoint $stage]]
-  puts $table [format "%s,%d,%d,%.1f,%s" $unit [scan $depth %d] [dict get $count $stage] $slack [dict get $endpoint $stage]]
+  set internal_value [figure_of $internal $stage]
+  set alone_value [figure_of $alone $stage]
+  foreach {kind value name} [list internal $internal_value [name_of $internal_endpoint $stage] \
+                                  alone $alone_value [name_of $alone_endpoint $stage]] {
+    if {$value ne "" && ($value < $least || $value > $least + $::env(SPREAD_LIMIT))} {
+      lappend outside [list $stage $kind $value $name]
+    }
+  }
+  puts [format "  %-10s %6.1f ps %9d %9s %9s  %s" $stage $slack [dict get $count $stage] \
+          $internal_value $alone_value [dict get $endpoint $stage]]
+  puts $table [format "%s,%d,%d,%.1f,%s,%s,%s,%s,%s" $unit [scan $depth %d] [dict get $count $stage] $slack \
+                 [dict get $endpoint $stage] $internal_value [name_of $internal_endpoint $stage] \
+                 $alone_value [name_of $alone_endpoint $stage]]
 }
 close $table
+
+if {[info exists ::env(STAGE_REGISTERS)] && $::env(STAGE_REGISTERS) ne ""} {
+  set listing [open $::env(STAGE_REGISTERS) w]
+  puts $listing "register,unit,depths,slack_ps,internal_slack_ps"
+  foreach entry [lsort -index 1 $scheduled] {
+    lassign $entry cell name depths slack
+    set value [dict get $own_slack $name]
+    if {$value ne ""} {
+      set value [format %.1f $value]
+    }
+    puts $listing [format "%s,%s,%s,%.1f,%s" [base_name $name] $unit_of_cache($name) [join $depths " "] $slack $value]
+  }
+  close $listing
+}
+
+puts "Stages whose internal slack lies outside the window of the stage slacks:"
+foreach entry $outside {
+  lassign $entry stage kind value name
+  puts [format "  %-10s %-8s %6.1f ps  %s" $stage $kind $value $name]
+}
 
 puts "Registers without a depth of the schedule, not in a stage:"
 foreach entry [lsort -index 0 $unscheduled] {
@@ -291,10 +402,6 @@ foreach entry [lsort -index 0 $unscheduled] {
   puts [format "  %-64s %8.1f ps" $name $slack]
 }
 
-set slacks [dict values $worst]
-set best [tcl::mathfunc::max {*}$slacks]
-set least [tcl::mathfunc::min {*}$slacks]
-set spread [expr {$best - $least}]
 puts [format "FIGURE stage_registers_measured %d" $measured]
 puts [format "FIGURE stage_registers_copies %d" $copies]
 puts [format "FIGURE stage_registers_unscheduled %d" [llength $unscheduled]]
@@ -302,8 +409,14 @@ puts [format "FIGURE stage_count %d" [llength $slacks]]
 puts [format "FIGURE stage_worst_slack_ps %.1f" $least]
 puts [format "FIGURE stage_best_slack_ps %.1f" $best]
 puts [format "FIGURE stage_slack_spread_ps %.1f" $spread]
+puts [format "FIGURE stage_internal_outside %d" [llength $outside]]
+set failed 0
+if {[llength $unscheduled] > 0} {
+  puts "FAIL [llength $unscheduled] measured registers have no depth of the schedule"
+  set failed 1
+}
 if {$spread > $::env(SPREAD_LIMIT)} {
   puts "FAIL stage slack spread [format %.1f $spread] ps over $::env(SPREAD_LIMIT) ps"
-  exit 1
+  set failed 1
 }
-exit 0
+exit $failed
