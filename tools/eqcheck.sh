@@ -1,4 +1,8 @@
 #!/usr/bin/env bash
+# ============================================================================
+# eqcheck.sh
+# Equivalence of a flow netlist with the RTL
+# ============================================================================
 # eqcheck of a flow netlist against the RTL:
 #   tools/eqcheck.sh WORK_DIR NETLIST STAGES_DIR THREADS RTL_FILES..
 set -euo pipefail

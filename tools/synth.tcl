@@ -1,3 +1,8 @@
+# ============================================================================
+# synth.tcl
+# Synthesis script
+# ============================================================================
+
 # gatesyn script: gatesyn tools/synth.tcl OUT_DIR THREADS SDC RTL_FILES..
 lassign $argv out_dir threads sdc_file
 set rtl_files [lrange $argv 3 end]

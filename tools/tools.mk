@@ -1,3 +1,8 @@
+# ============================================================================
+# tools.mk
+# Tool commands of the flow
+# ============================================================================
+
 # Tool commands of the flow. Other files name these variables, never the tools.
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))

@@ -1,3 +1,8 @@
+# ============================================================================
+# view_setup.tcl
+# Router settings of the view sessions
+# ============================================================================
+
 # laypnr settings of the view sessions, sourced by flow/views.tcl through VIEW_SETUP_TCL
 
 # Inputs of a gate that carry one signal are timed one at a time, as OpenSTA and the chip's
