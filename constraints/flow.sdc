@@ -1,3 +1,8 @@
+# ============================================================================
+# flow.sdc
+# Constraints of the layout flow
+# ============================================================================
+
 # Layout flow constraints of lens_warper (ps, fF)
 
 # Functional timing with scan_en and scan_mode left free. Repair then sees the shift paths

@@ -1,3 +1,8 @@
+# ============================================================================
+# shift.sdc
+# Scan shift mode constraints
+# ============================================================================
+
 # Scan shift mode of lens_warper (ps, fF)
 
 set shift_period 5000.0
@@ -81,11 +86,11 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # Bus reset into the core
 # The bus reset reaches clk_core only through the core's bus-reset synchronizer, which it clears
-# asynchronously. Its on-chip delay is bounded by one core period after its port delay.
+# asynchronously. Its on-chip delay is bounded by one shift period after its port delay.
 set_max_delay [expr {1000 + $shift_period}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
 
 # Clock crossings
-# Chains stay inside one clock domain and functional crossings land in synchronizers, so a crossing is only bounded by one core period.
+# Chains stay inside one clock domain and functional crossings land in synchronizers, so a crossing is only bounded by one shift period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Same bound in the other direction.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]

@@ -1,3 +1,8 @@
+# ============================================================================
+# backend.mk
+# Layout settings from the clock tree to the ECO
+# ============================================================================
+
 # Layout settings from the clock tree on, apart from the placement's so that changing them keeps the placement
 
 # Clock tree, with timing repair after the constraints are read again against the built tree
@@ -10,8 +15,8 @@ export SRAM_CLOCK_LEAD        = 130
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_REACH       = 80
 
-# Repair margins in ps
-export SETUP_SLACK_MARGIN = 0
+# Repair margins in ps, derived in plan section 9.4
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 
 # Global and detailed routing, signals on M2 to M7

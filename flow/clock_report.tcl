@@ -1,3 +1,8 @@
+# ============================================================================
+# clock_report.tcl
+# Clock arrival at pins, for the clock tree hooks
+# ============================================================================
+
 # Late arrival of a rising clock edge at a pin, in one corner
 proc rise_arrival {pin_name clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin_name]}

@@ -1,3 +1,8 @@
+# ============================================================================
+# clone_registers.tcl
+# Copies of coefficient and weight registers chosen by placed slack
+# ============================================================================
+
 # Coefficient and filter-weight registers, whose loads spread over the strip: the active
 # coefficients, their copies in the Newton step, and the horizontal and vertical weights
 set clone_patterns {

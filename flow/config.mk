@@ -1,3 +1,8 @@
+# ============================================================================
+# config.mk
+# Flow settings of lens_warper on ASAP7
+# ============================================================================
+
 # Flow settings for lens_warper on ASAP7
 
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))

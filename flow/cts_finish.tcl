@@ -1,3 +1,8 @@
+# ============================================================================
+# cts_finish.tcl
+# After the clock tree: clock edges, scan order, constraints and repair
+# ============================================================================
+
 source [file join [file dirname [info script]] clock_report.tcl]
 
 proc um {value} {

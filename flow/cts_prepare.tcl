@@ -1,3 +1,8 @@
+# ============================================================================
+# cts_prepare.tcl
+# Before the clock tree: wire model and SRAM clock pins
+# ============================================================================
+
 if {[info exists ::env(ROUTER_SETUP_TCL)]} {
   source $::env(ROUTER_SETUP_TCL)
 }

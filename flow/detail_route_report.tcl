@@ -1,3 +1,8 @@
+# ============================================================================
+# detail_route_report.tcl
+# Timing summary after detailed routing
+# ============================================================================
+
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_route_antennas.rpt]

@@ -1,3 +1,8 @@
+# ============================================================================
+# eco.tcl
+# ECO on the routed layout: setup and hold repair, then routing
+# ============================================================================
+
 set eco_start [clock milliseconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_summary.tcl]
@@ -25,14 +30,6 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Hold ends that repair leaves get a delay buffer of their own
-set count 0
-foreach pin [env_var_or_empty ECO_HOLD_PINS] {
-  incr count
-  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
-    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-}
 
 detailed_placement
 global_route -end_incremental

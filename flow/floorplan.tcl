@@ -1,3 +1,8 @@
+# ============================================================================
+# floorplan.tcl
+# Core outline, logic regions and starting utilization
+# ============================================================================
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {

@@ -1,3 +1,8 @@
+# ============================================================================
+# global_place_skip_io.tcl
+# After the first global placement: register copies and scan chains
+# ============================================================================
+
 # Register copies go first, so that the stitcher chains them with the other scan flops
 set flow_dir [file dirname [info script]]
 # The CI variant leaves the copies out, so that its netlist can be proved against the RTL

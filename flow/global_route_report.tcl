@@ -1,3 +1,8 @@
+# ============================================================================
+# global_route_report.tcl
+# Timing summary after global routing
+# ============================================================================
+
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 # Timing on global routes, and antennas before detailed routing

@@ -1,3 +1,8 @@
+# ============================================================================
+# layer_rc.tcl
+# Layer resistance and capacitance of the flow's estimates
+# ============================================================================
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis.

@@ -1,3 +1,8 @@
+# ============================================================================
+# macro_place.tcl
+# SRAM placement in the strip
+# ============================================================================
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {

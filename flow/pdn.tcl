@@ -1,3 +1,8 @@
+# ============================================================================
+# pdn.tcl
+# Power grid from the rails to the M9 pins
+# ============================================================================
+
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -1,3 +1,8 @@
+# ============================================================================
+# pins.tcl
+# Pin placement by side
+# ============================================================================
+
 # Frame store north, output stream south, the rest west
 
 set block [ord::get_db_block]

@@ -1,3 +1,8 @@
+# ============================================================================
+# report_place.tcl
+# Timing report after detailed placement
+# ============================================================================
+
 # Slow-corner timing
 
 set report_file $::env(REPORTS_DIR)/3_place_timing.rpt

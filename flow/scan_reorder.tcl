@@ -1,3 +1,8 @@
+# ============================================================================
+# scan_reorder.tcl
+# Scan chains reordered by clock leaf and parent after the tree
+# ============================================================================
+
 # Scan chains reordered by clock leaf once the tree is built
 # A shift path between two flops of one leaf net sees almost no skew and meets hold
 # through the flop's own clock-to-output. Between leaves it needs delay cells, so each

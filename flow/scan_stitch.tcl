@@ -1,3 +1,8 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by location after global placement
+# ============================================================================
+
 proc driver_of {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {

@@ -1,3 +1,8 @@
+# ============================================================================
+# scan_swap.tcl
+# Flops swapped for scan flops after the floorplan
+# ============================================================================
+
 proc synchronizer_prefixes {} {
   set prefixes {}
   set list_file [open $::env(SYNCHRONIZER_LIST)]

@@ -1,3 +1,8 @@
+# ============================================================================
+# timing_summary.tcl
+# Worst setup and hold slack of a step, one line each
+# ============================================================================
+
 # Worst and total slack of setup at the slow corner and of hold at every corner, one line each
 proc write_timing_summary {file_name stage} {
   set corners {}

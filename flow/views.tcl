@@ -1,3 +1,8 @@
+# ============================================================================
+# views.tcl
+# Hand-off views of the routed block, one session a corner
+# ============================================================================
+
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)

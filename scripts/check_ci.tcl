@@ -1,3 +1,8 @@
+# ============================================================================
+# check_ci.tcl
+# Constraint queries and layout checks of the CI flow
+# ============================================================================
+
 source [file join [file dirname [info script]] load_design.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

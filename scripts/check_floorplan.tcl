@@ -1,3 +1,8 @@
+# ============================================================================
+# check_floorplan.tcl
+# Floorplan settings and starting utilization against their targets
+# ============================================================================
+
 set failures {}
 proc check {condition message} {
   if {![uplevel 1 [list expr $condition]]} {

@@ -1,3 +1,8 @@
+# ============================================================================
+# def_cells.py
+# Instances of a DEF and the sizes of their masters
+# ============================================================================
+
 """Instances of a DEF with their masters, and the sizes of the masters from LEF files."""
 
 import re

@@ -1,3 +1,8 @@
+# ============================================================================
+# load_design.tcl
+# Slow-corner libraries and a database of the flow
+# ============================================================================
+
 # Slow-corner libraries, then a database of the flow
 
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,3 +1,8 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of the routed block
+# ============================================================================
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

@@ -291,7 +291,9 @@ foreach cell [all_registers -cells] {
   foreach depth $depths {
     set stage [format "%s %02d" $unit $depth]
     dict incr count $stage
-    if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
+    # Among equal slacks the first name in order is kept, so that reruns name the same register
+    if {![dict exists $worst $stage] || $slack < [dict get $worst $stage] ||
+        ($slack == [dict get $worst $stage] && [base_name $name] < [dict get $endpoint $stage])} {
       dict set worst $stage $slack
       dict set endpoint $stage [base_name $name]
     }
