@@ -78,8 +78,9 @@ run-synth:
 	grep -E "FLOW-040|PROOF-001|^real" $(SYNTH_DIR)/synth.log
 
 # Floorplan
+# flow/config.mk includes flow/backend.mk, whose repair margins the floorplan's repair reads too
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/lens_warper.v $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) \
-                   $(FLOW_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk
+                   $(FLOW_CONFIG) $(BACKEND_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk
 
 floorplan: synth
 	$(call staged,floorplan,$(FLOORPLAN_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-floorplan,$(RESULTS)/2_floorplan.odb)
@@ -94,7 +95,7 @@ run-floorplan:
 	$(FLOW) do-floorplan
 
 # Placement
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FUNC_SDC) $(FLOW_CONFIG) $(PLACE_HOOKS) $(TOOLS_DIR)/tools.mk
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FUNC_SDC) $(FLOW_CONFIG) $(BACKEND_CONFIG) $(PLACE_HOOKS) $(TOOLS_DIR)/tools.mk
 
 place: floorplan
 	$(call staged,place,$(PLACE_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-place,$(RESULTS)/3_place.odb)
@@ -240,6 +241,7 @@ checks: views early-def
 	python3 scripts/utilization.py $(LAYOUT_DIR)/lens_warper.def $(BUILD_DIR)/lens_warper_placed.def $(LAYOUT_LEFS)
 	python3 scripts/clone_fanout.py $(LAYOUT_DIR)/lens_warper.def
 	python3 scripts/hold_buffers.py $(LAYOUT_DIR)/lens_warper.def
+	python3 scripts/placed_cells.py $(LAYOUT_DIR)/lens_warper.def $(SYNTH_DIR)/lens_warper.v
 
 # Worst routed setup slack of each pipeline depth at SS
 stage-slack: views

@@ -185,22 +185,27 @@ args = parser.parse_args()
 text = read(args.stages)
 if not text.endswith("\n"):
     fail(f"{args.stages} does not end with a newline and may be truncated")
+HEADER = ["unit", "depth", "registers", "worst_slack_ps", "endpoint", "internal_slack_ps", "internal_endpoint",
+          "alone_slack_ps", "alone_endpoint"]
 rows = list(csv.reader(text.splitlines()))
-if not rows or rows[0] != ["unit", "depth", "registers", "worst_slack_ps", "endpoint"]:
-    fail(f"{args.stages} does not start with the header unit,depth,registers,worst_slack_ps,endpoint")
+if not rows or rows[0] != HEADER:
+    fail(f"{args.stages} does not start with the header {','.join(HEADER)}")
 stages = {}
+internal = {}
 for line_number, row in enumerate(rows[1:], start=2):
     try:
-        unit, depth, registers, worst_slack, endpoint = row
+        unit, depth, registers, worst_slack, endpoint, internal_slack, _, alone_slack, _ = row
         key = (unit, int(depth))
         entry = (int(registers), float(worst_slack), endpoint)
+        figures = tuple(float(item) if item else None for item in (internal_slack, alone_slack))
     except ValueError:
         fail(f"cannot parse line {line_number} of {args.stages}: {','.join(row)}")
-    if unit not in UNIT_NAMES or key[1] < 0 or entry[0] < 1 or not endpoint:
+    if unit not in UNIT_NAMES or key[1] < 0 or entry[0] < 1 or not endpoint or figures[0] is None:
         fail(f"line {line_number} of {args.stages} holds no valid stage: {','.join(row)}")
     if key in stages:
         fail(f"line {line_number} of {args.stages} repeats {unit} depth {key[1]}")
     stages[key] = entry
+    internal[key] = figures
 
 gaps = []
 for unit in UNIT_NAMES:
@@ -211,15 +216,23 @@ for unit in UNIT_NAMES:
     if missing:
         gaps.append((unit, missing))
 
-stage_rows = [["Unit", "Depth", "Registers", "Worst slack (ps)", "Endpoint"]]
+def slack_text(figure_value):
+    return "none" if figure_value is None else f"{figure_value:.1f}"
+
+
+stage_rows = [["Unit", "Depth", "Registers", "Worst slack (ps)", "Internal (ps)", "Depth alone (ps)", "Endpoint"]]
 for unit in UNIT_NAMES:
     for (stage_unit, depth), (registers, worst_slack, endpoint) in sorted(stages.items()):
         if stage_unit == unit:
-            stage_rows.append([unit, str(depth), f"{registers:,}", f"{worst_slack:.1f}", f"``{endpoint}``"])
+            all_slack, alone_slack = internal[(stage_unit, depth)]
+            stage_rows.append([unit, str(depth), f"{registers:,}", f"{worst_slack:.1f}", slack_text(all_slack),
+                               slack_text(alone_slack), f"``{endpoint}``"])
 
 worst = min(entry[1] for entry in stages.values())
 best = max(entry[1] for entry in stages.values())
 spread = best - worst
+outside = [key for key, figures in sorted(internal.items())
+           if any(item is not None and not worst <= item <= worst + SPREAD_LIMIT for item in figures)]
 
 # Flow inputs
 base_logs = os.path.join(args.flow, "logs", "asap7", "lens_warper", "base")
@@ -400,12 +413,23 @@ if gaps:
 else:
     intro += ", and every depth of both units holds a stage."
 page += paragraph(intro)
-page += list_table("Pipeline stages", [10, 8, 10, 12, 60], stage_rows)
+page += paragraph(
+    "The internal slacks count only paths that start at a register or memory. The first is taken over every "
+    "register of the stage, and the second over the registers that load at that depth alone, or none where "
+    "every register of the stage also loads at another depth.")
+page += list_table("Pipeline stages", [8, 6, 9, 10, 10, 10, 47], stage_rows)
 verdict = "within" if spread <= SPREAD_LIMIT else f"{spread - SPREAD_LIMIT:.1f} ps more than"
 page += paragraph(
     f"A register that loads at two depths is counted in both stages. The worst slacks spread over "
     f"{spread:.1f} ps, from {worst:.1f} ps at {places(stages, worst)} to {best:.1f} ps at "
     f"{places(stages, best)}, which is {verdict} the {SPREAD_LIMIT:.0f} ps that the specification allows.")
+if outside:
+    listed = join_words([f"{UNIT_NAMES[unit]} {depth}" for unit, depth in outside])
+    page += paragraph(
+        f"By an internal slack, these stages lie outside the window from {worst:.1f} to "
+        f"{worst + SPREAD_LIMIT:.1f} ps, a weakness of the balance: {listed}.")
+else:
+    page += paragraph("Every internal slack lies inside the window of the worst slacks.")
 
 page += ["2 Flow by step", "==============", ""]
 page += paragraph("The figures that each step of the flow leaves are given below, with slacks in ps.")
