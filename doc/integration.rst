@@ -285,49 +285,48 @@ layout, at 0 ps transition on the clock pin.
      - Liberty max
    * - clk_core
      - SS
-     - 10,901
-     - 354.0
-     - 367.0
-     - 393.5
-     - 26.5
-     - 218.55
-     - 346.29
+     - 11,008
+     - 350.6
+     - 368.0
+     - 380.4
+     - 17.3
+     - 228.75
+     - 340.90
    * - clk_core
      - FF
-     - 10,901
-     - 217.0
-     - 225.3
-     - 246.6
-     - 21.4
-     - 139.03
-     - 215.76
+     - 11,008
+     - 216.6
+     - 228.5
+     - 240.2
+     - 11.9
+     - 147.78
+     - 210.08
    * - clk_fabric
      - SS
      - 840
-     - 187.7
-     - 189.7
-     - 191.3
-     - 2.0
-     - 151.89
-     - 167.03
+     - 208.7
+     - 210.3
+     - 211.6
+     - 1.6
+     - 170.08
+     - 185.86
    * - clk_fabric
      - FF
      - 840
-     - 113.4
-     - 115.5
-     - 118.3
-     - 2.8
-     - 94.51
-     - 103.52
+     - 127.8
+     - 130.2
+     - 132.2
+     - 2.5
+     - 106.43
+     - 117.51
 
 The Liberty tables are indexed by the transition at the clock pin, from 0 to
 159 ps, and give no mean. The report's figures rest on the wire estimates of
-the tree step and stand above the routed ones. The mean that the budgets
-count from, read by the sign-off command on the routed layout of run r09, is
-given below. It lies between the Liberty minimum and maximum of each clock
-at each corner.
+the tree step. The mean that the budgets count from, read by the sign-off
+command on the routed layout of release 1.1 (run r10) with a BUFx4 driving
+each clock port, is given below.
 
-.. list-table:: Routed mean register arrival (r09, ps)
+.. list-table:: Routed mean register arrival (r10, ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -336,13 +335,20 @@ at each corner.
      - TT
      - FF
    * - clk_core
-     - 333.0
-     - 250.0
-     - 203.2
+     - 334.9
+     - 252.5
+     - 206.2
    * - clk_fabric
-     - 181.0
-     - 135.8
-     - 109.7
+     - 197.0
+     - 148.9
+     - 121.5
+
+For ``clk_core`` the mean lies between the Liberty minimum and maximum at SS
+and FF. For ``clk_fabric`` it lies 11.1 ps above the Liberty maximum at SS
+and 4.0 ps above it at FF. The views check, which times the routed netlist
+from a clock port with no driver and a 0 ps transition, reads means of
+178.6 ps at SS and 112.3 ps at FF for ``clk_fabric``, inside the tables, and
+316.1 ps and 196.6 ps for ``clk_core``.
 
 3.4 Accuracy of the timing views
 --------------------------------
@@ -356,10 +362,10 @@ load. Clock-to-output and the tree paths carry no derate in the view, so they
 are scaled by the 5% derate before the comparison, while setup and hold
 already hold it. Each quantity may differ by the interpolation error of its
 table between two load points (at most 1.2 ps at SS and 0.8 ps at FF) plus
-0.3% of its clock and data delay, for the two timers, and at least 0.5 ps.
-On release 1.0 all 1,693 quantities of each view lie within it, the worst
-1.42 ps apart at SS and 0.84 ps at FF. A fast view written with both corners
-loaded failed 1,683 of them.
+0.3% of its clock and data delay, for the two timers, and at least 0.5 ps. On
+release 1.1 all 1,693 quantities of each view lie within it, the worst 1.51 ps
+apart at SS and 0.83 ps at FF (release 1.0: 1.42 and 0.84 ps). A fast view
+written with both corners loaded failed 1,683 of them.
 
 4 Resets
 ========
@@ -561,7 +567,9 @@ scan. The synchronizer stages are not scan flops, and the reset synchronizers
 keep their functional form in test.
 
 The Liberty views carry no arc on ``scan_en``, so shift timing at the chip
-needs the netlist, SPEF and shift SDC. The shift SDC leaves both clocks ideal.
+needs the netlist, SPEF and shift SDC. The shift SDC, like the functional
+one, is written by ``make views`` after the tree and sets both clocks
+propagated, so their insertion delay comes from the netlist and SPEF.
 
 8 SRAM views
 ============
@@ -592,9 +600,9 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-The items below are open on the layout of release 1.0 (run r09).
+The item below is open on the layout of release 1.1 (run r10).
 
-.. list-table:: Open items (r09)
+.. list-table:: Open items (r10)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -602,17 +610,11 @@ The items below are open on the layout of release 1.0 (run r09).
      - Figure
      - Target
    * - Stage-slack spread of the Newton step and filter
-     - 410.1 ps
+     - 204.7 ps
      - 150 ps
-   * - Placed cells
-     - 74,189
-     - about 52,000 (estimate)
-   * - Hold at FF inside the block
-     - +11.8 ps
-     - read 4 to 6 ps worse at the chip's flat timing
 
-The stage-slack spread is set by the cache read address of the filter at
-depth 4 (445.5 ps) and the Newton FIFO pointers at depth 30 (294.7 ps), whose
-logic is a few gates deep. The other 50 stages lie between 35.4 and 176.7 ps
-(``doc/stages.rst``). The placed count and its make-up are given in
-``doc/sizing.rst``.
+The spread is set by the output packer's tile and frame counters at filter
+depths 18 to 22 (219.6 and 235.5 ps), which load from the ``out_ready`` port
+through a few gates. The other stages lie between 30.8 and 161.2 ps
+(``doc/stages.rst``). The placed cell count (75,389 against an estimate of
+about 52,000) is reported in ``doc/sizing.rst`` and is no target.

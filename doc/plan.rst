@@ -453,7 +453,109 @@ inverters, alone or gated by the synchronous reset, only delays a value and
 belongs to no stage. A stage's worst slack is the minimum routed setup slack
 at the slow corner over its registers, and the worst slacks of all stages
 must lie within 150 ps of each other. ``scripts/stage_slack.tcl`` measures
-this and writes the stage table.
+this and writes the stage table. It fails when a measured register has no
+depth. Beside each stage's worst slack it gives two internal slacks, over
+paths that start at a register or memory rather than a port: one over all
+registers of the stage, and one over the registers that load at that depth
+alone. A stage whose internal slack lies outside the window of the worst
+slacks is listed as a weakness of the balance.
+
+5.1 Slack budget of release 1.1
+-------------------------------
+
+The stage table of release 1.0 (run r09, ``doc/stages.rst`` of that release)
+put 50 of 52 stages between 35.4 and 176.7 ps. Two stages held only a few
+gates: filter depth 4, the cache read address (445.5 ps), and Newton depth 30,
+the FIFO pointers (294.7 ps). Release 1.1 moves logic between neighbouring
+depths as follows.
+
+* Newton depths 29 and 30 merge. The guess FIFOs take ``y'`` at depth 29 as
+  it is formed, so the pointers step at depth 29 and the loop takes 30 cycles.
+* The rounding increments of ``dx`` and ``dy`` move from the scaling stages
+  (depths 27 and 28) into the stages that subtract them (28 and 29).
+* ``u`` and ``v`` are formed at depth 21 from operands held since depth 19,
+  whose saturation stays at depth 19.
+* The filter's weight pipeline starts one cycle earlier. The squares take the
+  luma phase at depth 4 and the chroma phase at depth 5, both from stage 2,
+  and the vertical phase at depth 7. Luma weights load at depth 7, chroma
+  weights at depth 9 as before, and a copy holds the vertical weights from
+  depth 10 to 11, where the column needs them.
+* The span offset of the cache read is formed at depth 2, and the column of
+  the first chroma tap at depth 1.
+
+The budget below is derived from the r09 table. A stage that takes over logic
+from a neighbour is given that neighbour's r09 slack or the slack of a stage
+of the same logic, and a stage that loses logic keeps the slack of the logic
+that remains.
+
+.. list-table:: Slack budget by depth, from the r09 stage table
+   :header-rows: 1
+   :widths: 14 12 44 14
+
+   * - Stage
+     - r09 (ps)
+     - Change
+     - Budget (ps)
+   * - newton 19
+     - 44.0
+     - loses the subtraction of ``u`` and ``v``; set by ``u_mult_recip``
+     - 44
+   * - newton 21
+     - 176.7
+     - takes the 25-bit subtraction ahead of saturation and sign
+     - 90
+   * - newton 27
+     - 101.4
+     - loses the rounding of ``dx``; set by the update product
+     - 101
+   * - newton 28
+     - 119.8
+     - takes the rounding of ``dx``, loses that of ``dy``
+     - 100
+   * - newton 29
+     - 131.9
+     - takes the rounding of ``dy`` and the FIFO write
+     - 100
+   * - newton 30
+     - 294.7
+     - merged into depth 29
+     - none
+   * - filter 1
+     - 166.8
+     - takes the decrement of the first chroma column
+     - 110
+   * - filter 2
+     - 164.0
+     - takes the span offset, loses the decrement; set by the luma lanes
+     - 165
+   * - filter 4
+     - 445.5
+     - takes the luma squares, as depth 5 held them in r09
+     - 133
+   * - filter 5 to 9
+     - 35.4 to 133.1
+     - weight stages one depth earlier, at the slacks of r09's depths 6 to 10
+     - 35 to 91
+   * - filter 17 to 22
+     - 91.1
+     - none; set by ``frame_done_q`` from the ``out_ready`` port
+     - 91
+
+The floor stays at 35.4 ps (filter depths 9 to 12), so the window is 35.4 to
+185.4 ps, and the highest budget is 165 ps at filter depth 2, a spread of
+about 130 ps. The budget rests on r09's table, which gave only the worst
+slack of each depth. The internal slacks that the check now gives show
+stages whose own logic r09 could not show: filter depths 17 to 22 are set by
+``frame_done_q`` and ``tiles_done_q`` in the output packer, on paths from the
+``out_ready`` port, and their logic between registers has more slack still.
+
+On the layout of release 1.1 (run r10) the retimed stages landed inside the
+window: Newton depths 21, 28 and 29 at 81.0, 134.8 and 161.2 ps, and filter
+depths 1, 2 and 4 at 127.5, 111.5 and 107.0 ps, over a floor of 30.8 ps at
+Newton depths 16 and 17. Filter depths 18 to 22 did not. Their counters in
+the output packer read 219.6 and 235.5 ps from the ``out_ready`` port, where
+release 1.0's layout read 91.1 ps, so the spread is 204.7 ps. The other
+stages lie between 30.8 and 161.2 ps, within 130.4 ps of each other.
 
 6 Units
 =======
@@ -731,9 +833,9 @@ edge. Macros keep a 2 um halo and sit on the row grid. Back-to-back SRAMs
 stand 4 um apart with a hard placement blockage between them.
 
 The next table gives the local cell density of each region of the placed
-design of run r08, read by ``scripts/region_density.tcl``.
+design of release 1.1 (run r10), read by ``scripts/region_density.tcl``.
 
-.. list-table:: Local density of the placed regions (r08)
+.. list-table:: Local density of the placed regions (r10)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -743,32 +845,32 @@ design of run r08, read by ``scripts/region_density.tcl``.
      - Density
    * - West logic
      - 13,402
-     - 3,135
-     - 23.4%
+     - 2,892
+     - 21.6%
    * - Coordinate-buffer channel
      - 1,009
-     - 426
-     - 42.2%
+     - 457
+     - 45.3%
    * - North band over the coordinate buffer
      - 894
-     - 594
-     - 66.4%
+     - 590
+     - 66.0%
    * - South band under the coordinate buffer
      - 982
-     - 689
-     - 70.1%
+     - 666
+     - 67.8%
    * - Bank-pair channels 0 to 3
      - 1,221 each
-     - 539, 340, 298, 189
-     - 44.1%, 27.8%, 24.4%, 15.4%
+     - 402, 329, 311, 210
+     - 32.9%, 27.0%, 25.5%, 17.2%
    * - North bands of bank pairs 0 to 3
      - 1,595 each
-     - 1,031, 741, 102, 55
-     - 64.6%, 46.4%, 6.4%, 3.4%
+     - 1,016, 634, 148, 37
+     - 63.7%, 39.7%, 9.3%, 2.3%
    * - South bands of bank pairs 0 to 3
      - 1,751 each
-     - 708, 417, 1,119, 273
-     - 40.4%, 23.8%, 63.9%, 15.6%
+     - 1,122, 362, 1,096, 308
+     - 64.1%, 20.7%, 62.6%, 17.6%
    * - East end
      - 1,226
      - 0
@@ -804,11 +906,11 @@ its pin whose arrival lies closest to 130 ps ahead of the mean register
 arrival at SS. Its 50 ps of hold are then met through the tree. Clock gates
 are sinks of the main tree, and each has its own subtree below it.
 
-The tree of run r08 has the figures below, from the clock report and the
-SRAM lines of the tree step (estimated wires) and from the clock-slew check
-of the routed layout.
+The tree of release 1.1 (run r10) has the figures below, from the clock
+report and the SRAM lines of the tree step (estimated wires) and from the
+clock-slew check of the routed layout.
 
-.. list-table:: Clock tree (r08)
+.. list-table:: Clock tree (r10)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -816,68 +918,120 @@ of the routed layout.
      - clk_core
      - clk_fabric
    * - Mean register arrival at SS / FF
-     - 367.0 / 225.3 ps
-     - 189.7 / 115.5 ps
+     - 368.0 / 228.5 ps
+     - 210.3 / 130.2 ps
    * - Register arrivals at SS
-     - 354.0 to 393.5 ps
-     - 187.7 to 191.3 ps
+     - 350.6 to 380.4 ps
+     - 208.7 to 211.6 ps
    * - Worst clock slew, SS / TT / FF, both modes
-     - 54.9 / 47.0 / 44.3 ps
+     - 56.0 / 44.1 / 41.1 ps
      - within the same figures
    * - SRAM clock lead at SS
-     - 3.4 to 89.4 ps, aim 130 ps
+     - 0.2 to 73.2 ps, aim 130 ps
      -
    * - Hold delay cells at SRAM inputs
-     - 3
+     - 55
      -
 
 9.4 Hold
 --------
 
 Hold is repaired at both corners after the tree, after global routing and in
-the ECO, with a margin of 10 ps, so that hold at FF keeps at least 6 ps inside
-the block. The repair may use the kit's delay cells HB1xp67 to HB4xp67. The
-next table gives the hold cells of the routed layout by the path that they
-delay, read by ``scripts/hold_buffers.py``.
+the ECO. The repair may use the kit's delay cells HB1xp67 to HB4xp67. Setup
+is repaired to a margin of 10 ps and hold to a margin of 10 ps over the
+SDC's 8 ps hold uncertainty. The margins were set by the trials of run r10
+on the retimed netlist, which the next table summarizes from the flow's own
+timing after the ECO.
+
+.. list-table:: Repair margins on one netlist and placement (r10)
+   :header-rows: 1
+   :widths: 22 16 16 16 16 14
+
+   * - Margins, setup / hold
+     - Setup at SS
+     - Hold at FF
+     - Delay cells
+     - SLVT share
+     - Trial
+   * - 0 / 10
+     - +15.5 ps
+     - +12.0 ps
+     - 3,810
+     - 16.40%
+     - E
+   * - 0 / 0
+     - +42.4 ps
+     - +8.4 ps
+     - 3,055
+     - 18.86%
+     - E0
+   * - 10 / 10
+     - +38.4 ps
+     - +12.7 ps
+     - 4,166
+     - 18.13%
+     - I
+   * - 15 / 10
+     - +40.9 ps
+     - +12.9 ps
+     - 4,305
+     - 21.20%
+     - H
+
+Trial I was built on the netlist after step 4 of r10 and E and E0 on that of
+step 3, so only E and E0 compare one margin alone. There the hold margin cost
+755 delay cells and lowered the setup floor by 27 ps, because many of its
+delay cells sit on multiplier paths. The sign-off command read hold at FF
+0.6 ps below the flow in r09, so sign-off does not need the hold margin. It
+is kept as a reserve for the chip's flat timing, whose difference from the
+block's own timing no run has measured, and it holds hold at FF near the
++11.8 ps of release 1.0. The setup margin of 10 ps wins back the setup floor
+while the SLVT share stays under release 1.0's 19.07%. Built with these
+margins at every step, the release layout reads +30.0 ps of setup at SS and
++12.3 ps of hold at FF in the flow, with 4,198 delay cells and an SLVT share
+of 18.01%.
+
+The next table gives the hold cells of the routed layout by the path that
+they delay, read by ``scripts/hold_buffers.py``.
 
 .. list-table:: Hold delay cells by class
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Class
-     - 636ee61 (r07)
-     - r08
+     - Release 1.0 (r09)
+     - Release 1.1 (r10)
      - Cause of what remains
    * - Shift path to a scan input
-     - 7,307
      - 622
+     - 621
      - links between two clock leaves
    * - Register or clock-gate input
-     - 1,934
      - 2,028
-     - copies between registers behind different gates
+     - 3,151
+     - registers behind different clock gates
    * - Port path
-     - 851
      - 488
+     - 371
      - inputs with a zero minimum budget
    * - SRAM input
-     - 18
      - 3
-     -
+     - 55
+     - the SRAMs' 50 ps hold, with less clock lead than the 130 ps aim
    * - Total
-     - 10,110
      - 3,141
+     - 4,198
      -
 
 Shift paths between flops of one clock leaf meet hold through the flop's own
 clock-to-output, so the chains are reordered after the tree to visit the
 flops of each leaf in one run, with sibling leaves next to each other
-(``flow/scan_reorder.tcl``). Of 11,705 shift links, 10,416 then lie within
-one leaf. Most register inputs that need delay cells take a pure copy from a
-register of another pipeline depth, behind another clock gate. The 5% derate
-on the part of the two clock paths below their common buffer, the 8 ps of
-uncertainty and the margin leave such a path a few picoseconds short of the
-flop's clock-to-output. An input with a minimum delay of 0 ps needs the same.
+(``flow/scan_reorder.tcl``). A register input behind another clock gate than
+its source loses the 5% derate on the part of the two clock paths below their
+common buffer, the 8 ps of uncertainty and the margin against the flop's
+clock-to-output. ``scripts/hold_buffers.py`` does not tell a copy between two
+registers from a path through logic, so the share of either in that class is
+not known. An input with a minimum delay of 0 ps needs delay cells as well.
 
 9.5 Transition limits
 ---------------------
@@ -896,7 +1050,10 @@ luma, chroma and vertical weight registers are considered for copying after
 the first global placement. A register whose placed setup slack is under
 ``CLONE_SLACK`` (0 ps) is copied once for each cluster of loads that no
 single copy can serve within 15 um or 12 loads. The others keep one driver.
-The report (``3_clones.rpt``) lists every register with its slack.
+The report (``3_clones.rpt``) lists every register with its slack. On the
+layout of release 1.1 (r10), 20 of the 318 registers had a placed slack under
+0 ps and got 61 copies. The largest fanout was 43 before copying and is 14
+after it, by ``scripts/clone_fanout.py`` on the routed DEF.
 
 10 Verification
 ===============
@@ -996,10 +1153,12 @@ next table lists them.
      - Make target
      - Holds
    * - Stage slack balance
-     - ``stage-slack``, ``stage-slack-probe``
+     - ``stage-slack``, ``stage-slack-probe``,
+       ``stage-slack-probe-depthless``
      - every stage's routed worst setup slack within 150 ps of the others
-       (section 5), and the check fails on a probe that leaves one Newton
-       depth light
+       and every measured register with a depth (section 5); the check fails
+       on a probe that leaves one Newton depth light and on one that drops
+       the filter's valid chain
    * - Clock slew
      - ``clock-slew``
      - every pin of the clock network at or under the SDC's 60 ps, at SS, TT
@@ -1008,13 +1167,22 @@ next table lists them.
      - ``views-check``
      - each Liberty view's port timing against the routed netlist at its
        corner
-   * - Utilization, SLVT share, copies, hold cells
+   * - Utilization, SLVT share, copies, hold cells, placed cells
      - ``checks``
-     - the outline and utilization, at most 25% SLVT cells, the copy report
-       and the hold cells by class
+     - the outline and utilization, at most 25% SLVT cells, the copy report,
+       the hold cells by class and the placed cells by origin
    * - Newton loop
      - ``newton-loop``
      - at most 64 cycles from guess in to solution back
+   * - Guess FIFO
+     - ``newton-fifo``, ``newton-fifo-probe``
+     - pops when empty, after a clear and when full change nothing; fails on
+       a copy whose not-empty flag stays high through a clear
+   * - Newton saturation
+     - ``newton-saturation``, ``newton-saturation-probe``
+     - the Newton step equals the model on vectors that reach both ends of
+       the ``x'`` and ``y'`` ranges; fails on a copy with a wrong upper limit
+       of ``y'``
    * - Scan shift
      - ``scan-shift``
      - a pattern through every chain of the final netlist

@@ -81,10 +81,12 @@ cells, far from 52,000, while one step already lies above it. The plan's
 condition for the second step, room left by the trial synthesis, is not met.
 
 The planned size of the placed block is therefore corrected to the measured
-count. The routed layout of run r08 holds 74,189 cells without taps, fillers
-and macros, made up as the next table gives.
+count. The routed layout of release 1.1 (run r10) holds 75,389 cells without
+taps, end caps, fillers and macros, made up as the next table gives
+(``scripts/placed_cells.py``, part of ``make checks``). Release 1.0 (run r08)
+held 74,189.
 
-.. list-table:: Placed cells of run r08
+.. list-table:: Placed cells of release 1.1 (r10)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -92,28 +94,29 @@ and macros, made up as the next table gives.
      - Cells
      - Share
    * - Logic and registers of the synthesized netlist
-     - 58,348
+     - 59,248
      - 78.6%
+   * - Register copies
+     - 61
+     - 0.1%
    * - Setup repair buffers
-     - 10,354
-     - 14.0%
+     - 10,337
+     - 13.7%
    * - Hold delay cells
-     - 3,141
-     - 4.2%
+     - 4,198
+     - 5.6%
    * - Clock tree buffers
-     - 1,040
-     - 1.4%
-   * - Port, slew and other buffers
-     - 1,306
-     - 1.8%
+     - 743
+     - 1.0%
+   * - Port, slew, tie and other cells
+     - 802
+     - 1.1%
    * - Total
-     - 74,189
+     - 75,389
      - 100%
 
-The count stands 43% above the 52,000 of the requirements for three causes.
+The count stands 45% above the 52,000 of the requirements for three causes.
 The Newton step synthesizes to about 30,400 cells against 21,000 planned,
-setup repair adds 10,354 buffers to meet 941 ps at SS with the 5% derate, and
-hold repair adds 3,141 delay cells. Register-to-register copies behind
-different clock gates and inputs with a zero minimum budget take most of
-these, because the derate and 8 ps of uncertainty leave them a few
-picoseconds short (section 9.4).
+setup repair adds about 10,300 buffers to meet 941 ps at SS with the 5%
+derate and a 10 ps margin, and hold repair adds 4,198 delay cells at a 10 ps
+margin (section 9.4).

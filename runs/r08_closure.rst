@@ -28,11 +28,17 @@ run's layout it reads 410.1 ps.
 .. code-block:: text
 
    filter 04   445.5 ps    17  u_filter_path.u_filter_control.read_row_q[11]
-   newton 30   294.7 ps    20  u_newton_step.u_seed_fifo.write_pointer[2]
+   newton 30   294.7 ps    20  u_newton_step.u_solution_fifo.write_pointer[2]
    newton 21   176.7 ps    70  u_newton_step.u_core.us_22[23]
-   filter 09    35.4 ps   711  u_filter_path.u_filter_row2.outer_sum_q[18]
+   filter 09    35.4 ps   711  u_filter_path.u_filter_row1.product3_q[17]
    FIGURE stage_slack_spread_ps 410.1
    FAIL stage slack spread 410.1 ps over 150 ps
+
+These lines are those of the stage check in r09 on the same DEF. The run of
+this record printed the same slacks, but named ``u_seed_fifo`` and
+``filter_row2`` for depths 30 and 9, where registers of both FIFOs and of
+several row filters share the worst slack; ``doc/stages.rst`` gives the r09
+names.
 
 The other 50 stages lie between 35.4 and 176.7 ps. Filter depth 4 loads the
 cache read address, one add and one subtract from stage 2, and Newton depth 30
@@ -112,13 +118,14 @@ buffer halfway to its SRAM, for the clock edges (below).
      - 3,968
      - 3,141
 
-The aim was a quarter of 10,110, about 2,500, and 3,141 remain. Of the
-register class, about 1,780 cells delay pure copies between registers of
-different pipeline depths, behind different clock gates, and about 160 follow
-logic. The 5% derate on the clock paths below their common buffer, the 8 ps of
-uncertainty and the 10 ps margin leave such a copy a few picoseconds short of
-the flop's clock-to-output. The port class holds inputs whose minimum budget
-is 0 ps, and the shift class the 1,079 links between two leaves.
+The aim was a quarter of 10,110, about 2,500, and 3,141 remain. The register
+class counts delay cells at register and clock-gate inputs, and
+``scripts/hold_buffers.py`` does not tell a copy between two registers from a
+path through logic, so no share of either is given. Such a path between
+registers behind different clock gates loses the 5% derate on the clock paths
+below their common buffer, the 8 ps of uncertainty and the 10 ps margin
+against the flop's clock-to-output. The port class holds inputs whose minimum
+budget is 0 ps, and the shift class the 1,079 links between two leaves.
 
 Clock edges and copies
 ======================
@@ -154,9 +161,9 @@ Figures
    * - Placed cells without taps and fillers
      - 75,221
      - 74,189
-   * - Cell area
+   * - Cell area, sign-off command (r07, r09)
      - 11,158 um2
-     - 11,378 um2
+     - 11,176 um2
    * - Final utilization
      - 58.0%
      - 58.0%

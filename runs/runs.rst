@@ -9,17 +9,22 @@ Run table
 
 Each row is one run of the flow or of the sign-off command, with the stage it
 reached and its figures. Timing is at the slow corner in ``func`` unless
-stated. Hold is given at SS and FF. Overflow is the global router's last
-count in its log. The record of each run gives its cause,
-fix and the lines it rests on.
+stated, and hold is given at SS and FF. The column "Figures from" names the
+extraction that timed the row: the flow's own, after its ECO, for a layout
+run, and the sign-off command's for a sign-off run. Cell area is the sign-off
+command's ``cell_area_um2`` where a sign-off run read the layout, and the
+flow's placed cell area otherwise. Overflow counts the tracks over capacity
+in the last congestion report of global routing, as the stage table does.
+The record of each run gives its cause, fix and the lines it rests on.
 
 .. list-table:: Runs
    :header-rows: 1
-   :widths: 6 10 14 10 10 14 9 7 10 10
+   :widths: 6 9 14 9 9 9 13 8 7 9 10
 
    * - Run
      - Commit
      - Stage reached
+     - Figures from
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
@@ -30,6 +35,7 @@ fix and the lines it rests on.
    * - r01
      - f07f2fe
      - placement
+     - flow
      - -16.0
      - -91.1
      - not run
@@ -40,6 +46,7 @@ fix and the lines it rests on.
    * - r02
      - c8ce225
      - ECO on routed layout
+     - flow
      - +25.9
      - 0
      - +31.3 / +10.5
@@ -50,6 +57,7 @@ fix and the lines it rests on.
    * - r03
      - c8ce225
      - whole sign-off
+     - sign-off
      - +34.5
      - 0
      - +30.8 / +9.7
@@ -60,6 +68,7 @@ fix and the lines it rests on.
    * - r04
      - 3d5aaa1
      - ECO on routed layout
+     - flow
      - +32.3
      - 0
      - not read
@@ -70,6 +79,7 @@ fix and the lines it rests on.
    * - r05
      - 83f6f53
      - whole sign-off
+     - sign-off
      - +37.6
      - 0
      - +31.2 / +10.8
@@ -80,6 +90,7 @@ fix and the lines it rests on.
    * - r06
      - 636ee61
      - ECO on routed layout
+     - flow
      - +20.5
      - 0
      - not read
@@ -90,6 +101,7 @@ fix and the lines it rests on.
    * - r07
      - 636ee61
      - whole sign-off
+     - sign-off
      - +28.4
      - 0
      - +24.5 / +9.7
@@ -100,20 +112,33 @@ fix and the lines it rests on.
    * - r08
      - a20b464
      - ECO on routed layout, timing checks
-     - +40.0
+     - flow
+     - +34.7
      - 0
-     - +30.3 / +11.8
-     - 9 tracks
+     - +31.3 / +12.4
+     - 6 tracks
      - 0 (router)
-     - 11,378
+     - 11,176
      - r08_closure.rst
    * - r09
      - 3b43ade
      - whole sign-off, clean make signoff, release
+     - sign-off
      - +40.0
      - 0
      - +30.3 / +11.8
-     - 9 tracks
+     - 6 tracks
      - 0
      - 11,176
      - r09_closing_signoff.rst
+   * - r10
+     - 54dd0bf
+     - RTL retiming trials, clean make signoff, whole sign-off, release
+     - sign-off
+     - +43.0
+     - 0
+     - +30.0 / +11.8
+     - 1 track
+     - 0
+     - 11,234
+     - r10_retiming.rst
