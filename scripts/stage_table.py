@@ -13,6 +13,9 @@ import sys
 import textwrap
 
 SPREAD_LIMIT = 150.0
+
+# Stages that a retiming merged into a neighbour, shown as such in the table
+MERGED = {("newton", 30): 29}
 UNIT_NAMES = {"newton": "Newton", "filter": "filter"}
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "both": "SS and FF", None: "corner not recorded"}
 NOT_RECORDED = "not recorded"
@@ -227,6 +230,11 @@ for unit in UNIT_NAMES:
             all_slack, alone_slack = internal[(stage_unit, depth)]
             stage_rows.append([unit, str(depth), f"{registers:,}", f"{worst_slack:.1f}", slack_text(all_slack),
                                slack_text(alone_slack), f"``{endpoint}``"])
+    for (stage_unit, depth), into in sorted(MERGED.items()):
+        if stage_unit == unit:
+            if (stage_unit, depth) in stages:
+                fail(f"{unit} depth {depth} is listed as merged but holds a stage")
+            stage_rows.append([unit, str(depth), "0", "none", "none", "none", f"merged into depth {into}"])
 
 worst = min(entry[1] for entry in stages.values())
 best = max(entry[1] for entry in stages.values())
