@@ -19,7 +19,7 @@ done
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
          "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
          "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"

@@ -23,11 +23,14 @@ export VIEW_SETUP_TCL   := $(abspath $(TOOLS_DIR)/view_setup.tcl)
 # Simulation
 SIMULATE    := poppy sim
 
+# Unit testbench on the RTL and a mutated copy
+MUTANT_TEST  = $(TOOLS_DIR)/mutant_test.sh
+
 # Equivalence of a netlist with the RTL
 EQUIVALENCE  = $(TOOLS_DIR)/eqcheck.sh
 
-# Simulation models of the slow LVT and SLVT cells, for netlist simulations
-CELL_MODEL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+# Simulation models of the slow LVT, SLVT and RVT cells, for netlist simulations
+CELL_MODEL_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
                     --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 CELL_MODELS = $(SYNTH_EXE) models $(CELL_MODEL_LIBS) -o
