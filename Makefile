@@ -255,7 +255,7 @@ RUN_NAME   ?= latest
 .PHONY: stage-table
 stage-table:
 	python3 scripts/stage_table.py --stages $(BUILD)/stages.csv --flow $(BUILD)/flow --synth $(BUILD)/synth \
-	  --run $(RUN_NAME) --commit $$(git rev-parse --short HEAD) -o $(STAGE_PAGE)
+	  --schedule doc/newton_schedule.rst --run $(RUN_NAME) --commit $$(git rev-parse --short HEAD) -o $(STAGE_PAGE)
 
 # The stage check on a probe input that leaves one Newton depth light: it must fail there
 .PHONY: stage-slack-probe
@@ -264,6 +264,7 @@ stage-slack-probe: views
 	  SDC_FILE=$(FUNC_SDC) EXTRA_SDC=tests/probes/light_newton_depth.sdc SPREAD_LIMIT=450 \
 	  STAGE_TABLE=$(BUILD_DIR)/stages_probe.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe.log
 	grep -E "newton 12|FIGURE stage_slack_spread|FAIL" $(BUILD_DIR)/stage_slack_probe.log
+	grep -q "^FAIL stage slack spread " $(BUILD_DIR)/stage_slack_probe.log
 
 # The stage check without the filter's valid chain: registers then lack a depth, and it must fail on them
 .PHONY: stage-slack-probe-depthless
@@ -273,6 +274,17 @@ stage-slack-probe-depthless: views
 	  STAGE_TABLE=$(BUILD_DIR)/stages_probe_depthless.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe_depthless.log
 	grep -E "FIGURE stage_registers_unscheduled|FAIL" $(BUILD_DIR)/stage_slack_probe_depthless.log
 	grep -q "measured registers have no depth" $(BUILD_DIR)/stage_slack_probe_depthless.log
+
+# The stage check with SI and SE taken for data pins of the y' registers: it then skips those scan flops,
+# and it must fail on them
+.PHONY: stage-slack-probe-skipped
+stage-slack-probe-skipped: views
+	! LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \
+	  SDC_FILE=$(FUNC_SDC) DROP_SCAN_RULE='u_newton_step.u_core.y_new_30*' SPREAD_LIMIT=100000 \
+	  STAGE_TABLE=$(BUILD_DIR)/stages_probe_skipped.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe_skipped.log
+	grep -E "y_new_30|FIGURE stage_registers_skipped|FAIL" $(BUILD_DIR)/stage_slack_probe_skipped.log
+	grep -qE "^FAIL [0-9]+ SDFH[^ ]* registers skipped, without one data pin and one clock pin" \
+	  $(BUILD_DIR)/stage_slack_probe_skipped.log
 
 # Each corner's Liberty view against the routed netlist timed at that corner
 .PHONY: views-check
@@ -390,6 +402,26 @@ newton-saturation-probe:
 	  > $(SIM_DIR)/newton_saturation_probe.log 2>&1 || true
 	grep -E "^FAIL|failed:" $(SIM_DIR)/newton_saturation_probe.log
 	grep -qE "^[1-9][0-9]* failed" $(SIM_DIR)/newton_saturation_probe.log
+
+# The fetch engine's addresses across a core reset, which must pass on the RTL and fail on a
+# copy with mutant 110 of the sign-off draw (row step condition held at 1), or with the row
+# step always taken; and a copy that the test cannot tell from the RTL, on which it must fail
+FETCH_FILES = rtl/clock_gate.v rtl/fetch_engine.v tests/models/ICGx2_ASAP7_75t_L.v tests/unit/fetch_address_tb.v
+
+.PHONY: mutant-110 mutant-110-probe mutant-110-probe-equivalent
+mutant-110:
+	$(MUTANT_TEST) $(SIM_DIR)/mutant_110 rtl/fetch_engine.v "s/end else if (request_load) begin/end else if (1'b1) begin/" \
+	  fetch_address_tb $(FETCH_FILES)
+
+mutant-110-probe:
+	$(MUTANT_TEST) $(SIM_DIR)/mutant_110_probe rtl/fetch_engine.v "s/if (row_steps)/if (1'b1)/" \
+	  fetch_address_tb $(FETCH_FILES)
+
+mutant-110-probe-equivalent:
+	mkdir -p $(SIM_DIR)
+	! $(MUTANT_TEST) $(SIM_DIR)/mutant_110_equivalent rtl/fetch_engine.v "s/rows_left - 7'd1/rows_left + 7'd127/" \
+	  fetch_address_tb $(FETCH_FILES) > $(SIM_DIR)/mutant_110_equivalent.log
+	grep -q "FAIL the copy passes fetch_address_tb" $(SIM_DIR)/mutant_110_equivalent.log
 
 reset-xcheck:
 	mkdir -p $(SIM_DIR)

@@ -34,6 +34,9 @@ step newton-fifo make newton-fifo
 step newton-fifo-probe make newton-fifo-probe
 step newton-saturation make newton-saturation
 step newton-saturation-probe make newton-saturation-probe
+step mutant-110 make mutant-110
+step mutant-110-probe make mutant-110-probe
+step mutant-110-probe-equivalent make mutant-110-probe-equivalent
 step reset-xcheck make reset-xcheck
 step flow-to-global-place make ci-flow
 step equivalence make equivalence

@@ -36,6 +36,7 @@ step stage-slack make stage-slack NUM_CORES="$cores"
 step stage-table make stage-table
 step stage-slack-probe make stage-slack-probe NUM_CORES="$cores"
 step stage-slack-probe-depthless make stage-slack-probe-depthless NUM_CORES="$cores"
+step stage-slack-probe-skipped make stage-slack-probe-skipped NUM_CORES="$cores"
 step clock-slew make clock-slew NUM_CORES="$cores"
 step views-check make views-check NUM_CORES="$cores"
 step region-density make region-density NUM_CORES="$cores"
@@ -44,6 +45,9 @@ step newton-fifo make newton-fifo
 step newton-fifo-probe make newton-fifo-probe
 step newton-saturation make newton-saturation
 step newton-saturation-probe make newton-saturation-probe
+step mutant-110 make mutant-110
+step mutant-110-probe make mutant-110-probe
+step mutant-110-probe-equivalent make mutant-110-probe-equivalent
 step reset-xcheck make reset-xcheck
 step reset-xcheck-netlist make reset-xcheck-netlist NUM_CORES="$cores"
 step scan-shift make scan-shift NUM_CORES="$cores"

@@ -8,10 +8,14 @@
 # STAGE_REGISTERS, when set, names a CSV that lists every measured register
 # with its depths and both slacks. DROP_CHAIN, when set, names a chain pattern
 # to leave out, so that a probe can see the check fail on registers without a
-# depth.
+# depth. DROP_SCAN_RULE, when set, names a pattern of registers whose scan pins
+# are not set aside, so that a probe can see the check fail on registers that
+# it skips.
 #
-# The check fails when the spread of the stage slacks exceeds SPREAD_LIMIT, and
-# when any measured register has no depth of the schedule.
+# The check fails when the spread of the stage slacks exceeds SPREAD_LIMIT,
+# when any measured register has no depth of the schedule, and when it skips a
+# register of a unit other than a memory macro because it cannot tell that
+# register's one data pin and one clock pin.
 #
 # Beside each stage's worst slack it gives two internal slacks, over paths
 # that start at a register or memory, not at a port: into all registers of
@@ -164,11 +168,100 @@ proc gate_of {clock_pin} {
   }
 }
 
+# Data and clock pins of every register, as the timer sees them: the pins it
+# checks against a clock edge, and the clock pins. A scan flop (SDF*) has three
+# such data pins. Its D pin is its data pin; SI is the scan input and SE the
+# scan enable, which only the shift mode uses, so both are set aside. A register
+# left with other than one data pin and one clock pin, such as a memory macro,
+# cannot be measured here and is skipped and counted.
+set scan_pins {SE SI}
+set drop_scan_rule ""
+if {[info exists ::env(DROP_SCAN_RULE)]} {
+  set drop_scan_rule $::env(DROP_SCAN_RULE)
+}
+set register_data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict lappend register_data_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict lappend register_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+proc pin_names {pins} {
+  set names {}
+  foreach pin $pins {
+    lappend names [get_property $pin lib_pin_name]
+  }
+  return [lsort $names]
+}
+
+# The data pin and clock pin of each register that has one of each
+set register_pins [dict create]
+set scan_rule_dropped 0
+foreach name [dict keys $register_clock_pins] {
+  set clocks [dict get $register_clock_pins $name]
+  set data {}
+  if {[dict exists $register_data_pins $name]} {
+    set data [dict get $register_data_pins $name]
+  }
+  set scan_flop [expr {[llength $data] > 1 && [pin_names $data] eq [lsort [list D {*}$scan_pins]]}]
+  if {$scan_flop && $drop_scan_rule ne "" && [string match $drop_scan_rule $name]} {
+    incr scan_rule_dropped
+    set scan_flop 0
+  }
+  if {$scan_flop} {
+    foreach pin $data {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        set data [list $pin]
+        break
+      }
+    }
+  }
+  if {[llength $data] == 1 && [llength $clocks] == 1} {
+    dict set register_pins $name [list [lindex $data 0] [lindex $clocks 0]]
+  }
+}
+
+if {$drop_scan_rule ne "" && $scan_rule_dropped == 0} {
+  puts "FAIL DROP_SCAN_RULE $drop_scan_rule matches no scan flop"
+  exit 1
+}
+
+# Why a register has no entry in register_pins
+proc skip_reason {name} {
+  global register_data_pins register_clock_pins
+  set reason {}
+  foreach {kind table} [list data $register_data_pins clock $register_clock_pins] {
+    set pins {}
+    if {[dict exists $table $name]} {
+      set pins [dict get $table $name]
+    }
+    set plural [expr {[llength $pins] == 1 ? "" : "s"}]
+    if {[llength $pins] > 0 && [llength $pins] <= 4} {
+      lappend reason "[llength $pins] $kind pin$plural ([join [pin_names $pins] " "])"
+    } else {
+      lappend reason "[llength $pins] $kind pin$plural"
+    }
+  }
+  return [join $reason ", "]
+}
+
 proc data_pin_of {cell} {
+  global register_pins
+  set name [get_full_name $cell]
+  if {[dict exists $register_pins $name]} {
+    return [lindex [dict get $register_pins $name] 0]
+  }
   return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
 }
 
 proc clock_pin_of {cell} {
+  global register_pins
+  set name [get_full_name $cell]
+  if {[dict exists $register_pins $name]} {
+    return [lindex [dict get $register_pins $name] 1]
+  }
   return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
 }
 
@@ -259,6 +352,7 @@ set endpoint [dict create]
 set count [dict create]
 set unscheduled {}
 set scheduled {}
+set skipped {}
 set measured 0
 set copies 0
 foreach cell [all_registers -cells] {
@@ -267,10 +361,15 @@ foreach cell [all_registers -cells] {
   if {$unit eq ""} {
     continue
   }
-  set data_pin [data_pin_of $cell]
-  if {[llength $data_pin] != 1 || [llength [clock_pin_of $cell]] != 1} {
+  if {![dict exists $register_pins $name]} {
+    set data_pins 0
+    if {[dict exists $register_data_pins $name]} {
+      set data_pins [llength [dict get $register_data_pins $name]]
+    }
+    lappend skipped [list $name [get_property $cell ref_name] [skip_reason $name] $data_pins]
     continue
   }
+  set data_pin [data_pin_of $cell]
   if {[is_copy $data_pin]} {
     incr copies
     continue
@@ -300,7 +399,31 @@ foreach cell [all_registers -cells] {
   }
 }
 
+# Skipped registers
+# A memory macro has a data pin per address, data and control bit and no depth of its own, so
+# it is listed and counted apart; its pins are timed with the rest of the block. Any other
+# register that the check cannot measure fails it.
+proc report_skipped {} {
+  global skipped
+  set memories 0
+  set others [dict create]
+  puts "Registers skipped, without one data pin and one clock pin:"
+  foreach entry [lsort -index 0 $skipped] {
+    lassign $entry name ref reason data_pins
+    puts [format "  %-64s %-24s %s" $name $ref $reason]
+    if {$data_pins > 16} {
+      incr memories
+    } else {
+      dict incr others $ref
+    }
+  }
+  puts [format "FIGURE stage_memories_unmeasured %d" $memories]
+  puts [format "FIGURE stage_registers_skipped %d" [expr {[llength $skipped] - $memories}]]
+  return $others
+}
+
 if {[dict size $worst] == 0} {
+  report_skipped
   puts "FAIL no stage found"
   exit 1
 }
@@ -404,6 +527,8 @@ foreach entry [lsort -index 0 $unscheduled] {
   puts [format "  %-64s %8.1f ps" $name $slack]
 }
 
+set skipped_others [report_skipped]
+
 puts [format "FIGURE stage_registers_measured %d" $measured]
 puts [format "FIGURE stage_registers_copies %d" $copies]
 puts [format "FIGURE stage_registers_unscheduled %d" [llength $unscheduled]]
@@ -415,6 +540,14 @@ puts [format "FIGURE stage_internal_outside %d" [llength $outside]]
 set failed 0
 if {[llength $unscheduled] > 0} {
   puts "FAIL [llength $unscheduled] measured registers have no depth of the schedule"
+  set failed 1
+}
+if {[dict size $skipped_others] > 0} {
+  set counts {}
+  dict for {ref number} $skipped_others {
+    lappend counts "$number $ref"
+  }
+  puts "FAIL [join $counts ", "] registers skipped, without one data pin and one clock pin"
   set failed 1
 }
 if {$spread > $::env(SPREAD_LIMIT)} {

@@ -14,8 +14,6 @@ import textwrap
 
 SPREAD_LIMIT = 150.0
 
-# Stages that a retiming merged into a neighbour, shown as such in the table
-MERGED = {("newton", 30): 29}
 UNIT_NAMES = {"newton": "Newton", "filter": "filter"}
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "both": "SS and FF", None: "corner not recorded"}
 NOT_RECORDED = "not recorded"
@@ -162,6 +160,26 @@ def places(stages, slack_value):
     return join_words(phrases)
 
 
+# Depths of the Newton step's schedule, the first column of its pipeline table
+def schedule_depths(path):
+    lines = read(path).splitlines()
+    title = ".. list-table:: Newton step pipeline"
+    if title not in lines:
+        fail(f"{path} holds no table '{title[len('.. list-table:: '):]}'")
+    cells = []
+    for line in lines[lines.index(title) + 1:]:
+        if line and not line.startswith(" "):
+            break
+        match = re.fullmatch(r"   \* - (.*)", line)
+        if match:
+            cells.append(match.group(1).strip())
+    if not cells or cells[0] != "Depth":
+        fail(f"the pipeline table of {path} does not start with the column Depth")
+    if not cells[1:] or not all(re.fullmatch(r"\d+", cell) for cell in cells[1:]):
+        fail(f"the pipeline table of {path} gives depths that are not numbers: {', '.join(cells[1:])}")
+    return sorted(int(cell) for cell in cells[1:])
+
+
 def paragraph(text):
     return textwrap.fill(text, 78, break_on_hyphens=False, break_long_words=False).splitlines() + [""]
 
@@ -178,6 +196,7 @@ parser = argparse.ArgumentParser(description="Write the stage and flow tables of
 parser.add_argument("--stages", required=True, help="stage table CSV of scripts/stage_slack.tcl")
 parser.add_argument("--flow", required=True, help="work folder of the layout flow, with logs/ and reports/")
 parser.add_argument("--synth", required=True, help="synthesis folder")
+parser.add_argument("--schedule", required=True, help="schedule of the Newton step, doc/newton_schedule.rst")
 parser.add_argument("--run", required=True, help="name of the run record, such as r08")
 parser.add_argument("--commit", required=True, help="commit of the layout")
 parser.add_argument("-o", dest="output", required=True, help="page to write")
@@ -218,6 +237,22 @@ for unit in UNIT_NAMES:
     missing = sorted(set(range(depths[-1] + 1)) - set(depths))
     if missing:
         gaps.append((unit, missing))
+
+# Depths that a retiming merged into a neighbour, shown as such in the table.
+# The schedule lists the Newton step's depths up to the one in which it reports
+# its result, depth 30 with nt_valid. A depth that it lists after the last one
+# at which the stage check measures a register holds no register of its own:
+# the work that loaded there moved into the last measured depth, as the FIFO
+# push did from depth 30 into depth 29 when the retiming of release 1.1 let the
+# FIFOs take y' in the cycle in which it is formed. Such a depth is merged into
+# that last measured depth. A depth without a stage inside the measured range,
+# such as Newton depth 24, whose registers only hold values, stays a depth that
+# holds no stage.
+MERGED = {}
+last_newton = max(depth for unit, depth in stages if unit == "newton")
+for depth in schedule_depths(args.schedule):
+    if depth > last_newton:
+        MERGED[("newton", depth)] = last_newton
 
 def slack_text(figure_value):
     return "none" if figure_value is None else f"{figure_value:.1f}"
