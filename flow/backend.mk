@@ -26,5 +26,15 @@ export POST_DETAIL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/detail_route_report.t
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Threshold swap on the routed layout, chosen in OpenSTA on the flow's extraction: setup margin
+# at SS in ps, the drift allowed on paths that hold no swapped cell, and the share of the 160 ps
+# data transition limit that a swapped cell's output may reach beforehand. OpenSTA on the
+# flow's extraction read setup 6.3 to 12.2 ps below the sign-off command on the layouts of r11,
+# so 36 ps there keeps the sign-off bar of 40 ps.
+export VT_SWAP_SETUP_MARGIN = 36
+export VT_SWAP_SETUP_DRIFT  = 2
+export VT_SWAP_SLEW_LIMIT   = 160
+export VT_SWAP_SLEW_SHARE   = 0.75
+
 # Fillers alone after routing, since decap cells there can break spacing to the wires
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

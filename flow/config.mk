@@ -13,8 +13,13 @@ export DESIGN_NAME     = lens_warper
 export DESIGN_NICKNAME = lens_warper
 export PLATFORM        = asap7
 
-# LVT first, SLVT as the fast twin
+# LVT first, SLVT as the fast twin. The threshold swap's variant adds RVT, which shares
+# footprint and pins with both, so that only that stage and those after it can use it.
+ifeq ($(FLOW_VARIANT),vt)
+export ASAP7_USE_VT = LVT SLVT RVT
+else
 export ASAP7_USE_VT = LVT SLVT
+endif
 export CORNER       = WC
 
 export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# ECO on the routed layout: setup and hold repair, then routing
+# ECO on the routed layout: timing repair and routing
 # ============================================================================
 
 set eco_start [clock milliseconds]
@@ -42,6 +42,20 @@ extract_routed $::env(RESULTS_DIR)/7_eco_after.spef
 write_timing_summary $summary "Routed, after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $summary
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $summary
+
+# Both repairs are timed again after the last one, and a miss left stops the stage
+set failed 0
+foreach scene [sta::scenes] {
+  set setup_wns [sta::worst_slack -max -corner [$scene name]]
+  set hold_wns [sta::worst_slack -min -corner [$scene name]]
+  if {$setup_wns < 0 || $hold_wns < 0} {
+    puts "FAIL [$scene name]: setup WNS [format %.1f $setup_wns] ps, hold WNS [format %.1f $hold_wns] ps"
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
 
 write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc

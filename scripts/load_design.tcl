@@ -7,7 +7,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
   }

@@ -29,6 +29,7 @@ step() {
 
 # Layout from the RTL to the ECO, views and picture
 step layout make views picture NUM_CORES="$cores"
+step eco-probe make eco-probe NUM_CORES="$cores"
 
 # Own checks of what the sign-off command does not measure
 step layout-checks make checks NUM_CORES="$cores"
