@@ -126,9 +126,10 @@ proc revert_on_paths {} {
   return $reverted
 }
 
-# Rounds from the most slack down
+# Rounds from the most slack down. Below 75 ps each round kept under 1,600 cells in r11 and took
+# minutes of reverts, so the rounds end there.
 set swaps [dict create]
-foreach threshold {400 300 220 170 140 120 100 85 75 65 58 52 47 43 40} {
+foreach threshold {400 300 220 170 140 120 100 85 75} {
   if {$threshold <= $setup_margin} {
     continue
   }
