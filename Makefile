@@ -188,10 +188,8 @@ eco-probe: final
 	! ls $(PROBE_RESULTS)/6_1_fill.odb 2> /dev/null
 
 # Threshold swap by slack on the routed database, its own variant with the RVT cells loaded
-VT_INPUTS = $(ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/vt_choose.tcl flow/vt_swap.tcl \
-            flow/timing_summary.tcl $(FUNC_SDC) $(TOOLS_DIR)/tools.mk
-
-VT_SETTINGS = $(shell grep -E "^export VT_SWAP_" $(BACKEND_CONFIG) | sed "s/^export //; s/ *= */=/")
+VT_INPUTS = $(ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/vt_swap.tcl flow/timing_summary.tcl \
+            $(TOOLS_DIR)/tools.mk
 
 vtswap: eco
 	$(call staged,vtswap,$(VT_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-vtswap,$(VT_RESULTS)/6_final.gds)
@@ -202,11 +200,7 @@ run-vtswap:
 	mkdir -p $(VT_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(VT_RESULTS)/6_eco.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(VT_RESULTS)/6_final.sdc
-	$(VT_SETTINGS) LIB_FILES="$(SLOW_LIBS)" NETLIST=$(ECO_RESULTS)/6_final.v SPEF_FILE=$(RESULTS)/7_eco_after.spef \
-	  SDC_FILE=$(FUNC_SDC) SWAP_FILE=$(VT_RESULTS)/9_vt_swaps.txt $(STA) flow/vt_choose.tcl > $(VT_RESULTS)/9_vt_choose.log
-	grep -E "^(Threshold|FIGURE|FAIL)" $(VT_RESULTS)/9_vt_choose.log
-	$(FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=9_vt_swap \
-	  SWAP_FILE=$(VT_RESULTS)/9_vt_swaps.txt
+	$(FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=9_vt_swap
 	cp $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.sdc
 	$(FLOW) FLOW_VARIANT=vt do-6_report
 	$(FLOW) FLOW_VARIANT=vt do-gds

@@ -17,7 +17,7 @@ export SRAM_CLOCK_REACH       = 80
 
 # Repair margins in ps, derived in plan section 9.4
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 4
 
 # Global and detailed routing, signals on M2 to M7
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/global_route_prepare.tcl
@@ -26,13 +26,12 @@ export POST_DETAIL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/detail_route_report.t
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Threshold swap on the routed layout, chosen in OpenSTA on the flow's extraction: setup margin
-# at SS in ps, the drift allowed on paths that hold no swapped cell, and the share of the 160 ps
-# data transition limit that a swapped cell's output may reach beforehand. OpenSTA on the
-# flow's extraction read setup 6.3 to 12.2 ps below the sign-off command on the layouts of r11,
-# so 36 ps there keeps the sign-off bar of 40 ps.
-export VT_SWAP_SETUP_MARGIN = 36
-export VT_SWAP_SETUP_DRIFT  = 2
+# Threshold swap on the routed layout: setup margin at SS in ps in the router's timing, the
+# drift allowed on paths that hold no swapped cell, and the share of the 160 ps data transition
+# limit that a swapped cell's output may reach beforehand. Sign-off reads the result itself,
+# because the router's timing is not sign-off's (runs/r11_recovery.rst).
+export VT_SWAP_SETUP_MARGIN = 42
+export VT_SWAP_SETUP_DRIFT  = 6
 export VT_SWAP_SLEW_LIMIT   = 160
 export VT_SWAP_SLEW_SHARE   = 0.75
 

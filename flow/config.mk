@@ -79,6 +79,10 @@ export MAX_ROUTING_LAYER    = M7
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing-driven placement repairs on virtual copies alone. Kept, its buffers made up 7,656 of
+# release 1.1's 10,606 setup buffers, bought against a placement without a clock tree.
+export GPL_KEEP_OVERFLOW      = 0
 export PLACE_DENSITY          = 0.80
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/report_place.tcl
 

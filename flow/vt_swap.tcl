@@ -1,10 +1,12 @@
 # ============================================================================
 # vt_swap.tcl
-# Threshold swaps applied to the routed layout
+# Threshold swap on the routed layout by slack
 # ============================================================================
 
-# The swaps that flow/vt_choose.tcl chose in OpenSTA go onto the ECO's routed database. The
-# flavours share footprint and pins, so placement and wires stay as they are.
+# Cells move one threshold flavour slower (SLVT to LVT, LVT to RVT) where every path through
+# them keeps VT_SWAP_SETUP_MARGIN at the slow corner on extracted wires. The flavours share
+# footprint and pins, so placement and wires stay as they are.
+
 set swap_start [clock milliseconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_summary.tcl]
@@ -20,26 +22,190 @@ read_spef $::env(RESULTS_DIR)/9_vt_swap.spef
 set summary $::env(REPORTS_DIR)/9_vt_swap.txt
 file delete $summary
 write_timing_summary $summary "Before the swap"
+set slow [lindex [sta::scenes] 0]
+set setup_margin $::env(VT_SWAP_SETUP_MARGIN)
+
+# The router's timing also reads neighbours that switch in a path's window, so a path with no
+# swapped cell on it, beside it or in its fan-in cone can still move. Only a fall of more than
+# VT_SWAP_SETUP_DRIFT under the margin, or under the worst slack at the start, undoes a round.
+set ::setup_floor [expr {min($setup_margin, [sta::worst_slack -max -corner [$slow name]]) - $::env(VT_SWAP_SETUP_DRIFT)}]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_share $::env(VT_SWAP_SLEW_SHARE)
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
-
 set block [ord::get_db_block]
-set swapped 0
-set stream [open $::env(SWAP_FILE)]
-while {[gets $stream line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
+
+# Candidates
+# Clock buffers and gates stay, so that the tree keeps its skew; so do macros, ties and
+# physical cells.
+proc slower_flavour {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+set candidates {}
+foreach cell [get_cells *] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match TIE* [$master getName]]} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell && [slower_flavour [$master getName]] ne ""} {
+    lappend candidates [list $inst [get_pins -of_objects $cell]]
+  }
+}
+puts "Threshold swap: [llength $candidates] candidate cells"
+
+# Worst setup slack over a cell's pins, and whether its outputs have slew to spare
+proc cell_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slew_in_hand {pins share} {
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $share * $::data_slew_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_to {inst master_name} {
   set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    puts "FAIL no instance $name or master $master_name"
-    exit 1
+  if {$master eq "NULL"} {
+    utl::error FLW 911 "No master $master_name for [$inst getName]."
   }
   $inst swapMaster $master
-  incr swapped
 }
-close $stream
 
-# Flavours and the checks of the result
+# Cells of this round on the worst paths below the margin go back. The paths are read in full
+# before any cell changes, because a swap frees the timer's path objects.
+proc revert_on_paths {delay margin floor} {
+  set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+  set found {}
+  set stuck {}
+  foreach path $paths {
+    set names {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $cell]
+      if {[dict exists $::swapped_now $name]} {
+        lappend names $name
+      }
+
+      # A path's delay also follows its cells' other inputs and its nets' other loads
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell]] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+          set neighbour [get_full_name [get_cells -of_objects $pin]]
+          if {[dict exists $::swapped_now $neighbour]} {
+            lappend names $neighbour
+          }
+        }
+      }
+    }
+    if {$names eq {} && [get_property $path slack] < $floor} {
+      set endpoint [get_property $path endpoint]
+      lappend stuck [format "%s %.1f ps" [get_full_name $endpoint] [get_property $path slack]]
+
+      # Else the round's cells anywhere in the endpoint's fan-in cone go back
+      foreach cell [get_fanin -to $endpoint -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {$name eq ""} {
+          continue
+        }
+        if {[dict exists $::swapped_now $name]} {
+          lappend names $name
+        }
+      }
+    }
+    lappend found {*}$names
+  }
+  set reverted 0
+  foreach name [lsort -unique $found] {
+    swap_to [$::block findInst $name] [dict get $::swapped_now $name]
+    dict unset ::swapped_now $name
+    incr reverted
+  }
+  return [list [llength $paths] $reverted [llength $stuck]]
+}
+
+set ::data_slew_limit $::env(VT_SWAP_SLEW_LIMIT)
+set thresholds {400 300 220 170 140 120 100 85 75 65 58 52 47 43 40}
+set total 0
+foreach threshold $thresholds {
+  if {$threshold <= $setup_margin} {
+    continue
+  }
+  # Chosen on the timing before the round, then swapped together
+  set chosen {}
+  foreach candidate $candidates {
+    lassign $candidate inst pins
+    set target [slower_flavour [[$inst getMaster] getName]]
+    if {$target ne "" && [cell_slack $pins] >= $threshold && [slew_in_hand $pins $slew_share]} {
+      lappend chosen $inst $target
+    }
+  }
+  set ::swapped_now {}
+  foreach {inst target} $chosen {
+    dict set ::swapped_now [$inst getName] [[$inst getMaster] getName]
+    swap_to $inst $target
+  }
+  set tried [dict size $::swapped_now]
+
+  # Setup back to the margin, then hold back to its margin where the round took it below
+  for {set pass 0} {$pass < 20} {incr pass} {
+    lassign [revert_on_paths max $setup_margin $::setup_floor] paths reverted stuck
+    if {$reverted == 0} {
+      break
+    }
+  }
+  if {$reverted > 0 || [sta::worst_slack -max -corner [$slow name]] < $::setup_floor} {
+    puts "Threshold swap: round $threshold ps still under the floor after $pass passes, round undone"
+    dict for {name master_name} $::swapped_now {
+      swap_to [$block findInst $name] $master_name
+    }
+    set ::swapped_now {}
+  }
+  set hold_reverted 0
+  foreach scene [sta::scenes] {
+    if {[sta::worst_slack -min -corner [$scene name]] < $hold_margin} {
+      lassign [revert_on_paths min $hold_margin -1e30] paths reverted stuck
+      incr hold_reverted $reverted
+    }
+  }
+  set kept [dict size $::swapped_now]
+  incr total $kept
+  puts [format "Threshold swap: round %d ps, %d tried, %d kept, %d reverted for hold, setup WNS %.1f ps" \
+    $threshold $tried $kept $hold_reverted [sta::worst_slack -max -corner [$slow name]]]
+}
+
+# Flavour count and the checks of the result
 set flavours {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -51,20 +217,22 @@ set slew_after [sta::max_slew_violation_count]
 set cap_after [sta::max_capacitance_violation_count]
 write_timing_summary $summary "After the swap"
 set report [open $summary a]
-puts $report "Cells swapped: $swapped"
+puts $report "Cells swapped: $total"
 puts $report "Flavours after the swap: $flavours"
 puts $report "Slew violations: $slew_before before, $slew_after after"
 puts $report "Capacitance violations: $cap_before before, $cap_after after"
 close $report
 
-# Setup is judged in OpenSTA, where the swaps were chosen. The router's own timing, which reads
-# switching neighbours, reported 0.6 ps under zero on the release layout where OpenSTA read
-# 30.8 ps, so its setup figure stands in the summary only.
 set failed 0
+set setup_wns [sta::worst_slack -max -corner [$slow name]]
+if {$setup_wns < $::setup_floor} {
+  puts "FAIL setup WNS [format %.1f $setup_wns] ps under the floor of [format %.1f $::setup_floor] ps"
+  set failed 1
+}
 foreach scene [sta::scenes] {
   set hold_wns [sta::worst_slack -min -corner [$scene name]]
   if {$hold_wns < 0} {
-    puts "FAIL [$scene name]: hold WNS [format %.1f $hold_wns] ps"
+    puts "FAIL hold WNS [format %.1f $hold_wns] ps at [$scene name]"
     set failed 1
   }
 }
