@@ -317,7 +317,7 @@ stage-slack-probe-skipped: views
 	  SDC_FILE=$(FUNC_SDC) DROP_SCAN_RULE='u_newton_step.u_core.y_new_30*' SPREAD_LIMIT=100000 \
 	  STAGE_TABLE=$(BUILD_DIR)/stages_probe_skipped.csv $(STA) scripts/stage_slack.tcl > $(BUILD_DIR)/stage_slack_probe_skipped.log
 	grep -E "y_new_30|FIGURE stage_registers_skipped|FAIL" $(BUILD_DIR)/stage_slack_probe_skipped.log
-	grep -qE "^FAIL [0-9]+ SDFH[^ ]* registers skipped, without one data pin and one clock pin" \
+	grep -qE "^FAIL [0-9]+ SDFH.* registers skipped, without one data pin and one clock pin" \
 	  $(BUILD_DIR)/stage_slack_probe_skipped.log
 
 # Measurements of the recovery (plan section 12): power split from the sign-off report, cells
