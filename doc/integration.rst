@@ -250,7 +250,10 @@ delays are all 0.
      - 200 ps
 
 The delays count from the mean arrival of the clock at the block's registers,
-not from the clock pin. The chip's registers at the far end of each interface
+not from the clock pin. That mean was read with a ``BUFx4_ASAP7_75t_L``
+driving each clock port (section 3.3), and the AHB budgets on ``clk_fabric``
+assume it as well. A clock port driven otherwise moves the mean, and the chip
+must count the budgets from the moved arrival. The chip's registers at the far end of each interface
 therefore get these budgets when they are clocked at the block's mean
 insertion delay (section 3.3). ``rst_core_n`` has no budget. Its path inside
 the block is bounded by one ``clk_core`` period and has no removal check.
@@ -261,8 +264,8 @@ register clock pin whose arrival lies nearest the mean at both corners.
 3.3 Clock insertion delay
 -------------------------
 
-The insertion delay of each clock at the rising edge is given below from two
-sources. The first four figures come from ``4_clock_tree.rpt``, the tree after
+The insertion delay of each clock at the rising edge on the layout of release
+1.2 is given below from two sources. The first four figures come from ``4_clock_tree.rpt``, the tree after
 the clock-tree step with estimated wires, over the register clock pins with
 the SRAMs and clock gates left out. "Ports" is the largest distance of a
 register next to a port from the mean. The last two are the
@@ -286,47 +289,47 @@ layout, at 0 ps transition on the clock pin.
    * - clk_core
      - SS
      - 11,008
-     - 350.6
-     - 368.0
-     - 380.4
-     - 17.3
-     - 228.75
-     - 340.90
+     - 349.5
+     - 361.9
+     - 375.7
+     - 13.8
+     - 213.63
+     - 331.73
    * - clk_core
      - FF
      - 11,008
-     - 216.6
-     - 228.5
-     - 240.2
-     - 11.9
-     - 147.78
-     - 210.08
+     - 215.8
+     - 226.4
+     - 240.4
+     - 14.0
+     - 139.74
+     - 208.77
    * - clk_fabric
      - SS
      - 840
-     - 208.7
-     - 210.3
-     - 211.6
+     - 212.8
+     - 214.3
+     - 215.9
      - 1.6
-     - 170.08
-     - 185.86
+     - 175.90
+     - 190.35
    * - clk_fabric
      - FF
      - 840
-     - 127.8
-     - 130.2
-     - 132.2
-     - 2.5
-     - 106.43
-     - 117.51
+     - 131.2
+     - 133.9
+     - 135.8
+     - 2.7
+     - 110.11
+     - 120.11
 
 The Liberty tables are indexed by the transition at the clock pin, from 0 to
 159 ps, and give no mean. The report's figures rest on the wire estimates of
 the tree step. The mean that the budgets count from, read by the sign-off
-command on the routed layout of release 1.1 (run r10) with a BUFx4 driving
+command on the routed layout of release 1.2 (run r11) with a BUFx4 driving
 each clock port, is given below.
 
-.. list-table:: Routed mean register arrival (r10, ps)
+.. list-table:: Routed mean register arrival (r11, ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -335,20 +338,21 @@ each clock port, is given below.
      - TT
      - FF
    * - clk_core
-     - 334.9
-     - 252.5
-     - 206.2
+     - 332.1
+     - 251.8
+     - 206.4
    * - clk_fabric
-     - 197.0
-     - 148.9
-     - 121.5
+     - 205.0
+     - 155.9
+     - 127.9
 
-For ``clk_core`` the mean lies between the Liberty minimum and maximum at SS
-and FF. For ``clk_fabric`` it lies 11.1 ps above the Liberty maximum at SS
-and 4.0 ps above it at FF. The views check, which times the routed netlist
-from a clock port with no driver and a 0 ps transition, reads means of
-178.6 ps at SS and 112.3 ps at FF for ``clk_fabric``, inside the tables, and
-316.1 ps and 196.6 ps for ``clk_core``.
+For ``clk_core`` the mean lies between the Liberty minimum and maximum at FF
+and 0.4 ps above the maximum at SS. For ``clk_fabric`` it lies 14.7 ps above
+the Liberty maximum at SS and 7.8 ps above it at FF. The views check, which
+times the routed netlist from a clock port with no driver and a 0 ps
+transition, reads means of 183.4 ps at SS and 115.7 ps at FF for
+``clk_fabric``, inside the tables, and 311.7 ps and 195.1 ps for
+``clk_core``.
 
 3.4 Accuracy of the timing views
 --------------------------------
@@ -363,9 +367,18 @@ are scaled by the 5% derate before the comparison, while setup and hold
 already hold it. Each quantity may differ by the interpolation error of its
 table between two load points (at most 1.2 ps at SS and 0.8 ps at FF) plus
 0.3% of its clock and data delay, for the two timers, and at least 0.5 ps. On
-release 1.1 all 1,693 quantities of each view lie within it, the worst 1.51 ps
-apart at SS and 0.83 ps at FF (release 1.0: 1.42 and 0.84 ps). A fast view
-written with both corners loaded failed 1,683 of them.
+release 1.2 all 1,693 quantities of each view lie within it, the worst 1.81 ps
+apart at SS and 1.02 ps at FF (release 1.1: 1.51 and 0.83 ps), both on the
+clock-to-output of an AHB read-data port. A fast view written with both
+corners loaded failed 1,683 of them.
+
+The flow repairs hold to 4 ps above the SDC's 8 ps hold uncertainty, at
+every corner, on the ports and inside (``doc/plan.rst`` section 9.4). On
+release 1.2 the router's optimism against the sign-off timing takes at most
+1.92 ps of that and the fast view's distance from the routed netlist 1.02
+ps, so the block carries at least 1 ps of hold reserve for the chip beyond
+what its views state. A chip that reads hold from the views can trust a
+positive slack there.
 
 4 Resets
 ========
@@ -521,10 +534,35 @@ The static IR-drop limit is 3% per rail (``signoff/lens_warper.limits.toml``).
 The block's IR-drop figure assumes feed along the whole length of each M9
 strap, so the chip's grid must join each strap along its length. Because the
 abstract obstructs the rest of M9, the chip connects at the strap shapes only.
-The SRAM power in the figure is an estimate, 6 mW for each of the eight
-256x256 and 3 mW for each of the two 256x128 macros (54 mW in all), because
-the SRAM views are abstract. The IR-drop figure of the release run is in
-``runs/``.
+The power that the block draws at TT on the workload, from the sign-off
+command's run of release 1.2 (r11), splits as below.
+
+.. list-table:: Power of release 1.2 at TT on the workload
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - mW
+     - Source
+   * - Logic: clock tree, registers and other cells
+     - 27.91
+     - sign-off groups clock, sequential and combinational
+   * - SRAMs, from their Liberty (clock pin)
+     - 30.04
+     - sign-off group macro, per-instance table
+   * - SRAMs, estimates of the requirements
+     - 54.00
+     - 6 mW for each 256x256 and 3 mW for each 256x128 macro
+   * - Total
+     - 111.95
+     - sign-off figure
+
+The SRAM views are abstract, so their power is an estimate, and the limits
+add the requirements' estimates to what the SRAM Liberty already gives, which
+counts the SRAMs above the requirements' 54 mW. The total and the IR-drop
+figure are therefore conservative. For the chip's power budget, take the
+logic power and one of the two SRAM figures. The IR-drop figure of the
+release run is in ``runs/``.
 
 7 Scan
 ======

@@ -906,11 +906,13 @@ its pin whose arrival lies closest to 130 ps ahead of the mean register
 arrival at SS. Its 50 ps of hold are then met through the tree. Clock gates
 are sinks of the main tree, and each has its own subtree below it.
 
-The tree of release 1.1 (run r10) has the figures below, from the clock
+The tree of release 1.2 (run r11) has the figures below, from the clock
 report and the SRAM lines of the tree step (estimated wires) and from the
-clock-slew check of the routed layout.
+clock-slew check of the routed layout, with release 1.1's beside them. On
+the placement of release 1.2 the builder made 924 buffers for ``clk_core``
+against 676, and the worst slew rose.
 
-.. list-table:: Clock tree (r10)
+.. list-table:: Clock tree (r11, with r10)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -918,19 +920,19 @@ clock-slew check of the routed layout.
      - clk_core
      - clk_fabric
    * - Mean register arrival at SS / FF
-     - 368.0 / 228.5 ps
-     - 210.3 / 130.2 ps
+     - 361.9 / 226.4 ps (368.0 / 228.5)
+     - 214.3 / 133.9 ps (210.3 / 130.2)
    * - Register arrivals at SS
-     - 350.6 to 380.4 ps
-     - 208.7 to 211.6 ps
+     - 349.5 to 375.7 ps (350.6 to 380.4)
+     - 212.8 to 215.9 ps (208.7 to 211.6)
    * - Worst clock slew, SS / TT / FF, both modes
-     - 56.0 / 44.1 / 41.1 ps
+     - 59.0 / 49.4 / 46.2 ps (56.0 / 44.1 / 41.1)
      - within the same figures
    * - SRAM clock lead at SS
-     - 0.2 to 73.2 ps, aim 130 ps
+     - 1.8 to 87.4 ps (0.2 to 73.2), aim 130 ps
      -
    * - Hold delay cells at SRAM inputs
-     - 55
+     - 27 (55)
      -
 
 9.4 Hold
@@ -938,89 +940,82 @@ clock-slew check of the routed layout.
 
 Hold is repaired at both corners after the tree, after global routing and in
 the ECO. The repair may use the kit's delay cells HB1xp67 to HB4xp67. Setup
-is repaired to a margin of 10 ps and hold to a margin of 10 ps over the
-SDC's 8 ps hold uncertainty. The margins were set by the trials of run r10
-on the retimed netlist, which the next table summarizes from the flow's own
-timing after the ECO.
+is repaired to a margin of 10 ps, and hold to 4 ps over the SDC's 8 ps hold
+uncertainty, which is the specification's own allowance for the chip's
+clock. The hold margin covers what can differ between the block's timing as
+the router repairs it and the timing that the chip will see. It is made up
+of two measured parts.
 
-.. list-table:: Repair margins on one netlist and placement (r10)
+.. list-table:: Parts of the hold margin
    :header-rows: 1
-   :widths: 22 16 16 16 16 14
+   :widths: 46 18 36
 
-   * - Margins, setup / hold
-     - Setup at SS
-     - Hold at FF
-     - Delay cells
-     - SLVT share
-     - Trial
-   * - 0 / 10
-     - +15.5 ps
-     - +12.0 ps
-     - 3,810
-     - 16.40%
-     - E
-   * - 0 / 0
-     - +42.4 ps
-     - +8.4 ps
-     - 3,055
-     - 18.86%
-     - E0
-   * - 10 / 10
-     - +38.4 ps
-     - +12.7 ps
-     - 4,166
-     - 18.13%
-     - I
-   * - 15 / 10
-     - +40.9 ps
-     - +12.9 ps
-     - 4,305
-     - 21.20%
-     - H
+   * - Part
+     - Value
+     - Source
+   * - Router's hold at FF above the sign-off command's, over the 7,142
+       register endpoints that sign-off reads within 20 ps (worst; 99th
+       percentile 1.14 ps, median 0.36 ps)
+     - 2.98 ps
+     - release 1.1, ``make hold-compare``
+   * - Fast view's distance from the routed netlist at FF (worst of 1,693
+       quantities)
+     - 0.83 ps
+     - release 1.1, ``make views-check``
+   * - Margin that the parts support, rounded up
+     - 4 ps
+     -
 
-Trial I was built on the netlist after step 4 of r10 and E and E0 on that of
-step 3, so only E and E0 compare one margin alone. There the hold margin cost
-755 delay cells and lowered the setup floor by 27 ps, because many of its
-delay cells sit on multiplier paths. The sign-off command read hold at FF
-0.6 ps below the flow in r09, so sign-off does not need the hold margin. It
-is kept as a reserve for the chip's flat timing, whose difference from the
-block's own timing no run has measured, and it holds hold at FF near the
-+11.8 ps of release 1.0. The setup margin of 10 ps wins back the setup floor
-while the SLVT share stays under release 1.0's 19.07%. Built with these
-margins at every step, the release layout reads +30.0 ps of setup at SS and
-+12.3 ps of hold at FF in the flow, with 4,198 delay cells and an SLVT share
-of 18.01%.
+The first part keeps sign-off at or above the second, and what the margin
+holds beyond both is the hold reserve that the block carries for the chip
+(``doc/integration.rst`` section 3.4). The release bar on hold is therefore
+1 ps at every corner, not 0. Over all 19,761 joined endpoints the router read
+up to 7.0 ps above sign-off, but only where sign-off reads more than 20 ps.
+On the release 1.2 layout the two parts measure 1.92 ps (484 endpoints
+within 20 ps) and 1.02 ps, 2.94 ps together, inside the margin.
+
+Release 1.1 repaired hold to 10 ps, a margin without such a derivation,
+which cost 755 delay cells and 27 ps of setup floor in trials E and E0 of
+r10. With the stock placement the 4 ps margin missed the setup bar at
+sign-off (+30.3 ps, trial A of r11), and with the placement's repair kept
+virtual it met it (+40.0 ps, trial B, the release layout).
 
 The next table gives the hold cells of the routed layout by the path that
 they delay, read by ``scripts/hold_buffers.py``.
 
 .. list-table:: Hold delay cells by class
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 14 14 14 30
 
    * - Class
      - Release 1.0 (r09)
      - Release 1.1 (r10)
+     - Release 1.2 (r11)
      - Cause of what remains
    * - Shift path to a scan input
      - 622
      - 621
+     - 327
      - links between two clock leaves
    * - Register or clock-gate input
      - 2,028
      - 3,151
+     - 1,627
      - registers behind different clock gates
    * - Port path
      - 488
      - 371
+     - 386
      - inputs with a zero minimum budget
    * - SRAM input
      - 3
      - 55
+     - 27
      - the SRAMs' 50 ps hold, with less clock lead than the 130 ps aim
    * - Total
      - 3,141
      - 4,198
+     - 2,367
      -
 
 Shift paths between flops of one clock leaf meet hold through the flop's own
@@ -1154,11 +1149,16 @@ next table lists them.
      - Holds
    * - Stage slack balance
      - ``stage-slack``, ``stage-slack-probe``,
-       ``stage-slack-probe-depthless``
-     - every stage's routed worst setup slack within 150 ps of the others
-       and every measured register with a depth (section 5); the check fails
-       on a probe that leaves one Newton depth light and on one that drops
-       the filter's valid chain
+       ``stage-slack-probe-depthless``, ``stage-slack-probe-skipped``
+     - every stage's routed worst setup slack within 150 ps of the others,
+       every measured register with a depth (section 5) and no register
+       skipped but the memory macros; the check fails on a probe that leaves
+       one Newton depth light, on one that drops the filter's valid chain and
+       on one that takes the scan rule off 20 registers
+   * - ECO stage
+     - ``eco``, ``eco-probe``
+     - setup and hold at every corner at 0 or above after the ECO's last
+       repair and routing; the stage fails on a path that no repair can meet
    * - Clock slew
      - ``clock-slew``
      - every pin of the clock network at or under the SDC's 60 ps, at SS, TT
@@ -1183,6 +1183,13 @@ next table lists them.
      - the Newton step equals the model on vectors that reach both ends of
        the ``x'`` and ``y'`` ranges; fails on a copy with a wrong upper limit
        of ``y'``
+   * - Fetch addresses across a core reset
+     - ``mutant-110``, ``mutant-110-probe``,
+       ``mutant-110-probe-equivalent``
+     - the fetch engine's request addresses and, across a core reset, the
+       address pin; fails on a copy with mutant 110 and on one whose row step
+       is always taken, and the script fails on a copy the test cannot tell
+       apart
    * - Scan shift
      - ``scan-shift``
      - a pattern through every chain of the final netlist
@@ -1199,3 +1206,8 @@ next table lists them.
 =========
 
 .. include:: sizing.rst
+
+12 Power and area recovery
+==========================
+
+.. include:: recovery.rst

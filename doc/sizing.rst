@@ -81,42 +81,53 @@ cells, far from 52,000, while one step already lies above it. The plan's
 condition for the second step, room left by the trial synthesis, is not met.
 
 The planned size of the placed block is therefore corrected to the measured
-count. The routed layout of release 1.1 (run r10) holds 75,389 cells without
+count. The routed layout of release 1.2 (run r11) holds 73,359 cells without
 taps, end caps, fillers and macros, made up as the next table gives
-(``scripts/placed_cells.py``, part of ``make checks``). Release 1.0 (run r08)
-held 74,189.
+(``scripts/placed_cells.py``, part of ``make checks``). Release 1.1 (run r10)
+held 75,389 and release 1.0 (run r08) 74,189.
 
-.. list-table:: Placed cells of release 1.1 (r10)
+.. list-table:: Placed cells of releases 1.2 and 1.1
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 18 18 20
 
    * - Kind
-     - Cells
-     - Share
+     - Release 1.2
+     - Release 1.1
+     - Share in 1.2
    * - Logic and registers of the synthesized netlist
+     - 59,633
      - 59,248
-     - 78.6%
+     - 81.3%
    * - Register copies
+     - 61
      - 61
      - 0.1%
    * - Setup repair buffers
+     - 6,214
      - 10,337
-     - 13.7%
+     - 8.5%
    * - Hold delay cells
+     - 2,367
      - 4,198
-     - 5.6%
+     - 3.2%
    * - Clock tree buffers
+     - 976
      - 743
-     - 1.0%
+     - 1.3%
    * - Port, slew, tie and other cells
+     - 4,108
      - 802
-     - 1.1%
+     - 5.6%
    * - Total
+     - 73,359
      - 75,389
      - 100%
 
-The count stands 45% above the 52,000 of the requirements for three causes.
-The Newton step synthesizes to about 30,400 cells against 21,000 planned,
-setup repair adds about 10,300 buffers to meet 941 ps at SS with the 5%
-derate and a 10 ps margin, and hold repair adds 4,198 delay cells at a 10 ps
-margin (section 9.4).
+The count stands 41% above the 52,000 of the requirements. The Newton step
+synthesizes to about 30,400 cells against 21,000 planned, repair adds about
+10,300 buffers to meet 941 ps at SS with the 5% derate and a 10 ps setup
+margin, and hold repair adds 2,367 delay cells at a 4 ps margin (section
+9.4). In release 1.2 the placement's timing-driven step keeps no repair of
+its own, so the slew repair after placement buys 4,310 buffers that the
+table counts with the other cells, and setup repair after the tree buys the
+rest (section 12).

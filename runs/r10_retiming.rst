@@ -389,7 +389,9 @@ RTL alone.
        (``fetch_engine``)
      - The block's gate passes an edge only while the branch's condition
        holds, or in reset, and a fetch's clamp state reloads every register
-       that the mutant changes in reset before it is read.
+       that the mutant changes in reset before it is read. This reading was
+       wrong: r11 shows that ``fs_req_addr`` changes while no request is
+       valid, and ``make mutant-110`` catches it.
 
 Recording run
 =============

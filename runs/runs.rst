@@ -15,7 +15,11 @@ run, and the sign-off command's for a sign-off run. Cell area is the sign-off
 command's ``cell_area_um2`` where a sign-off run read the layout, and the
 flow's placed cell area otherwise. Overflow counts the tracks over capacity
 in the last congestion report of global routing, as the stage table does.
-The record of each run gives its cause, fix and the lines it rests on.
+The record of each run gives its cause, fix and the lines it rests on. A run
+that built several trials has one row, for the layout that it released; the
+ten routed trials of r10 (A to I and E0) stand with the flow's figures in
+the trial table of ``runs/r10_retiming.rst``, and the trials of r11 in that
+of ``runs/r11_recovery.rst``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -142,3 +146,14 @@ The record of each run gives its cause, fix and the lines it rests on.
      - 0
      - 11,234
      - r10_retiming.rst
+   * - r11
+     - 59dbbb6
+     - recovery trials, clean make signoff, whole sign-off, release
+     - sign-off
+     - +40.0
+     - 0
+     - +30.8 / +11.7
+     - 15 tracks
+     - 0
+     - 11,203
+     - r11_recovery.rst
