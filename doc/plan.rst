@@ -557,6 +557,13 @@ the output packer read 219.6 and 235.5 ps from the ``out_ready`` port, where
 release 1.0's layout read 91.1 ps, so the spread is 204.7 ps. The other
 stages lie between 30.8 and 161.2 ps, within 130.4 ps of each other.
 
+In release 1.0 the path from ``out_ready`` held three hold delay cells and a
+longer gate chain, which release 1.1 lost (``runs/r11_recovery.rst``). On the
+layout of release 1.2 (run r11) the spread is 145.1 ps, from 33.4 ps at
+filter depths 10 to 13 to 178.5 ps at filter depth 1, because the threshold
+swap of section 12 took slack from every light path, the counters' among
+them, with no change to the RTL.
+
 6 Units
 =======
 
