@@ -1,19 +1,19 @@
 ===================================
-Lens-distortion warper: release 1.1
+Lens-distortion warper: release 1.2
 ===================================
 
 .. ===========================================================================
 .. release.rst
-.. Contents and verdict of release 1.1
+.. Contents and verdict of release 1.2
 .. ===========================================================================
 
 1 Contents
 ==========
 
-Release 1.1 of ``lens_warper`` is the routed layout of commit 54dd0bf, built
-from the RTL of commit a6459be, which retimes the light stages of release
-1.0. Later commits change documents and checks only and rebuild the same
-layout. It contains the items below.
+Release 1.2 of ``lens_warper`` is the routed layout of commit 59dbbb6,
+built from the RTL of commit a6459be, the same RTL as release 1.1. Later
+commits change documents and checks only and rebuild the same layout. It
+contains the items below.
 
 .. list-table:: Release contents
    :header-rows: 1
@@ -37,83 +37,106 @@ layout. It contains the items below.
    * - Sign-off configuration and limits
      - ``signoff/``
    * - Run records
-     - ``runs/``, with this release in ``runs/r10_retiming.rst``
+     - ``runs/``, with this release in ``runs/r11_recovery.rst``
 
-2 Changes from release 1.0
+2 Changes from release 1.1
 ==========================
 
-The RTL moves logic between neighbouring pipeline depths, as plan section
-5.1 gives. The Newton loop takes 30 cycles instead of 31, and every output
-of the block is unchanged. The flow repairs setup to a 10 ps margin, and the
-floorplan and placement steps of the ``Makefile`` now take ``flow/backend.mk``
-into their stamps. The stage check fails on a register without a depth and
-gives internal slacks, and unit benches of the guess FIFO and of the Newton
-step's saturation were added.
+The RTL is unchanged. The timing-driven placement no longer keeps the
+repair that it buys against a placement without a clock tree, and hold is
+repaired to 4 ps, the margin that plan section 9.4 derives, instead of 10
+ps. A new stage after the ECO swaps 56,046 cells one threshold flavour
+slower, SLVT to LVT and LVT to RVT, where every path through the cell keeps
+42 ps of setup at SS in the router's timing. The placement and wires stay
+as they are there, and the GDS takes in the RVT cells' layout. The ECO
+now fails on a slack left negative. The stage check counts the registers
+that it skips and fails on them, and a unit test of the fetch engine's
+addresses catches mutant 110. Plan section 12 gives the measurements and the
+budget behind the release.
 
 3 Verdict
 =========
 
 The sign-off command gives SIGNOFF PASS on the release layout in all three
-runs of r10 (``runs/r10_retiming.rst``): ``make signoff`` from a clean
-checkout of commit 54dd0bf (30 checks), the recording run (29 checks) and
-the release run with ``--release`` (30 checks, every release bar applied).
-The figures that it records stand in ``runs/signoff.csv``.
+runs of r11 (``runs/r11_recovery.rst``): ``make signoff`` from a clean
+checkout of commit 59dbbb6 (30 checks), the recording run (29 checks) and
+the release run with ``--release`` (30 checks, every release bar
+applied). The figures that it records stand in ``runs/signoff.csv``.
 
-The block is not signed off, because one target that the project's own
-scripts measure is missed (section 4). Every other own check of ``make
-signoff`` passes: the stage check's two probes, clock slew, the timing views
-against the routed netlist, region density, the Newton loop, the unit
-benches and their probes, scan shift, four-state reset, utilization and SLVT
-share.
+Every target of the requirements is met, the project's own checks included,
+and no item is pending: the stage-slack spread is 145.1 ps against 150 ps.
+In ``make signoff`` one own step failed, the probe of skipped registers,
+whose pattern took one cell flavour where the check listed two. The check
+failed on the probe as it must, and with the pattern widened (commit
+4252ad2) the probe passed in the same checkout. Every other own step passed:
+the ECO's probe, the stage check and its other two probes, clock slew, the
+timing views, region density, the Newton loop, the unit benches and their
+probes, scan shift, four-state reset, utilization and SLVT share.
 
-4 Open items and figures below release 1.0
+4 Open items and figures below release 1.1
 ==========================================
 
-The open item and the figures that fell below release 1.0 are listed below
-with their values on the release layout.
+No item is open. Two bars of the release, release 1.1 figures that were
+not to get worse, are missed, and other figures fell below release 1.1; all
+stay inside their limits. They are listed below with their values on the
+release layout.
 
-.. list-table:: Open items
+.. list-table:: Figures below release 1.1
    :header-rows: 1
    :widths: 30 20 50
 
-   * - Item
-     - Figure
+   * - Item (release 1.1)
+     - Release 1.2
      - Cause
-   * - Stage-slack spread, Newton and filter (target 150 ps)
-     - 204.7 ps
-     - The output packer's tile and frame counters set filter depths 18 to
-       22 (219.6 and 235.5 ps), loading from the ``out_ready`` port through
-       a few gates. The other stages lie between 30.8 and 161.2 ps. The
-       cache read address and the Newton FIFO pointers, which set release
-       1.0's 410.1 ps, no longer stand at the top (``runs/r10_retiming.rst``).
-   * - Hold at SS, func (release 1.0: +30.3 ps)
-     - +30.0 ps
-     - A new netlist and layout, 0.3 ps apart; hold at TT rose to +18.3 ps,
-       hold at FF stayed at +11.8 ps and setup at SS rose to +43.0 ps.
-   * - Static IR drop (0.93%)
-     - 1.10%
-     - Estimate on typical-only SRAM power; not analysed further. The limit
-       is 3%.
-   * - Clock slew at SS (54.9 ps)
-     - 56.0 ps
-     - Within the SDC's 60 ps; TT and FF fell to 44.1 and 41.1 ps.
-   * - SS view against the routed netlist (1.42 ps)
-     - 1.51 ps
-     - Within the check's tolerance at every one of 1,693 quantities.
-   * - Port registers from the mean arrival (12.9 ps)
-     - 14.5 ps
-     - Within the sign-off command's bar.
-   * - Hold delay cells (3,141)
-     - 4,198
-     - The 10 ps setup margin and the new netlist (plan section 9.4).
-   * - Mutants caught, all / control (96.7% / 90.0%)
+   * - Clock slew, SS / TT / FF (56.0 / 44.1 / 41.1 ps), a bar
+     - 59.0 / 49.4 / 46.2 ps
+     - Within the SDC's 60 ps. The tree builder made 924 buffers for
+       ``clk_core`` on the new placement against 676, and its worst slew
+       is at a leaf buffer's input (plan section 9.3).
+   * - Views against the routed netlist, SS / FF (1.51 / 0.83 ps), a bar
+     - 1.81 / 1.02 ps
+     - Within the check's tolerance at every one of 1,693 quantities; the
+       worst is the clock-to-output of an AHB read-data port.
+   * - Setup at SS (+43.0 ps)
+     - +40.0 ps
+     - At the release's bar of +40.0 ps; the threshold swap takes slack from
+       paths that had it.
+   * - Hold at TT / FF (+18.3 / +11.8 ps)
+     - +18.1 / +11.7 ps
+     - Hold margin of 4 ps instead of 10; above the 1 ps bar of plan 9.4.
+   * - Shift-mode setup at SS (+3,275 ps)
+     - +3,024 ps
+     - Not analysed; the limit is 0.
+   * - Clock power (4.26 mW)
+     - 4.61 mW
+     - The larger tree.
+   * - SRAM clock lead at SS (0.2 to 73.2 ps, aim 130 ps)
+     - 1.8 to 87.4 ps
+     - As in release 1.1, short of the aim; release 1.0 held it nearer.
+   * - SRAM-input hold cells (55; release 1.0: 3)
+     - 27
+     - Fewer than release 1.1, still above release 1.0.
+   * - Mutants caught, all / control (93.3% / 85.0%)
      - 93.3% / 85.0%
-     - The draw changed with the RTL. Survivors 25 and 90 are caught by
-       unit benches, and 110 changes no output by reading of the RTL; the
-       bench is locked for this release (README).
+     - Unchanged; survivor 110 is caught by ``make mutant-110``, the bench
+       being locked (README).
 
-The SRAM views are typical-only abstracts, so SRAM timing, SRAM power and IR
-drop are estimates.
+Release 1.2 reaches neither aim in full: logic power fell by 1.8% against
+10%, and placed cells by 2.7% against 5% (plan section 12.5).
+
+The sign-off power of 111.95 mW holds 27.91 mW of logic and 84.04 mW for the
+ten SRAMs: 30.04 mW that their Liberty gives on the clock pin, and the 54 mW
+of per-macro estimates that the limits add on top of it (``doc/integration.rst``
+section 6). The SRAM views are typical-only abstracts, so SRAM timing, SRAM
+power and IR drop are estimates.
+
+The stage check's depth-alone figure, which times only the registers that
+load at one depth, still shows register groups whose own logic is short:
+Newton depth 19 (485.0 ps), filter depths 4 (239.7 ps, the cache read
+address) and 6 (239.7 ps), 11 (225.2 ps) and 7 (215.8 ps). Their stages no
+longer set the spread, because registers that load at several depths count
+there too and the threshold swap took slack from every light path
+(``doc/stages.rst``).
 
 5 Rebuilding
 ============
@@ -130,6 +153,8 @@ The flow repeats exactly at eight threads, the default of ``NUM_CORES``. A
 build at another thread count gives another layout, so the committed views
 then differ from the built ones and sign-off's rebuilt check fails.
 
-Release 1.0 is rebuilt from its last commit, ec51cce (tag ``release-1.0``),
-with ``make signoff`` in a checkout of that commit whose ``build/`` starts
-empty. Its layout is that of commit 3b43ade.
+Releases are named by commit, because the repository holds no tags. Release
+1.1 is rebuilt with ``make signoff`` in a checkout of commit 6475b2e whose
+``build/`` starts empty; its layout is that of commit 54dd0bf. Release 1.0 is
+rebuilt the same way from commit ec51cce; its layout is that of commit
+3b43ade.
