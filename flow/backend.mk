@@ -26,6 +26,13 @@ export POST_DETAIL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/detail_route_report.t
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Clock ECO on the routed layout (flow/clock_eco.tcl): clock nets with a pin slower than the
+# tree's -max_sink_slew at any corner, in ps; wire capacitance of routed clock nets in fF a
+# micron, measured on release 1.2 (18.3 fF over 130 um on a leaf net, 5.4 fF over 54 um on an
+# SRAM clock net)
+export CLOCK_ECO_SLEW     = 50
+export CLOCK_ECO_WIRE_CAP = 0.12
+
 # Threshold swap on the routed layout: setup margin at SS in ps in the router's timing, the
 # drift allowed on paths that hold no swapped cell, and the share of the 160 ps data transition
 # limit that a swapped cell's output may reach beforehand. Sign-off reads the result itself,
@@ -34,6 +41,7 @@ export VT_SWAP_SETUP_MARGIN = 42
 export VT_SWAP_SETUP_DRIFT  = 6
 export VT_SWAP_SLEW_LIMIT   = 160
 export VT_SWAP_SLEW_SHARE   = 0.75
+export VT_SWAP_TEST_PORTS   = scan_en scan_mode
 
 # Fillers alone after routing, since decap cells there can break spacing to the wires
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

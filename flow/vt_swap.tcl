@@ -48,8 +48,38 @@ proc slower_flavour {master_name} {
   return ""
 }
 
+# Cells on paths from the data inputs and to the outputs, their launching and capturing
+# registers included, keep their threshold, so that the port timing that the views give the chip
+# is that of the built flavours. The views' distance from the routed netlist grows with the delay
+# of a clk_fabric output path (about 0.17% of it at SS); with these cells at RVT, the worst AHB
+# read data output of the first release 1.2 layout was 1.81 ps off, and 1.59 ps with them kept
+# (runs/r12_clock_eco.rst).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+# The test-mode inputs, held by case analysis in both modes of sign-off (constraints/func.sdc,
+# shift.sdc) and left free in the flow, reach every scan register and are no data paths.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $clock_ports $name] < 0 && [lsearch -exact $::env(VT_SWAP_TEST_PORTS) $name] < 0} {
+    lappend data_inputs $port
+  }
+}
+set interface_cells [dict create]
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from $data_inputs -flat -only_cells]] {
+  dict set interface_cells [get_full_name $cell] 1
+}
+puts "Threshold swap: [dict size $interface_cells] cells on port paths keep their threshold"
+
 set candidates {}
 foreach cell [get_cells *] {
+  if {[dict exists $interface_cells [get_full_name $cell]]} {
+    continue
+  }
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL"} {
     continue
