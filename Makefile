@@ -160,7 +160,7 @@ run-final:
 	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(RESULTS)
 
 # Timing ECO on the routed database, written as the fill stage of its own variant and finished there
-ECO_INPUTS = $(RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/eco.tcl flow/clock_eco.tcl flow/timing_summary.tcl $(TOOLS_DIR)/tools.mk
+ECO_INPUTS = $(RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/eco.tcl flow/clock_eco.tcl flow/port_drivers.tcl flow/timing_summary.tcl $(TOOLS_DIR)/tools.mk
 
 eco: final
 	$(call staged,eco,$(ECO_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-eco,$(ECO_RESULTS)/6_final.odb)

@@ -33,6 +33,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export CLOCK_ECO_SLEW     = 50
 export CLOCK_ECO_WIRE_CAP = 0.12
 
+# Output ports driven by at least this buffer in the ECO (flow/port_drivers.tcl), the strength
+# of the BUFx4 that sign-off assumes for the chip's drivers
+export PORT_DRIVER = BUFx4f
+
 # Threshold swap on the routed layout: setup margin at SS in ps in the router's timing, the
 # drift allowed on paths that hold no swapped cell, and the share of the 160 ps data transition
 # limit that a swapped cell's output may reach beforehand. Sign-off reads the result itself,

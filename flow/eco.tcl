@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# ECO on the routed layout: clock slew, timing repair and routing
+# ECO on the routed layout: clock slew, port drivers, timing repair and routing
 # ============================================================================
 
 set eco_start [clock milliseconds]
@@ -29,6 +29,7 @@ write_timing_summary $summary "Routed, before the ECO"
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_eco.tcl]
+source [file join [file dirname [info script]] port_drivers.tcl]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

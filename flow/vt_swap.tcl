@@ -50,10 +50,9 @@ proc slower_flavour {master_name} {
 
 # Cells on paths from the data inputs and to the outputs, their launching and capturing
 # registers included, keep their threshold, so that the port timing that the views give the chip
-# is that of the built flavours. The views' distance from the routed netlist grows with the delay
-# of a clk_fabric output path (about 0.17% of it at SS); with these cells at RVT, the worst AHB
-# read data output of the first release 1.2 layout was 1.81 ps off, and 1.59 ps with them kept
-# (runs/r12_clock_eco.rst).
+# is that of the built flavours. With these cells at RVT, the slow view of the first release 1.2
+# layout stood 1.81 ps off the routed netlist on an AHB read data output, against 1.51 ps in
+# release 1.1 (runs/r12_clock_eco.rst).
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
