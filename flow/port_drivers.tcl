@@ -13,7 +13,9 @@
 # interpolate such a driver's delay over the load worst: the slow view stood 1.59 ps off the
 # routed netlist on an AHB read data output, and 0.98 ps with BUFx4f drivers on the same
 # wires (runs/r12_clock_eco.rst). Each output whose driver is a buffer weaker than PORT_DRIVER
-# takes that cell, of the same threshold flavour; the ECO then legalizes, routes and repairs.
+# takes that cell, of the same threshold flavour; the ECO then legalizes, routes and repairs. A
+# delay cell that the hold repair put at a port (named hold<N>) stays as it is, since its delay
+# is what the repair bought.
 
 set port_driver $::env(PORT_DRIVER)
 set block [ord::get_db_block]
@@ -34,7 +36,7 @@ foreach bterm [$block getBTerms] {
     }
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
-    if {[regexp $weaker $name -> size flavour]} {
+    if {![string match hold* [$inst getName]] && [regexp $weaker $name -> size flavour]} {
       set master [[ord::get_db] findMaster ${port_driver}_ASAP7_75t_$flavour]
       if {$master eq "NULL"} {
         utl::error FLW 930 "Port drivers: no master ${port_driver}_ASAP7_75t_$flavour."
