@@ -265,8 +265,9 @@ register clock pin whose arrival lies nearest the mean at both corners.
 -------------------------
 
 The insertion delay of each clock at the rising edge on the layout of release
-1.2 is given below from two sources. The first four figures come from ``4_clock_tree.rpt``, the tree after
-the clock-tree step with estimated wires, over the register clock pins with
+1.2 (run r12) is given below from two sources. The first four figures come
+from ``4_clock_tree.rpt``, the tree after the clock-tree step with estimated
+wires, before the ECO's second drivers, over the register clock pins with
 the SRAMs and clock gates left out. "Ports" is the largest distance of a
 register next to a port from the mean. The last two are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock pins
@@ -293,8 +294,8 @@ layout, at 0 ps transition on the clock pin.
      - 361.9
      - 375.7
      - 13.8
-     - 213.63
-     - 331.73
+     - 213.62
+     - 335.18
    * - clk_core
      - FF
      - 11,008
@@ -303,7 +304,7 @@ layout, at 0 ps transition on the clock pin.
      - 240.4
      - 14.0
      - 139.74
-     - 208.77
+     - 209.44
    * - clk_fabric
      - SS
      - 840
@@ -321,15 +322,15 @@ layout, at 0 ps transition on the clock pin.
      - 135.8
      - 2.7
      - 110.11
-     - 120.11
+     - 120.25
 
 The Liberty tables are indexed by the transition at the clock pin, from 0 to
 159 ps, and give no mean. The report's figures rest on the wire estimates of
 the tree step. The mean that the budgets count from, read by the sign-off
-command on the routed layout of release 1.2 (run r11) with a BUFx4 driving
+command on the routed layout of release 1.2 (run r12) with a BUFx4 driving
 each clock port, is given below.
 
-.. list-table:: Routed mean register arrival (r11, ps)
+.. list-table:: Routed mean register arrival (r12, ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -338,19 +339,19 @@ each clock port, is given below.
      - TT
      - FF
    * - clk_core
-     - 332.1
+     - 332.2
      - 251.8
      - 206.4
    * - clk_fabric
-     - 205.0
-     - 155.9
+     - 205.1
+     - 156.0
      - 127.9
 
-For ``clk_core`` the mean lies between the Liberty minimum and maximum at FF
-and 0.4 ps above the maximum at SS. For ``clk_fabric`` it lies 14.7 ps above
-the Liberty maximum at SS and 7.8 ps above it at FF. The views check, which
+For ``clk_core`` the mean lies between the Liberty minimum and maximum at SS
+and at FF. For ``clk_fabric`` it lies 14.8 ps above the Liberty maximum at SS
+and 7.7 ps above it at FF. The views check, which
 times the routed netlist from a clock port with no driver and a 0 ps
-transition, reads means of 183.4 ps at SS and 115.7 ps at FF for
+transition, reads means of 183.5 ps at SS and 115.8 ps at FF for
 ``clk_fabric``, inside the tables, and 311.7 ps and 195.1 ps for
 ``clk_core``.
 
@@ -365,18 +366,24 @@ read at the netlist's own conditions, a 0 ps port transition and the 4 fF
 load. Clock-to-output and the tree paths carry no derate in the view, so they
 are scaled by the 5% derate before the comparison, while setup and hold
 already hold it. Each quantity may differ by the interpolation error of its
-table between two load points (at most 1.2 ps at SS and 0.8 ps at FF) plus
-0.3% of its clock and data delay, for the two timers, and at least 0.5 ps. On
-release 1.2 all 1,693 quantities of each view lie within it, the worst 1.81 ps
-apart at SS and 1.02 ps at FF (release 1.1: 1.51 and 0.83 ps), both on the
-clock-to-output of an AHB read-data port. A fast view written with both
+table between two load points plus 0.3% of its clock and data delay, for the
+two timers, and at least 0.5 ps. On release 1.2 (run r12) all 1,693
+quantities of each view lie within it, the worst 0.98 ps apart at SS, on the
+clock-to-output of the AHB read-data port ``ahb_hrdata[30]``, and 0.74 ps at
+FF, on ``scan_out[13]`` (release 1.1: 1.51 and 0.83 ps). On the first layout
+of the release (r11) the slow view stood 1.81 ps off. With the cells of the
+port paths left at their built flavour it stood 1.59 ps off, and with each
+output driven by at least a ``BUFx4f`` instead of the smallest buffer,
+``HB1xp67``, whose delay the view interpolates over the port load less
+closely, 0.98 ps (``runs/r12_clock_eco.rst``). A fast view written with both
 corners loaded failed 1,683 of them.
 
 The flow repairs hold to 4 ps above the SDC's 8 ps hold uncertainty, at
 every corner, on the ports and inside (``doc/plan.rst`` section 9.4). On
-release 1.2 the router's optimism against the sign-off timing takes at most
-1.92 ps of that and the fast view's distance from the routed netlist 1.02
-ps, so the block carries at least 1 ps of hold reserve for the chip beyond
+release 1.2 (run r12) the router's optimism against the sign-off timing
+takes at most 1.96 ps of that and the fast view's distance from the routed
+netlist 0.74 ps, so the block carries at least 1 ps of hold reserve for the
+chip beyond
 what its views state. A chip that reads hold from the views can trust a
 positive slack there.
 
@@ -535,7 +542,7 @@ The block's IR-drop figure assumes feed along the whole length of each M9
 strap, so the chip's grid must join each strap along its length. Because the
 abstract obstructs the rest of M9, the chip connects at the strap shapes only.
 The power that the block draws at TT on the workload, from the sign-off
-command's run of release 1.2 (r11), splits as below.
+command's run of release 1.2 (r12), splits as below.
 
 .. list-table:: Power of release 1.2 at TT on the workload
    :header-rows: 1
@@ -545,7 +552,7 @@ command's run of release 1.2 (r11), splits as below.
      - mW
      - Source
    * - Logic: clock tree, registers and other cells
-     - 27.91
+     - 27.95
      - sign-off groups clock, sequential and combinational
    * - SRAMs, from their Liberty (clock pin)
      - 30.04
@@ -554,7 +561,7 @@ command's run of release 1.2 (r11), splits as below.
      - 54.00
      - 6 mW for each 256x256 and 3 mW for each 256x128 macro
    * - Total
-     - 111.95
+     - 111.99
      - sign-off figure
 
 The SRAM views are abstract, so their power is an estimate, and the limits
@@ -638,21 +645,8 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-The item below is open on the layout of release 1.1 (run r10).
-
-.. list-table:: Open items (r10)
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Item
-     - Figure
-     - Target
-   * - Stage-slack spread of the Newton step and filter
-     - 204.7 ps
-     - 150 ps
-
-The spread is set by the output packer's tile and frame counters at filter
-depths 18 to 22 (219.6 and 235.5 ps), which load from the ``out_ready`` port
-through a few gates. The other stages lie between 30.8 and 161.2 ps
-(``doc/stages.rst``). The placed cell count (75,389 against an estimate of
-about 52,000) is reported in ``doc/sizing.rst`` and is no target.
+No item is open on the layout of release 1.2 (run r12). The stage-slack
+spread of the Newton step and filter, open on release 1.1 at 204.7 ps, is
+144.9 ps against the target of 150 ps (``doc/stages.rst``). The placed cell
+count (73,428 against an estimate of about 52,000) is reported in
+``doc/sizing.rst`` and is no target.

@@ -559,10 +559,11 @@ stages lie between 30.8 and 161.2 ps, within 130.4 ps of each other.
 
 In release 1.0 the path from ``out_ready`` held three hold delay cells and a
 longer gate chain, which release 1.1 lost (``runs/r11_recovery.rst``). On the
-layout of release 1.2 (run r11) the spread is 145.1 ps, from 33.4 ps at
-filter depths 10 to 13 to 178.5 ps at filter depth 1, because the threshold
-swap of section 12 took slack from every light path, the counters' among
-them, with no change to the RTL.
+first layout of release 1.2 (run r11) the spread was 145.1 ps, and on the
+release layout (run r12) it is 144.9 ps, from 33.4 ps at filter depths 10 to
+13 to 178.3 ps at filter depth 1, because the threshold swap of section 12
+took slack from every light path, the counters' among them, with no change
+to the RTL.
 
 6 Units
 =======
@@ -913,13 +914,26 @@ its pin whose arrival lies closest to 130 ps ahead of the mean register
 arrival at SS. Its 50 ps of hold are then met through the tree. Clock gates
 are sinks of the main tree, and each has its own subtree below it.
 
-The tree of release 1.2 (run r11) has the figures below, from the clock
-report and the SRAM lines of the tree step (estimated wires) and from the
-clock-slew check of the routed layout, with release 1.1's beside them. On
-the placement of release 1.2 the builder made 924 buffers for ``clk_core``
-against 676, and the worst slew rose.
+The builder aims its slew at register clock pins only. The pins of its upper
+levels, clock gates and tree buffers, have no aim, and the SRAM clock buffers
+add wire to the branches that they tap. The ECO on the routed layout
+therefore mends every clock net whose worst pin slew on extracted wires
+exceeds 50 ps, the tree's ``-max_sink_slew``, at any corner
+(``flow/clock_eco.tcl``): a net with several loads gets a second driver of
+the same cell for the group of its loads farther from the first, and an SRAM
+clock net's buffer moves along the line to its pin to where both wires carry
+the same Elmore delay. A net whose driver is fed by a clock gate is left as
+it is, since a second driver would load the gate's weak output. The ECO's
+setup and hold repairs follow (run r12).
 
-.. list-table:: Clock tree (r11, with r10)
+The tree of release 1.2 (run r12) has the figures below, from the clock
+report and the SRAM lines of the tree step (estimated wires, before the ECO)
+and from the clock-slew check of the routed layout, with release 1.1's
+beside them. On the placement of release 1.2 the builder made 924 buffers
+for ``clk_core`` against 676, and on the first layout of the release (r11),
+without the clock ECO, the worst slew rose to 59.0 / 49.4 / 46.2 ps.
+
+.. list-table:: Clock tree (r12, with r10)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -933,13 +947,13 @@ against 676, and the worst slew rose.
      - 349.5 to 375.7 ps (350.6 to 380.4)
      - 212.8 to 215.9 ps (208.7 to 211.6)
    * - Worst clock slew, SS / TT / FF, both modes
-     - 59.0 / 49.4 / 46.2 ps (56.0 / 44.1 / 41.1)
+     - 50.7 / 42.2 / 40.9 ps (56.0 / 44.1 / 41.1)
      - within the same figures
    * - SRAM clock lead at SS
      - 1.8 to 87.4 ps (0.2 to 73.2), aim 130 ps
      -
    * - Hold delay cells at SRAM inputs
-     - 27 (55)
+     - 63 (55)
      -
 
 9.4 Hold
@@ -978,14 +992,16 @@ holds beyond both is the hold reserve that the block carries for the chip
 (``doc/integration.rst`` section 3.4). The release bar on hold is therefore
 1 ps at every corner, not 0. Over all 19,761 joined endpoints the router read
 up to 7.0 ps above sign-off, but only where sign-off reads more than 20 ps.
-On the release 1.2 layout the two parts measure 1.92 ps (484 endpoints
-within 20 ps) and 1.02 ps, 2.94 ps together, inside the margin.
+On the first release 1.2 layout (r11) the two parts measured 1.92 ps (484
+endpoints within 20 ps) and 1.02 ps, and on the release layout (r12) they
+measure 1.96 ps (875 endpoints within 20 ps) and 0.74 ps, 2.70 ps together,
+inside the margin.
 
 Release 1.1 repaired hold to 10 ps, a margin without such a derivation,
 which cost 755 delay cells and 27 ps of setup floor in trials E and E0 of
 r10. With the stock placement the 4 ps margin missed the setup bar at
 sign-off (+30.3 ps, trial A of r11), and with the placement's repair kept
-virtual it met it (+40.0 ps, trial B, the release layout).
+virtual it met it (+40.0 ps, trial B of r11, and the release layout of r12).
 
 The next table gives the hold cells of the routed layout by the path that
 they delay, read by ``scripts/hold_buffers.py``.
@@ -997,32 +1013,33 @@ they delay, read by ``scripts/hold_buffers.py``.
    * - Class
      - Release 1.0 (r09)
      - Release 1.1 (r10)
-     - Release 1.2 (r11)
+     - Release 1.2 (r12)
      - Cause of what remains
    * - Shift path to a scan input
      - 622
      - 621
-     - 327
+     - 331
      - links between two clock leaves
    * - Register or clock-gate input
      - 2,028
      - 3,151
-     - 1,627
+     - 1,652
      - registers behind different clock gates
    * - Port path
      - 488
      - 371
-     - 386
+     - 387
      - inputs with a zero minimum budget
    * - SRAM input
      - 3
      - 55
-     - 27
-     - the SRAMs' 50 ps hold, with less clock lead than the 130 ps aim
+     - 63
+     - the SRAMs' 50 ps hold, with less clock lead than the 130 ps aim; in
+       r12 the clock ECO made two SRAM clocks 1 to 4 ps later
    * - Total
      - 3,141
      - 4,198
-     - 2,367
+     - 2,433
      -
 
 Shift paths between flops of one clock leaf meet hold through the flop's own

@@ -233,7 +233,7 @@ sign-off bar of +40.0 ps at SS, release 1.0's figure.
    * - Threshold swap
      - SLVT to LVT and LVT to RVT on the routed layout where every path
        through the cell keeps 36 ps at SS in OpenSTA on the flow's
-       extraction (``flow/vt_choose.tcl``), which read 6.3 to 12.2 ps below
+       extraction (a script of trial S of r11, which was not kept), which read 6.3 to 12.2 ps below
        sign-off in r11
      - about 1 mW of logic power, from a trial that swapped 55,000 cells
        and lowered their power from 15.6 to 14.7 mW
@@ -257,18 +257,20 @@ logic power, and the placed-cell aim rests on the first two levers.
 12.5 Outcome
 ------------
 
-The release layout is trial B of r11: the placement's repair kept virtual,
-hold repaired to 4 ps and the threshold swap in the router. The next table
-compares it with release 1.1, every figure from the sign-off command's
-whole runs (r10 and r11) or from ``make checks``.
+The first layout of release 1.2 is trial B of r11: the placement's repair
+kept virtual, hold repaired to 4 ps and the threshold swap in the router.
+The next table compares it with release 1.1, every figure from the sign-off
+command's whole runs (r10 and r11) or from ``make checks``. Section 12.6
+gives the release layout of r12, which adds the clock ECO and the port
+drivers to it.
 
-.. list-table:: Release 1.2 against release 1.1
+.. list-table:: First layout of release 1.2 against release 1.1
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
      - Release 1.1 (r10)
-     - Release 1.2 (r11)
+     - First layout (r11)
      - Change
    * - Total power at TT, workload (mW)
      - 112.457
@@ -328,3 +330,81 @@ by 2,030 (2.7%), short of the 5% aim: setup buffers fell by 4,123
 and hold cells by 1,831, while the slew repair after placement bought 4,310
 buffers that the placement's own repair had bought before, and the tree 233
 more. Wire length fell by 1.5%, from 544,491 to 536,123 um, which meets its aim.
+
+12.6 Release layout
+-------------------
+
+The first layout missed two bars of the release, the clock slew and the
+views' distance from the routed netlist. Run r12 found their causes on the
+routed layout and mended them in the ECO: a second driver for three clock
+nets whose gates, buffers and SRAM clock buffers lay far apart, one SRAM
+clock buffer moved toward its pin, and a ``BUFx4f`` at least on each output
+port; the swap now leaves the cells on port paths at their flavour
+(``runs/r12_clock_eco.rst``). The placement and the clock tree are those of
+r11. The table compares the release layout with the first one and with
+release 1.1, from the sign-off command's whole runs and ``make checks``.
+
+.. list-table:: Release layout (r12) against the first layout (r11) and release 1.1 (r10)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (r10)
+     - First layout (r11)
+     - Release 1.2 (r12)
+   * - Total power at TT, workload (mW)
+     - 112.457
+     - 111.952
+     - 111.992
+   * - Logic power, total less the SRAM group (mW)
+     - 28.417
+     - 27.912
+     - 27.953
+   * - Clock / sequential / combinational group (mW)
+     - 4.263 / 6.878 / 17.275
+     - 4.608 / 6.677 / 16.627
+     - 4.632 / 6.695 / 16.625
+   * - Swapped cells
+     - none
+     - 56,046
+     - 53,660
+   * - Placed cells
+     - 75,389
+     - 73,359
+     - 73,428
+   * - Setup buffers / hold delay cells
+     - 10,337 / 4,198
+     - 6,214 / 2,367
+     - 6,214 / 2,433
+   * - SLVT share of cells
+     - 18.0%
+     - 13.3%
+     - 13.1%
+   * - Wire length (um)
+     - 544,491
+     - 536,123
+     - 536,446
+   * - Setup at SS (ps)
+     - +43.0
+     - +40.0
+     - +40.0
+   * - Clock slew, SS / TT / FF (ps)
+     - 56.0 / 44.1 / 41.1
+     - 59.0 / 49.4 / 46.2
+     - 50.7 / 42.2 / 40.9
+   * - Views' distance, slow / fast (ps)
+     - 1.51 / 0.83
+     - 1.81 / 1.02
+     - 0.98 / 0.74
+   * - Stage-slack spread (ps)
+     - 204.7
+     - 145.1
+     - 144.9
+
+Logic power rose by 0.04 mW over the first layout, which has 2,386 fewer
+swapped cells, because the cells on port paths keep their flavour, three
+more clock drivers, 171 larger port drivers and 66 more hold delay cells;
+how the rise divides among them was not measured. Against release 1.1
+logic power fell by 0.464 mW (1.6%) and the placed cells by 1,961 (2.6%),
+both short of their aims for the reasons of section 12.5. Wire length fell
+by 1.5%, which meets its aim.

@@ -81,7 +81,7 @@ cells, far from 52,000, while one step already lies above it. The plan's
 condition for the second step, room left by the trial synthesis, is not met.
 
 The planned size of the placed block is therefore corrected to the measured
-count. The routed layout of release 1.2 (run r11) holds 73,359 cells without
+count. The routed layout of release 1.2 (run r12) holds 73,428 cells without
 taps, end caps, fillers and macros, made up as the next table gives
 (``scripts/placed_cells.py``, part of ``make checks``). Release 1.1 (run r10)
 held 75,389 and release 1.0 (run r08) 74,189.
@@ -97,7 +97,7 @@ held 75,389 and release 1.0 (run r08) 74,189.
    * - Logic and registers of the synthesized netlist
      - 59,633
      - 59,248
-     - 81.3%
+     - 81.2%
    * - Register copies
      - 61
      - 61
@@ -107,27 +107,29 @@ held 75,389 and release 1.0 (run r08) 74,189.
      - 10,337
      - 8.5%
    * - Hold delay cells
-     - 2,367
+     - 2,433
      - 4,198
-     - 3.2%
+     - 3.3%
    * - Clock tree buffers
      - 976
      - 743
      - 1.3%
    * - Port, slew, tie and other cells
-     - 4,108
+     - 4,111
      - 802
      - 5.6%
    * - Total
-     - 73,359
+     - 73,428
      - 75,389
      - 100%
 
 The count stands 41% above the 52,000 of the requirements. The Newton step
 synthesizes to about 30,400 cells against 21,000 planned, repair adds about
 10,300 buffers to meet 941 ps at SS with the 5% derate and a 10 ps setup
-margin, and hold repair adds 2,367 delay cells at a 4 ps margin (section
+margin, and hold repair adds 2,433 delay cells at a 4 ps margin (section
 9.4). In release 1.2 the placement's timing-driven step keeps no repair of
 its own, so the slew repair after placement buys 4,310 buffers that the
 table counts with the other cells, and setup repair after the tree buys the
-rest (section 12).
+rest (section 12). The ECO's three second drivers of clock nets stand with
+the other cells, and its 171 resized port drivers replace cells that were
+counted there before.

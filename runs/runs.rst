@@ -18,8 +18,9 @@ in the last congestion report of global routing, as the stage table does.
 The record of each run gives its cause, fix and the lines it rests on. A run
 that built several trials has one row, for the layout that it released; the
 ten routed trials of r10 (A to I and E0) stand with the flow's figures in
-the trial table of ``runs/r10_retiming.rst``, and the trials of r11 in that
-of ``runs/r11_recovery.rst``.
+the trial table of ``runs/r10_retiming.rst``, the trials of r11 in that
+of ``runs/r11_recovery.rst``, and those of r12 in that of
+``runs/r12_clock_eco.rst``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -157,3 +158,14 @@ of ``runs/r11_recovery.rst``.
      - 0
      - 11,203
      - r11_recovery.rst
+   * - r12
+     - d6eae63
+     - clock ECO and port-driver trials, clean make signoff, whole sign-off, release
+     - sign-off
+     - +40.0
+     - 0
+     - +30.8 / +11.8
+     - 15 tracks
+     - 0
+     - 11,213
+     - r12_clock_eco.rst

@@ -18,68 +18,67 @@ and the south band. It is drawn by `scripts/picture_units.py`.
 
 ## Status
 
-**The block is signed off; release 1.2 misses two of its own bars.** The
-sign-off command gives SIGNOFF PASS on the layout of release 1.2 in `make
-signoff` from a clean checkout (30 checks), in the recording run (29
+**The block is signed off, and release 1.2 meets every bar of its own.**
+The sign-off command gives SIGNOFF PASS on the layout of release 1.2 in
+`make signoff` from a clean checkout (30 checks), in the recording run (29
 checks) and in the release run with `--release` (30 checks), all in run
-r11. Every target of the requirements is met, the project's own checks
-included: the stage-slack spread, which releases 1.0 and 1.1 missed, is
-145.1 ps against 150 ps, so no item is pending. In `make signoff` one own
-step failed, the probe of skipped registers, because its pattern took one
-cell flavour where the check listed two; the check itself failed as it must,
-and with the pattern widened (commit 4252ad2) the probe passed in the same
-checkout.
+r12. Every target of the requirements is met, the project's own checks
+included: the stage-slack spread is 144.9 ps against 150 ps, so no item is
+pending. In `make signoff` all 22 of the project's own steps passed.
 
 Release 1.2 recovers power and cells on the RTL of release 1.1: the
 timing-driven placement no longer keeps its own repair, hold is repaired to
-a derived 4 ps margin, and 56,046 cells of the routed layout are swapped to
-slower threshold flavours where their paths have slack. Two bars of the
-release, each a release 1.1 figure that must not get worse, are missed,
-although both figures stay inside their limits: the clock slew (59.0 ps at
-SS against 56.0 ps, limit 60 ps), because the clock tree that the new
-placement gets is larger, and the views' distance from the routed netlist
-(1.81 and 1.02 ps against 1.51 and 0.83 ps, within the check's tolerance).
-Neither aim is reached in full: logic power fell by 1.8% (28.42 to 27.91
-mW) against 10%, and placed cells by 2.7% (75,389 to 73,359) against 5%;
-wire length fell by 1.5% (`doc/plan.rst` section 12,
-`runs/r11_recovery.rst`). `doc/release.rst` lists what fell below release
-1.1 and how each release is rebuilt.
+a derived 4 ps margin, and 53,660 cells of the routed layout are swapped to
+slower threshold flavours where their paths have slack, the cells on port
+paths excepted. The ECO on the routed layout gives a second driver to the
+clock nets whose edges were slow and moves one SRAM clock buffer, and
+drives each output port with at least a `BUFx4f`. Every bar of the release
+holds: setup at SS +40.0 ps (bar +40.0), the clock slew at every clock pin
+50.7 / 42.2 / 40.9 ps at SS / TT / FF (release 1.1: 56.0 / 44.1 / 41.1), and the
+views' distance from the routed netlist 0.98 / 0.74 ps (release 1.1: 1.51 /
+0.83). Neither aim is reached in full: logic power fell by 1.6%
+(28.42 to 27.95 mW) against 10%, and placed cells by 2.6% (75,389 to
+73,428) against 5%; wire length fell by 1.5% (`doc/plan.rst` section
+12, `runs/r11_recovery.rst`, `runs/r12_clock_eco.rst`). `doc/release.rst`
+lists what fell below release 1.1 and how each release is rebuilt.
 
-Release 1.2 is the layout of commit 59dbbb6, and every figure below comes
-from it (run r11). Later commits change documents and checks only and
-rebuild the same layout. Releases are named by commit: release 1.1 is commit
-6475b2e (layout of 54dd0bf) and release 1.0 commit ec51cce (layout of
-3b43ade), with their figures in `runs/r10_retiming.rst` and
-`runs/r09_closing_signoff.rst`. The outline of 502.416 x 125.280 um (core)
-and 506.736 x 129.600 um (die) is that of RTL freeze. The SRAM views are
-typical-only abstracts, so every figure that rests on them (SRAM timing,
-SRAM power, IR drop) is an estimate.
+Release 1.2 is the layout of commit d6eae63, and every figure below comes
+from it (run r12). Later commits change documents and records only and rebuild the same
+layout. Its first layout, commit 59dbbb6 (run r11), passed the sign-off
+command but missed the clock slew and views bars, and is superseded.
+Releases are named by commit: release 1.1 is commit 6475b2e (layout of
+54dd0bf) and release 1.0 commit ec51cce (layout of 3b43ade), with their
+figures in `runs/r10_retiming.rst` and `runs/r09_closing_signoff.rst`. The
+outline of 502.416 x 125.280 um (core) and 506.736 x 129.600 um (die) is
+that of RTL freeze. The SRAM views are typical-only abstracts, so every
+figure that rests on them (SRAM timing, SRAM power, IR drop) is an
+estimate.
 
 | Target (requirements) | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0; bar +40.0 ps | +40.0 ps | +43.0 ps | r11, slack |
-| Hold at SS / TT / FF | >= 0; bar 1 ps (plan 9.4) | +30.8 / +18.1 / +11.7 ps | +30.0 / +18.3 / +11.8 ps | r11, slack |
-| Shift mode, setup at SS / hold at FF | >= 0 | +3,024 / +11.7 ps | +3,275 / +11.8 ps | r11, slack |
-| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0 | 4.0 | r11, bench |
+| Setup at SS, 5% OCV, 28 ps uncertainty | >= 0; bar +40.0 ps | +40.0 ps | +43.0 ps | r12, slack |
+| Hold at SS / TT / FF | >= 0; bar 1 ps (plan 9.4) | +30.8 / +18.1 / +11.8 ps | +30.0 / +18.3 / +11.8 ps | r12, slack |
+| Shift mode, setup at SS / hold at FF | >= 0 | +3,296 / +11.8 ps | +3,275 / +11.8 ps | r12, slack |
+| Throughput, sustained workload | <= 4.0 cycles/pixel | 4.0 | 4.0 | r12, bench |
 | Newton loop, guess in to solution back | <= 64 cycles | 30 | 30 | `make newton-loop` |
-| SLVT share of cells | <= 25% | 13.3% | 18.0% | `make checks` |
-| Static IR drop per rail | <= 3% | 0.98% (estimate) | 1.10% (estimate) | r11, ir |
-| Stage slack spread, Newton and filter | <= 150 ps | 145.1 ps | 204.7 ps (missed) | `make stage-slack`, `doc/stages.rst` |
+| SLVT share of cells | <= 25% | 13.1% | 18.0% | `make checks` |
+| Static IR drop per rail | <= 3% | 0.98% (estimate) | 1.10% (estimate) | r12, ir |
+| Stage slack spread, Newton and filter | <= 150 ps | 144.9 ps | 204.7 ps (missed) | `make stage-slack`, `doc/stages.rst` |
 | Copies of coefficient and weight registers | from placed slack, reported | 61 copies of 20 of 318 registers; largest fanout 43 before, 13 left | 61 of 20; 43, 14 | `make checks`, `3_clones.rpt` |
-| Placed cells | about 52,000 (estimate); aim 71,600 | 73,359 (60,436 synthesized), see `doc/sizing.rst` | 75,389 | r11, placement |
-| Setup buffers / hold delay cells | aim: fewer | 6,214 / 2,367 | 10,337 / 4,198 | `make checks` |
-| Die area at RTL freeze | <= 65,673 um2 | 65,673 um2 | 65,673 um2 | r11, goals |
-| Final utilization |  | 58.1% | 58.1% | r11, placement |
-| Wire length | aim: no higher | 536,123 um | 544,491 um | r11, routing |
-| DRC beyond a stock block, LVS | 0, pass | 0, pass | 0, pass | r11, drc, lvs |
-| Clock latency and skew, clk_core (SS) |  | 332 ps, 28.9 ps | 335 ps, 35.7 ps | r11, clocks |
-| Port registers against the mean arrival | sign-off bar | 10.4 ps | 14.5 ps | r11, clocks |
-| Clock slew at every clock pin, SS / TT / FF, both modes | <= 60 ps (SDC); bar: release 1.1 | **59.0 / 49.4 / 46.2 ps (bar missed)** | 56.0 / 44.1 / 41.1 ps | `make clock-slew` |
-| Power, workload at TT |  | 112.0 mW (84.0 mW SRAM, estimate) | 112.5 mW | r11, power |
-| Logic power (total less the SRAM group) | aim: 10% below release 1.1 | 27.91 mW (-1.8%) | 28.42 mW | r11, power |
-| Coverage, lines / branches | >= 90% | 99.6% / 99.4% | 99.6% / 99.4% | r11, coverage |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | r11, mutants |
-| Liberty views against the routed netlist, SS / FF | within tolerance; bar: release 1.1 | **worst 1.81 / 1.02 ps apart (bar missed)**, 1,693 quantities each | 1.51 / 0.83 ps | `make views-check` |
+| Placed cells | about 52,000 (estimate); aim 71,600 | 73,428 (60,436 synthesized), see `doc/sizing.rst` | 75,389 | r12, placement |
+| Setup buffers / hold delay cells | aim: fewer | 6,214 / 2,433 | 10,337 / 4,198 | `make checks` |
+| Die area at RTL freeze | <= 65,673 um2 | 65,673 um2 | 65,673 um2 | r12, goals |
+| Final utilization |  | 58.1% | 58.1% | r12, placement |
+| Wire length | aim: no higher | 536,446 um | 544,491 um | r12, routing |
+| DRC beyond a stock block, LVS | 0, pass | 0, pass | 0, pass | r12, drc, lvs |
+| Clock latency and skew, clk_core (SS) |  | 332 ps, 32.4 ps | 335 ps, 35.7 ps | r12, clocks |
+| Port registers against the mean arrival | sign-off bar | 13.4 ps | 14.5 ps | r12, clocks |
+| Clock slew at every clock pin, SS / TT / FF, both modes | <= 60 ps (SDC); bar: release 1.1 | 50.7 / 42.2 / 40.9 ps | 56.0 / 44.1 / 41.1 ps | `make clock-slew` |
+| Power, workload at TT |  | 112.0 mW (84.0 mW SRAM, estimate) | 112.5 mW | r12, power |
+| Logic power (total less the SRAM group) | aim: 10% below release 1.1 | 27.95 mW (-1.6%) | 28.42 mW | r12, power |
+| Coverage, lines / branches | >= 90% | 99.6% / 99.4% | 99.6% / 99.4% | r12, coverage |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | r12, mutants |
+| Liberty views against the routed netlist, SS / FF | within tolerance; bar: release 1.1 | worst 0.98 / 0.74 ps apart, 1,693 quantities each | 1.51 / 0.83 ps | `make views-check` |
 | Scan chains | every chain shifts | 20 chains of 579 to 830 flops | 20 chains of 579 to 830 flops | `make scan-shift` |
 | Four-state reset | no control output unknown | none, RTL and final netlist | the same | `make reset-xcheck` |
 
@@ -90,14 +89,20 @@ requirements (6 mW for each 256x256 and 3 mW for each 256x128 macro), which
 the locked limits add on top. Logic power is the total less the SRAM group.
 
 Release 1.2 holds or improves most figures of release 1.1. These fell below
-it: the clock slew (59.0 / 49.4 / 46.2 ps against 56.0 / 44.1 / 41.1 ps, a bar of this release) and the views' distance from the routed netlist (1.81 / 1.02 ps against 1.51 / 0.83 ps, also a bar), both inside their limits; setup at SS (+40.0 against +43.0 ps, at the release's bar), hold at TT and FF (+18.1 and +11.7 against +18.3 and +11.8 ps), shift-mode setup (+3,024 against +3,275 ps), clock power (4.61 against 4.26 mW) and the SRAM clock lead's upper end stays short of its 130 ps aim (1.8 to 87.4 ps). The SRAM-input hold cells fell from 55 to 27, still above release 1.0's 3. `doc/release.rst` lists them with their causes.
+it, all inside their limits: setup at SS (+40.0 against +43.0 ps, at the
+release's bar), hold at TT (+18.1 against +18.3 ps), clock power (4.63
+against 4.26 mW) and the SRAM-input hold cells (63 against 55, and 3 in
+release 1.0), after the ECO moved one SRAM clock buffer. As in release 1.1,
+the SRAM clock lead stays short of its 130 ps aim (1.8 to 87.4 ps).
+`doc/release.rst` lists them with their causes.
 
 By the stage check's depth-alone figure, which times only the registers that
 load at one depth, some register groups still carry short logic of their
-own: Newton depth 19 (485.0 ps, `fx_20`), filter depths 4 (239.7 ps, the cache read address `read_row_q`) and 6 (239.7 ps), filter depth 11 (225.2 ps) and filter depth 7 (215.8 ps). Their stages no longer set the spread because registers that
-load at several depths count there too, and because the threshold swap took
-slack from every light path. The retiming of release 1.1 did not lengthen
-that logic.
+own: Newton depth 19 (486.9 ps), filter depths 4 (251.7 ps) and 6 (239.7
+ps), filter depth 11 (225.2 ps) and filter depth 7 (215.8 ps). Their stages
+no longer set the spread because registers that load at several depths count
+there too, and because the threshold swap took slack from every light path.
+The retiming of release 1.1 did not lengthen that logic.
 
 Five mutants of the sign-off command's draw survive the bench, which is
 locked. Mutants 14 (an always-open gate of the column totals) and 94 (an
@@ -137,7 +142,7 @@ repeats exactly at eight threads, the default of `NUM_CORES`.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: model self-checks, cases up to date, sign-off's lock, design, bench, coverage and mutant checks, the Newton loop, the unit benches of the guess FIFO, the Newton step's saturation and the fetch engine's addresses (mutant 110) with their probes, the four-state reset, the flow through global placement with its checks, equivalence, the early sign-off and the floorplan targets (`.ci/run` calls it) |
-| `make signoff` | the layout from RTL through the ECO and the threshold swap, views and picture, the project's own checks (the ECO's probe, stage slack and its three probes, clock slew, views, density, unit benches and their probes, scan, reset), then the sign-off command whole |
+| `make signoff` | the layout from RTL through the ECO (slow clock nets, output drivers, timing repair) and the threshold swap, views and picture, the project's own checks (the ECO's probe, stage slack and its three probes, clock slew, views, density, unit benches and their probes, scan, reset), then the sign-off command whole |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and hand-off SDCs in `build/views/` |
 | `make stage-table` | the stage table page from the last stage check and the flow's records |
 | `make power-split`, `repair-cells`, `slack-histogram`, `gated-share`, `hold-compare`, `packer-paths` | the measurements of the recovery (`doc/plan.rst` section 12) |
