@@ -136,7 +136,9 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform, OpenSTA, Verilator, Python 3 with the `klayout` module,
 and the synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, which also gives their versions and the step each runs.
-`build/` holds every result and may be a link to a larger disk. The flow
+The Makefile takes the flow scripts' folder from the environment variable
+`FLOW_HOME`, which the installed flow sets; a shell without it stops at
+synthesis. `build/` holds every result and may be a link to a larger disk. The flow
 repeats exactly at eight threads, the default of `NUM_CORES`.
 
 | Command | What it does |
