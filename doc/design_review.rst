@@ -160,3 +160,178 @@ the plan as written. They are listed below.
      - The strobe copies the pending set into a held set, which only the core
        reset clears. The core loads the held set, never the pending one.
      - Run ``reset_bus``, bus reset in each cycle of a transfer.
+
+4 Findings on the key border mode
+=================================
+
+The release 1.3 change, register ``BORDER`` and the key border paragraph of
+specification section 3.6, was read against specification sections 3.5 to
+3.7, 4.4, 8.2, 8.3 and 10.3, interface sections 4 to 6 and integration
+section 5. Each limit, error and mode change was worked through with numbers,
+taking the release 1.2 registers as the timing reference. The fixes below are
+proposed wording and are not yet in the specification.
+
+.. list-table:: Findings on the key border mode
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Window clipping moves pixels whose source lies outside the frame into
+       it. A tile whose ``iy`` spans -1 to 70 (H = 2160) has RT = -2 and
+       NR = 75 and is clipped to RT = 3 and NR = 64, so ``ys`` is limited to 4
+       to 64. A pixel at ``ys`` = -1, wholly above the frame and of key 0
+       unclipped, moves to ``ys`` = 4 and takes the key of rows 3 to 6 (1023
+       for a uniform key). A tile whose ``ix`` spans -2 to 100 (W = 3840) has
+       WL = 0 and NW = 14 and is clipped to WL = 2 and NW = 9, so ``xs`` lies
+       in 19 to 81, every key tap of the tile lies inside the frame, and the
+       pixel at ``xs`` = -2 shows the key of column 19. Neither document says
+       that KEY_ZERO leaves these pixels opaque.
+     - low
+     - Add to the key border paragraph of section 3.6: "In a clipped tile the
+       test uses the clipped position. A pixel that clipping moves into the
+       frame therefore takes the key found there, even when its own source
+       lies outside the frame, and a tile clipped in x has every key tap
+       inside the frame. WINDOW_CLIPPED marks such a frame."
+     - Run ``border_clip``: the windows of run ``clip`` and a tile with
+       ``iy`` from -1 to 70, with KEY_ZERO set, compared with the model.
+   * - B2
+     - Section 3.6 claims that with KEY_ZERO at 0 every output is bit for bit
+       that of release 1.2. A read of ``0x054`` now answers OKAY with 0 where
+       release 1.2 gave a two-cycle ERROR, and ID reads ``0x4C445702``. An
+       equivalence check against release 1.2 with KEY_ZERO tied to 0, as the
+       sentence allows, fails on ``ahb_hresp``, ``ahb_hreadyout`` and
+       ``ahb_hrdata``, and the release 1.2 ``ahb`` run fails at its ERROR
+       probe of ``0x054`` and its ID read.
+     - low
+     - Replace the sentence's end with: "so with KEY_ZERO at 0 the output
+       stream and the frame-store requests are bit for bit those of release
+       1.2. The bus differs at ID, which reads 0x4C445702, and at 0x054,
+       which answers OKAY where release 1.2 gave ERROR."
+     - Run ``ahb`` with its ERROR probes at ``0x058`` and ``0xFFC``, ID
+       ``0x4C445702`` and BORDER in the readback. The release 1.2 cases
+       rerun with BORDER written to 0.
+   * - B3
+     - No document says in which cycle a write or a strobe acts. The host
+       changes the key mode alone: COMMIT is still set from the last commit,
+       and the pending and held sets hold set A with KEY_ZERO 0. It writes
+       BORDER = 1 (address phase in cycle n, data phase in n + 1), then
+       CTRL = 1 (n + 2 and n + 3). With ``frame_start`` first sampled high at
+       the edge that ends cycle n + 3, a strobe taken as coming before the
+       CTRL write starts a stale frame with KEY_ZERO 0, while the release 1.2
+       registers act one edge later and copy the new set with KEY_ZERO 1. A
+       pixel at ``xs`` = -0.5 with a uniform key of 1023 reads 1023 in one
+       reading and 512 in the other. A strobe against the BORDER write
+       itself gives the same pixels either way but a different START_STALE.
+       Section 6 of the interface has no row for a strobe against a CTRL
+       write.
+     - medium
+     - Add to interface section 5, after the definition of a strobe: "A write
+       changes its register at the clk_fabric edge that ends its data phase,
+       and a write to a parameter register clears COMMIT at that edge. A
+       strobe acts at the edge after the one that first samples frame_start
+       high, and its COMMIT test and copy see the registers as they stand
+       before that edge." Replace the row "Strobe in the same cycle as a
+       parameter write" with the case "Strobe that acts at the edge ending
+       the data phase of a parameter or CTRL write" and the outcome "The
+       COMMIT test and the copy see COMMIT and the pending set before the
+       write. A strobe that acts one edge later sees the write."
+     - Register test ``ahb_border``: ``frame_start`` first sampled at each
+       edge from the BORDER write's address phase to two edges after the CTRL
+       write's data phase, with START_STALE and the key of the
+       ``xs`` = -0.5 column checked exactly at each.
+   * - B4
+     - A stale frame after a dropped transfer runs a set that never ran.
+       Frame A ran with KEY_ZERO 0. The host writes BORDER = 1 and
+       CTRL = 1, and a strobe copies the new set into the held set. A bus
+       reset in the next ``clk_fabric`` cycle clears the request before the
+       core has seen it, so no frame starts, as interface section 6 allows.
+       The next strobe finds COMMIT cleared by the reset and runs the held
+       set, with KEY_ZERO 1. Interface section 4.3 and integration section
+       5.1 say that a stale frame runs the set of the frame before
+       (KEY_ZERO 0). The pixel at ``xs`` = -0.5 reads 512 against 1023.
+     - medium
+     - Interface section 4.3, START_STALE: "a frame starts with COMMIT clear.
+       The held set is not updated, so the frame runs with the set of the
+       last strobe that found COMMIT set, even when a bus reset kept that
+       strobe's frame from starting." Append to the interface section 6 row
+       "Bus reset during a transfer": "When no frame starts, the held set
+       keeps the copied set, and a later strobe with COMMIT clear runs it."
+       Integration section 5.1: "A strobe with COMMIT clear starts the frame
+       with the set of the last committed strobe and sets START_STALE."
+     - Run ``reset_bus``: after each transfer offset whose frame did not
+       start, a strobe without COMMIT, compared with the case of the dropped
+       transfer, which differs from the frame before in BORDER.
+   * - B5
+     - Integration section 5.1 still tells the host to write ``0x010`` to
+       ``0x050``, against interface section 4.2, which makes ``0x010`` to
+       ``0x054`` the parameter registers. A host written from it never
+       writes BORDER, so it cannot select the mode, and a host that once set
+       KEY_ZERO keeps it in every later program. The pixel at ``xs`` = -0.5
+       then reads 512 where the program expects 1023.
+     - medium
+     - Integration section 5.1, step 1: "Write the parameter registers
+       (0x010 to 0x054). BORDER is written with the others, because a
+       register that is left out keeps its last value."
+     - Register test ``ahb_border``: a program with KEY_ZERO set, then one
+       that writes BORDER to 0, each frame compared with the model.
+   * - B6
+     - The release 1.2 cases write ``0x010`` to ``0x050`` and CTRL only.
+       A run that loads two cases, such as ``reset_bus`` (``small_b`` then
+       ``small_a``), and starts with a key border case leaves BORDER at 1.
+       The next case then runs with KEY_ZERO 1 against an expected stream
+       made with 0, and fails at every pixel with a tap outside the frame.
+     - low
+     - ``tests/cases/README.rst``, after the register write row: "The writes
+       of every case include BORDER, so that no case runs with the key
+       border mode of the case before it."
+     - ``make cases-check`` with the new cases, and run ``reset_bus`` with a
+       key border case loaded first.
+   * - B7
+     - No run of specification section 10.3 writes BORDER. A filter that
+       ignores KEY_ZERO, or one that judges the key taps of an odd column at
+       the even column's position as it does for Cr, passes every run.
+     - medium
+     - Add two runs to the table of section 10.3. Run ``border`` shows
+       "KEY_ZERO set, identity lens on pattern 1 with the frame's columns at
+       offsets of -2, -1.5, -0.5 and W - 0.5 and its rows at -1, -0.5 and
+       H - 0.5, the four corners, odd columns at both edges, a source of
+       WIDTH 8 and HEIGHT 1, and the same frames with KEY_ZERO clear." Run
+       ``ahb_border`` shows "BORDER reset, reserved bits, readback, COMMIT
+       cleared by a BORDER write, ERROR at 0x058 and above, ID, strobes against
+       BORDER and CTRL writes, and KEY_ZERO changed during an open frame."
+     - Runs ``border``, ``border_clip`` and ``ahb_border``.
+
+The following cases were worked through and found sound.
+
+* KEY_ZERO changed between frames takes effect at the next committed start.
+  Changed during an open frame, it changes only the pending set and clears
+  COMMIT, and the open frame keeps its active set.
+* A bus reset during an AHB write to BORDER loses the write. BORDER then
+  reads 0, and the held value is kept.
+* The clamped positions ``xs`` = -2 and W and ``ys`` = -1 and H put their one
+  nonzero weight, W1(0) = 4096, on a tap outside the frame, so the key is
+  exactly 0 for any source. At ``xs`` = -0.5 or W - 0.5 a uniform key of 1023
+  gives 512.
+* A tap outside in both axes reads 0 by the "or" of the rule. A uniform key
+  of 1023 gives 256 at (-0.5, -0.5), and 1023 with KEY_ZERO clear.
+* Between ``xs`` = -2 and -1 only column 0 is touched, through W3, which is
+  never positive. A uniform key gives 0. A key of 1023 in source row 1 alone
+  gives 6 at (-1.28, -0.33), the product of two negative lobes, as the rule
+  gives it (0 with KEY_ZERO clear).
+* A source of WIDTH 8 and HEIGHT 1 has ``xs`` in -2 to 8, ``ys`` in -1 to 1,
+  NW = 1 and window rows -2 to 3, all fetched as row 0. At column 3 a uniform
+  key of 1023 gives 1023, 887, 575 and 0 at ``ys`` = 0, 0.25, 0.5 and 1.
+* The key of an odd column is filtered at its own position with Y (table of
+  section 3.6), and only Cr comes from the even column. Both edges follow.
+* Reserved bits of BORDER read 0 and ignore writes, and a write with them set
+  still clears COMMIT. A read returns the pending value.
+* ``0x058`` to ``0xFFF`` and ``0x055`` to ``0x057`` get ERROR, and an erroneous
+  write leaves COMMIT as it was.
+* ID reads ``0x4C445702``. Every earlier release read ``0x4C445701``.
+* A core reset clears the held and active KEY_ZERO, and a stale frame after it
+  has no tiles.

@@ -434,7 +434,9 @@ lets an open frame run to its end.
 
 A frame is set up and started as follows:
 
-1. Write the parameter registers (``0x010`` to ``0x050``).
+1. Write the parameter registers (``0x010`` to ``0x054``). ``BORDER`` is
+   written with the others, because a register that is left out keeps its
+   last value.
 2. Set ``CTRL.COMMIT``.
 3. Give a rising edge on ``frame_start``, which is sampled on ``clk_fabric``.
 4. Read ``STATUS`` at any time. BUSY falls when the acknowledge of the frame's
@@ -442,7 +444,8 @@ A frame is set up and started as follows:
    cleared by writing 1.
 
 A write to a parameter register clears COMMIT. A strobe with COMMIT clear
-starts the frame with the held set of the frame before and sets START_STALE,
+starts the frame with the set of the last committed strobe and sets
+START_STALE,
 so a strobe that arrives while the host is still writing runs the frame with a
 complete set. A strobe while a frame is open or the core is in reset is
 dropped and sets START_BUSY or START_RESET. The pending set may be rewritten

@@ -171,7 +171,7 @@ An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 both with ``ahb_hresp`` high, and the erroneous write changes nothing. These
 transfers get an ERROR response:
 
-- an address above ``0x050`` or with ``ahb_haddr[1:0]`` not zero,
+- an address above ``0x054`` or with ``ahb_haddr[1:0]`` not zero,
 - an ``ahb_hsize`` other than 32 bits,
 - a write to ``ID``.
 
@@ -183,7 +183,7 @@ zero and ignore writes.
 4.2 Register map
 ----------------
 
-The registers are listed below. Parameter registers (``0x010`` to ``0x050``)
+The registers are listed below. Parameter registers (``0x010`` to ``0x054``)
 form the pending set, which a frame start copies into the held set. A read
 returns the pending value.
 
@@ -198,7 +198,7 @@ returns the pending value.
    * - 0x000
      - ID
      - RO
-     - ``0x4C445701``
+     - ``0x4C445702`` (release 1.3; release 1.2 and earlier read ``0x4C445701``)
    * - 0x004
      - CTRL
      - RW
@@ -247,6 +247,13 @@ returns the pending value.
      - bits 7:0 TILE_COLS, bits 15:8 TILE_ROWS, bits 23:16 ROW_FIRST, bit 24
        ALTERNATE. The last tile row, ROW_FIRST + (TILE_ROWS - 1) s, must not
        exceed 255.
+   * - 0x054
+     - BORDER
+     - RW
+     - bit 0 KEY_ZERO: with 1, every key tap whose unclamped source column or
+       row lies outside the source frame reads zero (section 3.6 of the
+       specification); with 0, the key repeats the edge samples like the
+       fill. Bits 31:1 are reserved.
 
 Every register resets to zero except ID.
 
@@ -264,8 +271,9 @@ Every register resets to zero except ID.
    * - START_RESET
      - a strobe arrives while the core is in reset; the strobe is dropped
    * - START_STALE
-     - a frame starts with COMMIT clear; the held set is not updated, so the
-       frame runs with the set of the frame before
+     - a frame starts with COMMIT clear. The held set is not updated, so the
+       frame runs with the set of the last strobe that found COMMIT set, even
+       when a bus reset kept that strobe's frame from starting
    * - WINDOW_CLIPPED
      - a tile of a frame had its window clipped (section 4.4 of the
        specification)
@@ -288,6 +296,12 @@ acknowledge of its last output beat returns through the synchronizer, which
 STATUS.BUSY shows. A frame with ``TILE_COLS`` or ``TILE_ROWS`` of zero has no
 output beats and ends at once.
 
+A write changes its register at the ``clk_fabric`` edge that ends its data
+phase, and a write to a parameter register clears COMMIT at that edge. A
+strobe acts at the edge after the one that first samples ``frame_start``
+high, and its COMMIT test and copy see the registers as they stand before
+that edge.
+
 The fabric side sees the core leave reset through its reset synchronizer. A
 ``frame_start`` edge first sampled at the first ``clk_fabric`` edge after
 ``rst_core_n`` rises is still dropped with START_RESET, and one first sampled
@@ -309,9 +323,10 @@ register or resource.
      - Completes at once with OKAY, changes the pending set and clears COMMIT.
        The open frame keeps its held and active sets, and the write takes
        effect at the next committed frame start.
-   * - Strobe in the same cycle as a parameter write
-     - The strobe's COMMIT test sees the value before the write, and the copy
-       takes the pending set before the write.
+   * - Strobe that acts at the edge ending the data phase of a parameter or
+       CTRL write
+     - The COMMIT test and the copy see COMMIT and the pending set before the
+       write. A strobe that acts one edge later sees the write.
    * - Strobe while a frame is open
      - Dropped; START_BUSY is set.
    * - Strobe while the core is in reset
@@ -322,7 +337,9 @@ register or resource.
      - The bit stays set.
    * - Bus reset during a transfer
      - The core either takes the complete held set and runs the frame, or
-       starts no frame. It never mixes two sets.
+       starts no frame. It never mixes two sets. When no frame starts, the
+       held set keeps the copied set, and a later strobe with COMMIT clear
+       runs it.
    * - Bus reset during a frame
      - The frame runs to its end with its active set. BUSY then reads 0.
    * - Core reset during a frame

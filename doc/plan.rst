@@ -237,7 +237,8 @@ it.
 ``(xu, yu)`` is the solution of the step, ``W`` is ``SRC_SIZE.WIDTH`` and ``H``
 is ``SRC_SIZE.HEIGHT``. The clamp limits each coordinate to the range whose
 taps still touch the frame's edge sample, and the result fits the signed 13.6
-format.
+format. With ``KEY_ZERO`` set, the one weighted key tap of a clamped
+coordinate lies outside the frame, so its key is 0 (section 3.6).
 
 3.6 Bicubic filter
 ------------------
@@ -287,6 +288,35 @@ plane repeats its edge sample.
      - ``Wi(pc)``
 
 Even source columns carry Cb and odd ones Cr, both sited at the even column.
+
+Key border mode (release 1.3). With ``BORDER.KEY_ZERO`` of the frame's
+parameter set at 1, a key tap whose source lies outside the frame reads zero:
+
+.. code-block:: text
+
+   K[row j][tap i] = 0                                  if KEY_ZERO and
+                                                           (ix - 1 + i < 0 or ix - 1 + i > W - 1 or
+                                                            iy - 1 + j < 0 or iy - 1 + j > H - 1)
+                   = key of (CLAMP(ix - 1 + i, 0, W - 1),
+                             CLAMP(iy - 1 + j, 0, H - 1))  otherwise
+
+``ix`` and ``iy`` are those of the key's own source position after window
+clipping (section 3.7), so a tap is judged by its unclamped column and row.
+The key of an odd output column is filtered at its own position with Y; only
+Cr comes from the even column to its left. In a clipped tile the test uses
+the clipped position, so a pixel that clipping moves into the frame takes the
+key found there even when its own source lies outside, and a tile clipped in
+x has every key tap inside the frame. ``WINDOW_CLIPPED`` marks such a frame.
+
+The Y, Cb and Cr taps still repeat the edge samples, and the sums, rounding
+and clipping below are unchanged. With ``KEY_ZERO`` at 0 the output stream
+and the frame-store requests are therefore bit for bit those of release 1.2.
+The bus differs at ``ID``, which reads ``0x4C445702``, and at ``0x054``, which
+answers OKAY where release 1.2 gave ERROR. ``KEY_ZERO`` belongs to the
+parameter set:
+it is written into the pending set, copied into the held set at a committed
+frame start (section 8.2) and holds for the whole frame.
+
 For each plane and tap row the horizontal sum keeps four fraction bits, and
 the vertical sum gives the output.
 
@@ -1156,6 +1186,16 @@ expected stream. Its runs are listed below.
    * - ``reset_min``
      - Each reset at its minimum length in each cycle of a parameter
        transfer.
+   * - ``border``
+     - ``KEY_ZERO`` set: windows over each edge and corner, a pixel whose
+       source lies wholly outside, odd columns and chroma at both edges, a
+       source of ``WIDTH`` 8 and ``HEIGHT`` 1, a clipped window, and a frame
+       with ``KEY_ZERO`` set followed by one with it clear (review B1, B7).
+   * - ``ahb_border``
+     - ``BORDER`` reset value, reserved bits, readback, COMMIT cleared by a
+       ``BORDER`` write, ERROR at ``0x058`` and above, ``ID``, strobes
+       against ``BORDER`` and CTRL writes, and ``KEY_ZERO`` changed during an
+       open frame (review B3, B5, B7).
 
 10.4 Own checks
 ---------------
