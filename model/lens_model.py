@@ -41,10 +41,16 @@ REGISTER_ADDRESSES = {
 }
 CTRL_ADDRESS = 0x004
 
+# BORDER stays out of the map above, because every case written from the map
+# writes each of its registers and the older cases carry no BORDER write.
+BORDER_ADDRESS = 0x054
+KEY_ZERO = 0x1
+
 Parameters = namedtuple(
     "Parameters",
     "coefficients out_x0 out_dx out_y0 out_dy src_cx src_cy src_fx src_fy "
-    "width height fs_base fs_stride tile_cols tile_rows row_first alternate",
+    "width height fs_base fs_stride tile_cols tile_rows row_first alternate key_zero",
+    defaults=(0,),
 )
 
 Window = namedtuple("Window", "word_left words row_top rows clip_x clip_y")
@@ -120,6 +126,7 @@ def parameters(registers):
         tile_rows=(tiles >> 8) & 0xFF,
         row_first=(tiles >> 16) & 0xFF,
         alternate=(tiles >> 24) & 1,
+        key_zero=registers.get(BORDER_ADDRESS, 0) & KEY_ZERO,
     )
 
 
@@ -273,7 +280,7 @@ def filter_plane(sample, columns, rows, column_weights, row_weights):
     return clamp(rne(total, 16), 0, 1023)
 
 
-def filter_pixel(pixel, width, height, xs, ys, chroma_xs, chroma_ys, odd):
+def filter_pixel(pixel, width, height, xs, ys, chroma_xs, chroma_ys, odd, key_zero=0):
     def luma(column, row):
         return pixel(column, row) & 0x3FF
 
@@ -283,15 +290,25 @@ def filter_pixel(pixel, width, height, xs, ys, chroma_xs, chroma_ys, odd):
     def key(column, row):
         return (pixel(column, row) >> 20) & 0x3FF
 
+    def bordered_key(column, row):
+        if 0 <= column < width and 0 <= row < height:
+            return key(column, row)
+        return 0
+
     # Luma and key taps
     ix = xs >> 6
     iy = ys >> 6
-    columns = [clamp(ix - 1 + i, 0, width - 1) for i in range(4)]
-    rows = [clamp(iy - 1 + j, 0, height - 1) for j in range(4)]
+    tap_columns = [ix - 1 + i for i in range(4)]
+    tap_rows = [iy - 1 + j for j in range(4)]
+    columns = [clamp(column, 0, width - 1) for column in tap_columns]
+    rows = [clamp(row, 0, height - 1) for row in tap_rows]
     column_weights = WEIGHT_TABLE[xs & 63]
     row_weights = WEIGHT_TABLE[ys & 63]
     y_out = filter_plane(luma, columns, rows, column_weights, row_weights)
-    key_out = filter_plane(key, columns, rows, column_weights, row_weights)
+    if key_zero:
+        key_out = filter_plane(bordered_key, tap_columns, tap_rows, column_weights, row_weights)
+    else:
+        key_out = filter_plane(key, columns, rows, column_weights, row_weights)
 
     # Chroma taps, Cb on even columns and Cr on odd ones
     position = rne(chroma_xs, 1)
@@ -389,7 +406,8 @@ def tile_pixels(params, pixel, coordinates, tile_col):
             xs, ys = tile[c][r]
             chroma_xs, chroma_ys = tile[c - odd][r]
             column_words.append(
-                filter_pixel(pixel, params.width, params.height, xs, ys, chroma_xs, chroma_ys, odd)
+                filter_pixel(pixel, params.width, params.height, xs, ys, chroma_xs, chroma_ys, odd,
+                             params.key_zero)
             )
         words.append(column_words)
     return words, tile_window

@@ -13,6 +13,7 @@ import lens_model
 MAGIC = 0x4C445743
 END_MARKER = 0x454E4421
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+BORDER_FOLDER = Path(__file__).resolve().parent.parent / "eco" / "cases"
 
 WORKLOAD_BASE = 0x10000000
 SMALL_BASE = 0x00400000
@@ -38,6 +39,7 @@ def registers(
     fs_base,
     fs_stride,
     tiles,
+    border=None,
 ):
     tile_cols, tile_rows, row_first, alternate = tiles
     values = {
@@ -60,12 +62,14 @@ def registers(
         "TILES": tile_cols | (tile_rows << 8) | (row_first << 16) | (alternate << 24),
     }
     writes = [(address, values[name] & 0xFFFFFFFF) for name, address in lens_model.REGISTER_ADDRESSES.items()]
+    if border is not None:
+        writes.append((lens_model.BORDER_ADDRESS, border))
     writes.append((lens_model.CTRL_ADDRESS, 1))
     return writes
 
 
 def camera(coefficients, focal, centre, first_column, tiles, output_focal=None, source=(3840, 2160),
-           fs_base=WORKLOAD_BASE, fs_stride=15360):
+           fs_base=WORKLOAD_BASE, fs_stride=15360, border=None):
     # Output pixel (x, y) sits at frame column first_column + x and frame row y.
     output_focal = Fraction(output_focal or focal)
     step = 1 / output_focal
@@ -81,6 +85,29 @@ def camera(coefficients, focal, centre, first_column, tiles, output_focal=None, 
         fs_base=fs_base,
         fs_stride=fs_stride,
         tiles=tiles,
+        border=border,
+    )
+
+
+def view(source, left, x_step, top, y_step, tiles, border=lens_model.KEY_ZERO):
+    # Identity lens at focal 256 about the source centre. Output pixel (x, y)
+    # samples source position (left + x x_step, top + y y_step) exactly while
+    # every value is a multiple of 1/64 px, before the clamp to [-2, W] x [-1, H].
+    width, height = source
+    centre = (Fraction(width, 2), Fraction(height, 2))
+    return registers(
+        lens(),
+        out_x0=(Fraction(left) - centre[0]) / 256,
+        out_dx=Fraction(x_step) / 256,
+        out_y0=(Fraction(top) - centre[1]) / 256,
+        out_dy=Fraction(y_step) / 256,
+        centre=centre,
+        focal=(256, 256),
+        size=source,
+        fs_base=SMALL_BASE,
+        fs_stride=max(4 * width, 32),
+        tiles=tiles,
+        border=border,
     )
 
 
@@ -198,6 +225,64 @@ CASES = {
 }
 
 
+# Border cases
+
+EDGE_SOURCE = (64, 32)
+EDGE_STEP = Fraction(21, 64)
+EDGE_LEFT = -3
+EDGE_RIGHT = EDGE_SOURCE[0] + 1 - 63 * EDGE_STEP
+EDGE_TOP = -2
+EDGE_BOTTOM = EDGE_SOURCE[1] + 1 - 31 * EDGE_STEP
+
+
+def edge(left, top, tiles):
+    return view(EDGE_SOURCE, left, EDGE_STEP, top, EDGE_STEP, tiles), 0
+
+
+def border_outside():
+    # Steps of 40 and 20 px jump from beyond one edge to beyond the other at
+    # the tile boundaries, so all four tiles sit on the clamped corners.
+    return view((32, 16), -1245, 40, Fraction(-605, 2), 20, (2, 2, 0, 0)), 0
+
+
+def border_toggle(border):
+    return camera(lens("-0.3", "0.05"), 90, (64, 24), 0, (4, 1, 0, 0), source=(128, 48),
+                  fs_base=SMALL_BASE, fs_stride=512, border=border), 0
+
+
+def border_chroma():
+    return view((64, 32), Fraction(-5, 2), Fraction(69, 64), Fraction(33, 4), Fraction(69, 64), (2, 1, 0, 0)), 1
+
+
+def border_single_row():
+    return view((8, 1), Fraction(-5, 2), Fraction(11, 64), Fraction(-5, 4), Fraction(11, 64), (2, 1, 0, 0)), 0
+
+
+def border_clip():
+    # Each tile row needs a window of 65 rows, so row clipping trims one row.
+    # RT stays at -2 on top, and below the pixels move up to row 124 at phase 0.
+    # Column clipping moves the clamped pixels of both sides into the frame.
+    return view((160, 125), -10, Fraction(197, 64), Fraction(-1, 2), Fraction(65, 16), (2, 2, 0, 0)), 0
+
+
+BORDER_CASES = {
+    "border_left": lambda: edge(EDGE_LEFT, 6, (1, 2, 0, 0)),
+    "border_right": lambda: edge(EDGE_RIGHT + 32 * EDGE_STEP, 6, (1, 2, 0, 0)),
+    "border_top": lambda: edge(20, EDGE_TOP, (2, 1, 0, 0)),
+    "border_bottom": lambda: edge(20, EDGE_BOTTOM + 16 * EDGE_STEP, (2, 1, 0, 0)),
+    "border_top_left": lambda: edge(EDGE_LEFT, EDGE_TOP, (2, 2, 0, 0)),
+    "border_top_right": lambda: edge(EDGE_RIGHT, EDGE_TOP, (2, 2, 0, 0)),
+    "border_bottom_left": lambda: edge(EDGE_LEFT, EDGE_BOTTOM, (2, 2, 0, 0)),
+    "border_bottom_right": lambda: edge(EDGE_RIGHT, EDGE_BOTTOM, (2, 2, 0, 0)),
+    "border_outside": border_outside,
+    "border_toggle_on": lambda: border_toggle(lens_model.KEY_ZERO),
+    "border_toggle_off": lambda: border_toggle(0xFFFFFFFE),
+    "border_chroma": border_chroma,
+    "border_single_row": border_single_row,
+    "border_clip": border_clip,
+}
+
+
 # Case files
 
 def case_lines(name, writes, pattern):
@@ -227,20 +312,27 @@ def case_lines(name, writes, pattern):
     return lines, result
 
 
-def write_case(folder, name):
-    writes, pattern = CASES[name]()
+def write_case(folder, name, cases=CASES):
+    writes, pattern = cases[name]()
     lines, result = case_lines(name, writes, pattern)
     (folder / (name + ".hex")).write_text("\n".join(lines) + "\n")
     return result
 
 
 def main():
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES_FOLDER
+    arguments = sys.argv[1:]
+    cases, folder = CASES, CASES_FOLDER
+    if arguments[:1] == ["--border"]:
+        cases, folder = BORDER_CASES, BORDER_FOLDER
+        arguments = arguments[1:]
+    if arguments:
+        folder = Path(arguments[0])
     folder.mkdir(parents=True, exist_ok=True)
-    for name in CASES:
-        result = write_case(folder, name)
-        print("%-18s %5d beats  clipped %d  singular %d"
-              % (name, len(result.beats), result.window_clipped, result.singular))
+    width = max(len(name) for name in cases) + 2
+    for name in cases:
+        result = write_case(folder, name, cases)
+        print("%-*s %5d beats  clipped %d  singular %d"
+              % (width, name, len(result.beats), result.window_clipped, result.singular))
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ import lens_model as model
 import make_cases
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+BORDER_FOLDER = Path(__file__).resolve().parent.parent / "eco" / "cases"
 Q18 = 1 << 18
 
 
@@ -67,6 +68,24 @@ def small_registers(coefficients, out_x0, out_y0, step):
         fs_stride=512,
         tiles=(1, 1, 0, 0),
     ))
+
+
+def graded_source(width, height):
+    # Key 100 + 20 c + 200 r, and any read outside the frame fails
+    def pixel(column, row):
+        assert 0 <= column < width and 0 <= row < height, (column, row)
+        luma = 10 + 5 * column + 40 * row
+        chroma = 50 + 9 * column + 30 * row
+        key = 100 + 20 * column + 200 * row
+        return (key << 20) | (chroma << 10) | luma
+    return pixel
+
+
+def case_frame(writes, pattern, border=None):
+    registers = dict(writes)
+    if border is not None:
+        registers[model.BORDER_ADDRESS] = border
+    return model.frame(registers, pattern)
 
 
 def tap_columns(xs, width):
@@ -369,6 +388,103 @@ def test_edge_repeat():
             assert direct == shifted, (xs, ys, odd)
 
 
+# Key border mode
+
+def test_border_register():
+    writes = dict(make_cases.CASES["small_a"]()[0])
+    assert model.parameters(writes).key_zero == 0
+    for value, key_zero in ((1, 1), (0, 0), (0xFFFFFFFF, 1), (0xFFFFFFFE, 0), (0x80000000, 0)):
+        writes[model.BORDER_ADDRESS] = value
+        assert model.parameters(writes).key_zero == key_zero, hex(value)
+    assert model.BORDER_ADDRESS not in model.REGISTER_ADDRESSES.values()
+
+
+def test_key_border_taps():
+    # Source 8 x 4. Phase 32 weighs the taps -256, 2304, 2304, -256 and phase 0
+    # takes tap 1 alone.
+    width, height = 8, 4
+    pixel = graded_source(width, height)
+    cases = [
+        # xs, ys, key with KEY_ZERO 1, key with KEY_ZERO 0
+        (32, 128, 540, 509),     # left, column -1: (2304 (500 + 520) - 256 540) / 256 / 16
+        (416, 128, 671, 631),    # right, column 8: (-256 600 + 2304 (620 + 640)) / 256 / 16
+        (192, 32, 258, 248),     # top, row -1: (2304 (160 + 360) - 256 560) / 4096 = 257.5
+        (192, 160, 720, 672),    # bottom, row 4: (-256 360 + 2304 (560 + 760)) / 4096
+        (32, 32, 215, 196),      # top left, column -1 and row -1
+        (416, 160, 846, 744),    # bottom right, column 8 and row 4
+        (-128, 128, 0, 500),     # xs clamped to -2 at phase 0, column -2 alone
+        (192, -64, 0, 160),      # ys clamped to -1 at phase 0, row -1 alone
+        (512, 128, 0, 640),      # xs clamped to W, column 8 alone
+        (192, 256, 0, 760),      # ys clamped to H, row 4 alone
+        (-96, 128, 0, 500),      # column 0 alone with weight -256, clipped to 0
+        (224, 96, 470, 470),     # every tap inside, linear key at (3.5, 1.5)
+    ]
+    for xs, ys, zeroed, repeated in cases:
+        for odd in (0, 1):
+            word_zero = model.filter_pixel(pixel, width, height, xs, ys, xs, ys, odd, 1)
+            word_repeat = model.filter_pixel(pixel, width, height, xs, ys, xs, ys, odd, 0)
+            assert planes(word_zero)[2] == zeroed, (xs, ys, planes(word_zero))
+            assert planes(word_repeat)[2] == repeated, (xs, ys, planes(word_repeat))
+            assert word_zero & 0xFFFFF == word_repeat & 0xFFFFF, (xs, ys)
+            assert word_repeat == model.filter_pixel(pixel, width, height, xs, ys, xs, ys, odd)
+
+
+def test_key_border_single_row():
+    # Source 8 x 1 with key 100 + 20 c, so row 0 alone lies in the frame.
+    width, height = 8, 1
+    pixel = graded_source(width, height)
+    cases = [
+        (224, 32, 96, 170),      # rows -1, 1 and 2 out: 2304 2720 / 65536 = 95.6
+        (224, 0, 170, 170),      # phase 0 weighs row 0 alone
+        (32, 32, 65, 109),       # column -1 as well: 2304 1840 / 65536 = 64.7
+        (224, -64, 0, 170),      # row -1 alone
+        (224, 64, 0, 170),       # row 1 alone
+        (512, 0, 0, 240),        # column 8 alone
+    ]
+    for xs, ys, zeroed, repeated in cases:
+        word_zero = model.filter_pixel(pixel, width, height, xs, ys, xs, ys, 0, 1)
+        word_repeat = model.filter_pixel(pixel, width, height, xs, ys, xs, ys, 0, 0)
+        assert planes(word_zero)[2] == zeroed, (xs, ys, planes(word_zero))
+        assert planes(word_repeat)[2] == repeated, (xs, ys, planes(word_repeat))
+        assert word_zero & 0xFFFFF == word_repeat & 0xFFFFF, (xs, ys)
+
+
+def test_key_border_arithmetic():
+    generator = random.Random(13)
+
+    def key_value(pixel, width, height, xs, ys):
+        ix, px = divmod(xs, 64)
+        iy, py = divmod(ys, 64)
+        column_weights = model.weights(px)
+        row_weights = model.weights(py)
+        partial = []
+        for j in range(4):
+            row = iy - 1 + j
+            total = 0
+            for i in range(4):
+                column = ix - 1 + i
+                if 0 <= column < width and 0 <= row < height:
+                    total += column_weights[i] * planes(pixel(column, row))[2]
+            partial.append(round(Fraction(total, 1 << 8)))
+        value = round(Fraction(sum(w * h for w, h in zip(row_weights, partial)), 1 << 16))
+        return min(max(value, 0), 1023)
+
+    for width, height in ((8, 1), (8, 3), (16, 9), (40, 20)):
+        pixel = random_source(width * height, width, height)
+        for _ in range(300):
+            xs = generator.randint(-128, 64 * width)
+            ys = generator.randint(-64, 64 * height)
+            chroma_xs = xs - generator.choice((0, 64, 17))
+            odd = generator.randint(0, 1)
+            word_zero = model.filter_pixel(pixel, width, height, xs, ys, chroma_xs, ys, odd, 1)
+            word_repeat = model.filter_pixel(pixel, width, height, xs, ys, chroma_xs, ys, odd, 0)
+            assert planes(word_zero)[2] == key_value(pixel, width, height, xs, ys), (width, height, xs, ys)
+            assert word_zero & 0xFFFFF == word_repeat & 0xFFFFF, (width, height, xs, ys)
+            inside = 1 <= xs >> 6 <= width - 3 and 1 <= ys >> 6 <= height - 3
+            if inside:
+                assert word_zero == word_repeat, (width, height, xs, ys)
+
+
 def test_chroma_identity():
     writes, pattern = make_cases.CASES["chroma_0"]()
     result = model.frame(dict(writes), pattern)
@@ -515,6 +631,147 @@ def test_cases_current():
         writes, pattern = make_cases.CASES[name]()
         lines, _ = make_cases.case_lines(name, writes, pattern)
         assert (CASES_FOLDER / (name + ".hex")).read_text().splitlines() == lines, name
+
+
+# Border cases
+
+def test_border_release_12():
+    # Every release 1.2 case, with BORDER written as 0 and with only reserved
+    # bits set, must give the beats it holds.
+    for name in sorted(make_cases.CASES):
+        words = read_case(CASES_FOLDER / (name + ".hex"))
+        count = words[2]
+        beats = words[3 + 2 * count]
+        expected = words[4 + 2 * count:4 + 2 * count + 4 * beats]
+        writes, pattern = make_cases.CASES[name]()
+        for border in (0, 0xFFFFFFFE):
+            result = case_frame(writes, pattern, border)
+            assert [word for beat in result.beats for word in beat] == expected, (name, border)
+
+
+def test_border_toggle_release_12():
+    writes, pattern = make_cases.CASES["edges_barrel"]()
+    barrel = model.frame(dict(writes), pattern)
+    writes, pattern = make_cases.BORDER_CASES["border_toggle_off"]()
+    result = model.frame(dict(writes), pattern)
+    assert model.parameters(dict(writes)).key_zero == 0
+    assert result.beats == barrel.beats[:512]
+    assert result.windows == barrel.windows[:4]
+    writes, pattern = make_cases.BORDER_CASES["border_toggle_on"]()
+    result_on = model.frame(dict(writes), pattern)
+    assert result_on.beats != result.beats
+
+
+def test_border_fill_unchanged():
+    for name, case in make_cases.BORDER_CASES.items():
+        writes, pattern = case()
+        key_zero = dict(writes)[model.BORDER_ADDRESS] & 1
+        result = model.frame(dict(writes), pattern)
+        plain = case_frame(writes, pattern, 0)
+        assert result.windows == plain.windows and result.window_clipped == plain.window_clipped, name
+        assert result.singular == plain.singular, name
+        changed = 0
+        for beat, plain_beat in zip(result.beats, plain.beats):
+            for word, plain_word in zip(beat, plain_beat):
+                assert word & 0xFFFFF == plain_word & 0xFFFFF, name
+                changed += word != plain_word
+        if key_zero:
+            assert changed > 0, name
+        else:
+            assert changed == 0, name
+
+
+def test_border_outside():
+    # Each tile sits on one clamped corner at phase 0, so every key is zero
+    # and Y and C repeat the corner pixel and its chroma pair.
+    writes, pattern = make_cases.BORDER_CASES["border_outside"]()
+    params = model.parameters(dict(writes))
+    pixel = model.source_reader(params, pattern)
+    result = model.frame(dict(writes), pattern)
+    corners = {(0, 0): (0, 0), (0, 1): (params.width - 1, 0),
+               (1, 0): (0, params.height - 1), (1, 1): (params.width - 1, params.height - 1)}
+    for index, beat in enumerate(result.beats):
+        tile, b = divmod(index, 128)
+        column, row = corners[divmod(tile, 2)]
+        odd = (b // 4) & 1
+        pair = 0 if column == 0 else params.width - 2
+        for word in beat:
+            assert planes(word) == (planes(pixel(column, row))[0], planes(pixel(pair + odd, row))[1], 0), tile
+
+
+def test_border_clip():
+    # Window clipping moves the clamped pixels of both sides inwards, and
+    # their keys must then read the frame like those of KEY_ZERO 0.
+    writes, pattern = make_cases.BORDER_CASES["border_clip"]()
+    params = model.parameters(dict(writes))
+    result = model.frame(dict(writes), pattern)
+    plain = case_frame(writes, pattern, 0)
+    assert all(w.clip_x and w.clip_y and w.words == 9 and w.rows == 64 for w in result.windows)
+    assert [w.row_top for w in result.windows] == [-2, -2, 63, 63]
+
+    def outside(xs, ys):
+        return not (1 <= xs >> 6 <= params.width - 3 and 1 <= ys >> 6 <= params.height - 3)
+
+    moved_in = 0
+    kept_out = 0
+    for tile_row in range(params.tile_rows):
+        coordinates, _ = model.tile_row_coordinates(params, tile_row)
+        for tile_col in range(params.tile_cols):
+            tile_window = result.windows[params.tile_cols * tile_row + tile_col]
+            for c in range(model.TILE_WIDTH):
+                for r in range(model.TILE_HEIGHT):
+                    xs, ys = coordinates[r][model.TILE_WIDTH * tile_col + c]
+                    clipped = model.clip_coordinate(xs, ys, tile_window)
+                    beat = 128 * (params.tile_cols * tile_row + tile_col) + 4 * c + r // 4
+                    word = result.beats[beat][r % 4]
+                    plain_word = plain.beats[beat][r % 4]
+                    if outside(xs, ys) and not outside(*clipped):
+                        moved_in += 1
+                        assert word == plain_word, (tile_row, tile_col, c, r)
+                    if outside(*clipped):
+                        kept_out += 1
+    assert moved_in > 100 and kept_out > 100, (moved_in, kept_out)
+
+
+def test_border_view_positions():
+    writes, _ = make_cases.BORDER_CASES["border_top_left"]()
+    params = model.parameters(dict(writes))
+    step = make_cases.EDGE_STEP
+    for tile_row in range(2):
+        coordinates, _ = model.tile_row_coordinates(params, tile_row)
+        for r in range(16):
+            y = 16 * tile_row + r
+            for x in range(64):
+                xs = model.clamp(int((make_cases.EDGE_LEFT + x * step) * 64), -128, 64 * params.width)
+                ys = model.clamp(int((make_cases.EDGE_TOP + y * step) * 64), -64, 64 * params.height)
+                assert coordinates[r][x] == (xs, ys), (x, y)
+
+
+def test_border_case_files():
+    names = sorted(path.stem for path in BORDER_FOLDER.glob("*.hex"))
+    assert names == sorted(make_cases.BORDER_CASES), names
+    addresses = list(model.REGISTER_ADDRESSES.values())
+    for name in names:
+        words = read_case(BORDER_FOLDER / (name + ".hex"))
+        assert words[0] == make_cases.MAGIC and words[1] in (0, 1)
+        count = words[2]
+        writes = [(words[3 + 2 * i], words[4 + 2 * i]) for i in range(count)]
+        assert [address for address, _ in writes[:-2]] == addresses, name
+        assert writes[-2][0] == model.BORDER_ADDRESS, name
+        assert writes[-1] == (model.CTRL_ADDRESS, 1), name
+        tiles = dict(writes)[0x050]
+        beats = words[3 + 2 * count]
+        assert beats == 128 * (tiles & 0xFF) * ((tiles >> 8) & 0xFF), name
+        body = words[4 + 2 * count + 4 * beats:]
+        assert body[0] == beats // 128 and len(body) == 4 * body[0] + 3, name
+        assert body[-1] == make_cases.END_MARKER, name
+
+
+def test_border_cases_current():
+    for name in ("border_top_left", "border_single_row", "border_toggle_off", "border_clip"):
+        writes, pattern = make_cases.BORDER_CASES[name]()
+        lines, _ = make_cases.case_lines(name, writes, pattern)
+        assert (BORDER_FOLDER / (name + ".hex")).read_text().splitlines() == lines, name
 
 
 def main():
