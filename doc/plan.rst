@@ -1275,3 +1275,8 @@ next table lists them.
 ==========================
 
 .. include:: recovery.rst
+
+13 Functional ECO of release 1.3
+================================
+
+.. include:: eco.rst
