@@ -231,13 +231,19 @@ sign-off bar of +40.0 ps at SS, release 1.0's figure.
      - about 700 delay cells (trial E0 of r10: 755)
      - the margin's 27 ps of setup floor comes back
    * - Threshold swap
-     - SLVT to LVT and LVT to RVT on the routed layout where every path
-       through the cell keeps 36 ps at SS in OpenSTA on the flow's
-       extraction (a script of trial S of r11, which was not kept), which read 6.3 to 12.2 ps below
-       sign-off in r11
+     - SLVT to LVT and LVT to RVT on the routed layout after the ECO
+       (``flow/vt_swap.tcl``), in the router's incremental timing at SS on
+       its own extraction. A round swaps the cells whose paths all keep its
+       threshold (400 down to 43 ps), takes back those on paths under 42
+       ps, and stands while the worst path keeps the lesser of 42 ps and
+       the starting slack, less 6 ps of drift (36 ps at most). That timing
+       does not follow a swap, and the result is not timed again before it
+       is written. On the release layout the floor was 33.2 ps, and the swap
+       ended at 33.4 ps
      - about 1 mW of logic power, from a trial that swapped 55,000 cells
        and lowered their power from 15.6 to 14.7 mW
-     - swapped paths keep at least 42 ps at sign-off
+     - no floor at sign-off: a swapped path that the router held at 42 ps
+       read +37.2 ps (trial A' of r11), and the release layout +40.0 ps
    * - Downsizing
      - not taken
      - the same slack as the swap, but each change needs new routing
@@ -338,9 +344,9 @@ The first layout missed two bars of the release, the clock slew and the
 views' distance from the routed netlist. Run r12 found their causes on the
 routed layout and mended them in the ECO: a second driver for three clock
 nets whose gates, buffers and SRAM clock buffers lay far apart, one SRAM
-clock buffer moved toward its pin, and a ``BUFx4f`` at least on each output
-port; the swap now leaves the cells on port paths at their flavour
-(``runs/r12_clock_eco.rst``). The placement and the clock tree are those of
+clock buffer moved toward its pin, and a ``BUFx4f`` for each output that a
+weaker buffer drove; the swap now leaves the cells on port paths at their
+flavour (``runs/r12_clock_eco.rst``). The placement and the clock tree are those of
 r11. The table compares the release layout with the first one and with
 release 1.1, from the sign-off command's whole runs and ``make checks``.
 
@@ -408,3 +414,33 @@ how the rise divides among them was not measured. Against release 1.1
 logic power fell by 0.464 mW (1.6%) and the placed cells by 1,961 (2.6%),
 both short of their aims for the reasons of section 12.5. Wire length fell
 by 1.5%, which meets its aim.
+
+The ECO resized 171 output drivers to ``BUFx4f``, and its hold repair, which
+runs after it, resized 59 of them back to ``HB1xp67`` for hold. The next
+table gives the drivers of the release layout's 224 outputs, read from its
+database. The hold delay cells are those that ``eco/hold_cells.py`` finds
+inserted by the hold repair in the stage databases and logs of r12.
+
+.. list-table:: Output drivers of the release layout (r12)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Driver
+     - Outputs
+   * - Buffer of ``BUFx4`` strength or more
+     - 131
+   * - Port buffer ``HB1xp67``, resized back by the hold repair
+     - 59
+   * - Hold delay cell ``HB1xp67``
+     - 25
+   * - Tie cell of a constant output
+     - 8
+   * - Inverter ``INVx1``
+     - 1
+
+The comment of ``flow/port_drivers.tcl`` gives the placement's repair, kept
+virtual, as the reason why the port buffers stay at ``HB1xp67``. That cause
+was not measured, and release 1.1, whose placement kept its repair, also
+drove 136 outputs with ``HB1xp67``. What was measured is the count alone:
+160 of the 224 outputs on the r11 layout, whose port paths had slack that no
+repair spent on the buffer.

@@ -50,11 +50,18 @@ repaired to 4 ps, the margin that plan section 9.4 derives, instead of 10
 ps. The ECO on the routed layout first mends the clock nets whose worst pin
 slew exceeds 50 ps, with a second driver for the far group of a net's loads
 or, on an SRAM clock net, by moving the buffer (plan section 9.3), and
-drives each output port with at least a ``BUFx4f``; it then repairs setup
-and hold and fails on a slack left negative. A new stage after the ECO swaps
-53,660 cells one threshold flavour slower, SLVT to LVT and LVT to RVT,
-where every path through the cell keeps 42 ps of setup at SS in the
-router's timing; the cells on paths from the data inputs and to the outputs
+resizes each output's buffer driver that is weaker than a ``BUFx4f`` to a
+``BUFx4f``; it then repairs setup and hold and fails on a slack left
+negative. That hold repair resized 59 of the 171 resized drivers back to
+``HB1xp67`` (plan section 12.6). A new stage after the ECO swaps 53,660
+cells one threshold flavour slower, SLVT to LVT and LVT to RVT, in the
+router's incremental timing at SS: a cell whose paths all keep a round's
+threshold is swapped, those on paths under 42 ps go back, and a round stands
+while the worst path keeps the lesser of 42 ps and the starting slack, less
+6 ps (33.2 ps here, and the swap ended at 33.4 ps). That timing does not
+follow a swap, so sign-off judges the result: a swapped path that the router
+held at 42 ps read +37.2 ps in trial A' of r11, and the release layout
+reads +40.0 ps. The cells on paths from the data inputs and to the outputs
 keep their flavour. The placement and wires stay as they are there, and the
 GDS takes in the RVT cells' layout. The stage check counts the registers
 that it skips and fails on them, and a unit test of the fetch engine's
