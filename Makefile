@@ -207,6 +207,32 @@ run-vtswap:
 	cat $(FLOW_WORK)/reports/asap7/lens_warper/vt/9_vt_swap.txt
 	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(VT_RESULTS)
 
+# Start of the functional ECO of release 1.3: release 1.2's routed layout, rebuilt from the files of
+# its commit by that commit's own flow, in a folder of its own. The DEF must equal the signed-off one
+# (runs/r12_clock_eco.rst); a run that differs stops here.
+BASE_COMMIT  = d6eae63
+BASE_DEF_MD5 = dc04f82bb77f34b07e6bd74965bbaa35
+BASE_DIR     = $(BUILD_DIR)/base12
+BASE_LAYOUT  = $(BASE_DIR)/build/layout
+
+.PHONY: base run-base
+base:
+	$(call staged,base,,$(BASE_COMMIT) $(BASE_DEF_MD5) $(NUM_CORES),$(MAKE) --no-print-directory run-base,$(BASE_LAYOUT)/lens_warper.odb)
+
+run-base:
+	git cat-file -e $(BASE_COMMIT)^{commit}
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	$(MAKE) --no-print-directory -C $(BASE_DIR)/src BUILD=$(BASE_DIR)/build NUM_CORES=$(NUM_CORES) vtswap \
+	  > $(BASE_DIR)/base.log 2>&1 || { tail -30 $(BASE_DIR)/base.log; exit 1; }
+	md5sum $(BASE_LAYOUT)/lens_warper.def | tee $(BASE_DIR)/def.md5
+	[ "$$(cut -d' ' -f1 $(BASE_DIR)/def.md5)" = "$(BASE_DEF_MD5)" ] \
+	  || { echo "FAIL the rebuilt start differs from release 1.2's DEF ($(BASE_DEF_MD5))"; exit 1; }
+
+include eco/eco.mk
+include eco/checks.mk
+
 # Final files of the last layout stage
 .PHONY: publish-layout
 publish-layout:
@@ -321,10 +347,10 @@ stage-slack-probe-skipped: views
 	  $(BUILD_DIR)/stage_slack_probe_skipped.log
 
 # Measurements of the recovery (plan section 12): power split from the sign-off report, cells
-# that the flow added, slack over cells, registers behind clock gates, the router's hold
-# against the sign-off timing at FF, and the worst paths into the output packer's counters
+# that the flow added, slack over cells, registers behind clock gates and the worst paths into
+# the output packer's counters. The router's hold against sign-off is hold-optimism (eco/checks.mk).
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/lens_warper
-.PHONY: power-split repair-cells slack-histogram gated-share hold-compare packer-paths
+.PHONY: power-split repair-cells slack-histogram gated-share packer-paths
 power-split:
 	python3 scripts/power_split.py $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances.tsv \
 	  signoff/lens_warper.limits.toml $(LAYOUT_DIR)/lens_warper.def --csv $(BUILD_DIR)/power_split.csv
@@ -340,11 +366,6 @@ slack-histogram: views
 
 gated-share: views
 	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v $(STA) scripts/gated_share.tcl
-
-hold-compare: vtswap
-	DESIGN_DB=$(VT_RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  SLACK_LIMIT=60 HOLD_TABLE=$(BUILD_DIR)/hold_router_fast.csv $(ROUTER) scripts/endpoint_hold.tcl
-	python3 scripts/hold_compare.py $(BUILD_DIR)/hold_router_fast.csv $(SIGNOFF_OUT)/timing/func/FF/sta.tsv
 
 packer-paths: views
 	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef \

@@ -66,3 +66,100 @@ The row tests compare ``iy - 1 + j`` with 0 and ``H - 1`` (four 13-bit
 comparisons of about 40 gates), the column tests reuse the comparisons that
 the lane selects already make, and the rotation into bank order is four
 4:1 multiplexers. Section 13.4 compares the estimate with the patch.
+
+13.2 Spare cells
+----------------
+
+Spare cells are placed with the patch, so that a later fix can be made in
+metal alone. Their mix follows the fixes that this design is likely to need
+late. A wrong or missing term in a control path (an enable, a decode, an
+ERROR condition such as the one this release moved) takes a NAND2, a NOR2
+or an AOI21 or OAI21. An inverted condition takes an inverter, and a one-bit
+compare or a polarity that must follow a register takes an XOR2. A register
+bit takes a scan flop of the design's own kind, and a long net or a load
+added in metal takes a buffer.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Late fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gate in a control path
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to an enable or a decode
+   * - ``INVx2``
+     - 2
+     - an inverted condition
+   * - ``XOR2x1``
+     - 1
+     - a one-bit compare or a polarity
+   * - ``BUFx4f``
+     - 2
+     - a buffer on a long net
+   * - ``SDFHx1``
+     - 1
+     - a register bit
+   * - ``TIELOx1``
+     - 1
+     - ties the group's inputs low
+
+The groups sit on a grid of ten columns and three rows over the core, about
+50 um by 42 um. A grid point that falls on an SRAM moves to the middle of the
+nearest channel between SRAMs within 30 um, and is dropped where there is
+none, so the SRAM row keeps its channels' groups only. Half the grid pitch
+in each axis gives 46 um, counted along both axes, from any point of the core
+to the nearest group. Cells in the SRAM channels lie farther, because their
+row's grid points moved into the channels or were dropped, so the stated
+reach is 70 um: every placed cell must lie within 70 um of a group of every
+kind, and ``make spare-grid`` holds the final DEF to that. Each spare has its inputs
+tied low through its group's tie cell, its outputs open and dont_touch set,
+and its name starts with ``spare``.
+
+The spare flop is not clocked: its clock pin is tied low with its other
+inputs, so the tree gains no sink and no load. A fix that uses it connects the
+clock pin to the nearest leaf net of the tree in metal, which adds one
+0.5 fF sink to that leaf. A spare's output is constant, because its inputs
+are tied. A later metal-only change may alter M1 to M7 and the vias between
+them. The cells, their places, the base layers and the M8 and M9 grid stay
+as they are.
+
+13.3 ECO stages
+---------------
+
+The ECO runs as make stages on release 1.2's routed database, each saved
+before the next starts.
+
+.. list-table:: ECO stages
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - ``base``
+     - release 1.2's layout from commit d6eae63, built by that commit's own
+       flow in ``build/base12``. The stage fails unless its DEF has the md5
+       of the signed-off one (dc04f82b).
+   * - ``eco-src``, ``eco-synth``
+     - the RTL and testbench with ``eco/rtl.patch`` and ``eco/tb.patch``
+       applied to a copy, and the new RTL synthesized at eight threads. This
+       netlist is the sign-off command's ``files.synth``.
+   * - ``eco-patch``
+     - ``eco/patch_cones.py`` compares the new netlist with the routed one
+       and writes the edits. ``eco/patch.tcl`` applies them, adds the spare
+       groups, legalizes the new cells with every start cell locked, and
+       routes the nets whose pins changed.
+   * - ``eco-repair``
+     - the patched wires are extracted before any repair. The repair then
+       sizes new cells and buffers the patched nets, with every other start
+       cell and net held. A last pass gives start cells on paths through the
+       patch a faster threshold flavour of the same footprint, so that no
+       cell moves. Routing, fill, the final files and the GDS follow.
+   * - checks
+     - the timing gate in a fresh OpenSTA session at every corner and mode,
+       the random-pattern comparison with the new netlist, the frozen
+       exceptions, the spare grid and the own checks of section 10.4.

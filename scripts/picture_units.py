@@ -5,6 +5,7 @@
 # ============================================================================
 """Usage: picture_units.py DEF PNG WIDTH LEF..."""
 
+import os
 import re
 import sys
 
@@ -79,6 +80,24 @@ def main():
         else:
             top.shapes(unit_layers[unit_of(instance)]).insert(box)
 
+    # Patch and spare cells of an ECO, drawn as 2 um marks over the units
+    highlight = os.environ.get("PATCH_CELLS")
+    if highlight:
+        patch_names = {line.strip() for line in open(highlight) if line.strip()}
+        patch_layer = layout.layer(102, 0)
+        spare_layer = layout.layer(103, 0)
+        mark = 2 * units
+        for instance, master, x, y, orient in pattern.findall(components):
+            name = instance.replace("\\", "")
+            if name.startswith("spare_"):
+                layer = spare_layer
+            elif name in patch_names:
+                layer = patch_layer
+            else:
+                continue
+            centre_x, centre_y = int(x), int(y)
+            top.shapes(layer).insert(db.Box(centre_x - mark // 2, centre_y - mark // 2, centre_x + mark // 2, centre_y + mark // 2))
+
     view = lay.LayoutView()
     view.show_layout(layout, False)
     for layer_index, (_, label, colour) in enumerate(UNITS):
@@ -89,7 +108,8 @@ def main():
         properties.dither_pattern = 0
         properties.name = label
         view.insert_layer(view.end_layers(), properties)
-    for source, colour, pattern_index in (("100/0", 0x505050, 0), ("101/0", 0xC0C0C0, 0)):
+    for source, colour, pattern_index in (("100/0", 0x505050, 0), ("101/0", 0xC0C0C0, 0),
+                                          ("102/0", 0xFFFFFF, 0), ("103/0", 0xFF30FF, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour

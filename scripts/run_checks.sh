@@ -28,7 +28,9 @@ step() {
 
 step model-self-checks make model-check
 step cases-current make cases-check
-step signoff-function signoff run signoff/lens_warper.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step border-cases-current make border-cases-check
+step eco-sources make eco-src
+step signoff-function signoff run signoff/lens_warper_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step newton-loop make newton-loop
 step newton-fifo make newton-fifo
 step newton-fifo-probe make newton-fifo-probe
@@ -37,9 +39,10 @@ step newton-saturation-probe make newton-saturation-probe
 step mutant-110 make mutant-110
 step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
-step reset-xcheck make reset-xcheck
+step reset-xcheck make reset-xcheck RTL_FILES="$(ls build/eco/src/rtl/*.v | sort | tr '\n' ' ')"
 step flow-to-global-place make ci-flow
 step equivalence make equivalence
+step eco-equivalence make eco-equivalence
 step signoff-early make early
 step floorplan-targets make check-floorplan
 

@@ -27,20 +27,26 @@ step() {
   fi
 }
 
-# Layout from the RTL to the ECO, views and picture
-step layout make views picture NUM_CORES="$cores"
-step eco-probe make eco-probe NUM_CORES="$cores"
+# Release 1.2's layout, rebuilt from its commit, and the release 1.3 ECO on it
+eco=(VIEWS_DIR=build/eco/views LAYOUT_DIR=build/eco/layout SYNTH_DIR=build/eco/synth -o views -o vtswap -o place)
+gate=(GATE_NETLIST=build/eco/layout/lens_warper.v GATE_DEF=build/eco/layout/lens_warper.def
+      GATE_DB=build/eco/layout/lens_warper.odb GATE_WORK=build/eco/gate GATE_SIGNOFF=build/signoff/lens_warper_eco)
+step start-layout make base NUM_CORES="$cores"
+step eco-layout make eco-views eco-picture NUM_CORES="$cores"
+step timing-gate-probe make timing-gate-probe "${gate[@]}"
+step eco-verify make eco-verify NUM_CORES="$cores"
+step eco-frozen-check make eco-frozen-check NUM_CORES="$cores"
+step spare-grid make spare-grid NUM_CORES="$cores"
 
 # Own checks of what the sign-off command does not measure
-step layout-checks make checks NUM_CORES="$cores"
-step stage-slack make stage-slack NUM_CORES="$cores"
-step stage-table make stage-table
-step stage-slack-probe make stage-slack-probe NUM_CORES="$cores"
-step stage-slack-probe-depthless make stage-slack-probe-depthless NUM_CORES="$cores"
-step stage-slack-probe-skipped make stage-slack-probe-skipped NUM_CORES="$cores"
-step clock-slew make clock-slew NUM_CORES="$cores"
-step views-check make views-check NUM_CORES="$cores"
-step region-density make region-density NUM_CORES="$cores"
+step layout-checks make eco-checks NUM_CORES="$cores"
+step stage-slack make stage-slack "${eco[@]}"
+step stage-slack-probe make stage-slack-probe "${eco[@]}"
+step stage-slack-probe-depthless make stage-slack-probe-depthless "${eco[@]}"
+step stage-slack-probe-skipped make stage-slack-probe-skipped "${eco[@]}"
+step clock-slew make clock-slew "${eco[@]}"
+step views-check make views-check "${eco[@]}"
+step region-density make region-density -o place RESULTS=build/base12/build/flow/results/asap7/lens_warper/base
 step newton-loop make newton-loop
 step newton-fifo make newton-fifo
 step newton-fifo-probe make newton-fifo-probe
@@ -49,12 +55,14 @@ step newton-saturation-probe make newton-saturation-probe
 step mutant-110 make mutant-110
 step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
-step reset-xcheck make reset-xcheck
-step reset-xcheck-netlist make reset-xcheck-netlist NUM_CORES="$cores"
-step scan-shift make scan-shift NUM_CORES="$cores"
+step reset-xcheck make reset-xcheck RTL_FILES="$(ls build/eco/src/rtl/*.v | sort | tr '\n' ' ')"
+step reset-xcheck-netlist make reset-xcheck-netlist "${eco[@]}"
+step scan-shift make scan-shift "${eco[@]}"
 
-# The sign-off command, whole
-step signoff signoff run signoff/lens_warper.toml -j "$cores"
+# The sign-off command, whole, then the router's hold optimism against its tables
+step signoff signoff run signoff/lens_warper_eco.toml -j "$cores"
+step hold-optimism make hold-optimism "${gate[@]}"
+step hold-optimism-probe make hold-optimism-probe "${gate[@]}"
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
