@@ -286,11 +286,12 @@ proposed wording and are not yet in the specification.
        The next case then runs with KEY_ZERO 1 against an expected stream
        made with 0, and fails at every pixel with a tap outside the frame.
      - low
-     - ``tests/cases/README.rst``, after the register write row: "The writes
-       of every case include BORDER, so that no case runs with the key
-       border mode of the case before it."
-     - ``make cases-check`` with the new cases, and run ``reset_bus`` with a
-       key border case loaded first.
+     - The 15 release 1.2 cases are locked and cannot gain a BORDER write.
+       The testbench writes BORDER to 0 before each case without one
+       whenever its register model holds a pending KEY_ZERO.
+     - Run ``edges``, whose key border part runs four release 1.2 cases
+       each after a key border frame, and run ``reset_bus`` with a key
+       border case loaded first.
    * - B7
      - No run of specification section 10.3 writes BORDER. A filter that
        ignores KEY_ZERO, or one that judges the key taps of an odd column at
@@ -305,6 +306,11 @@ proposed wording and are not yet in the specification.
        cleared by a BORDER write, ERROR at 0x058 and above, ID, strobes against
        BORDER and CTRL writes, and KEY_ZERO changed during an open frame."
      - Runs ``border``, ``border_clip`` and ``ahb_border``.
+
+The runs ``border`` and ``border_clip`` named above are the key border part
+of run ``edges``, and ``ahb_border`` is the ``BORDER`` part of run ``ahb``,
+because the sign-off bench takes twelve runs at most. Each can still be run
+alone with ``+test``.
 
 The following cases were worked through and found sound.
 

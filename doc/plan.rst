@@ -1180,22 +1180,24 @@ expected stream. Its runs are listed below.
    * - ``reset_bus``
      - Bus reset in mid-frame and in each cycle of a transfer, and an AHB
        write and read in the first cycle after it (R6, R7, second review
-       case 4).
+       case 4). A key border frame comes first, and each dropped transfer of
+       the toggle pair is followed by a strobe without COMMIT (review B4).
    * - ``reset_both``
      - Both resets together from a random start state.
    * - ``reset_min``
      - Each reset at its minimum length in each cycle of a parameter
        transfer.
-   * - ``border``
-     - ``KEY_ZERO`` set: windows over each edge and corner, a pixel whose
-       source lies wholly outside, odd columns and chroma at both edges, a
-       source of ``WIDTH`` 8 and ``HEIGHT`` 1, a clipped window, and a frame
-       with ``KEY_ZERO`` set followed by one with it clear (review B1, B7).
-   * - ``ahb_border``
-     - ``BORDER`` reset value, reserved bits, readback, COMMIT cleared by a
-       ``BORDER`` write, ERROR at ``0x058`` and above, ``ID``, strobes
-       against ``BORDER`` and CTRL writes, and ``KEY_ZERO`` changed during an
-       open frame (review B3, B5, B7).
+   * - ``edges`` (key border part)
+     - After the edge frames, ``KEY_ZERO`` set: windows over each edge and
+       corner, a pixel whose source lies wholly outside, odd columns and
+       chroma at both edges, a source of ``WIDTH`` 8 and ``HEIGHT`` 1, a
+       clipped window, release 1.2 cases after a key border frame, and a frame
+       with ``KEY_ZERO`` set followed by one with it clear (review B1, B6, B7).
+   * - ``ahb`` (``BORDER`` part)
+     - After the bus tests: ``BORDER`` reset value, reserved bits, readback,
+       COMMIT cleared by a ``BORDER`` write, ERROR at ``0x058`` and above,
+       ``ID``, strobes against ``BORDER`` and CTRL writes, and ``KEY_ZERO``
+       changed during an open frame (review B3, B5, B7).
 
 10.4 Own checks
 ---------------

@@ -74,10 +74,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=reset_min",
-      "+test=border",
-      "+test=border_clip",
-      "+test=ahb_border"
+      "+test=reset_min"
     ]
   },
   "spec": "doc/plan.rst",
