@@ -163,3 +163,70 @@ before the next starts.
      - the timing gate in a fresh OpenSTA session at every corner and mode,
        the random-pattern comparison with the new netlist, the frozen
        exceptions, the spare grid and the own checks of section 10.4.
+
+13.4 The patch against its estimate
+-----------------------------------
+
+The patch of the release layout (run r13) is compared below with the
+estimate of section 13.1. Changed counts the registers, macro inputs and
+outputs whose next state differs. The swept gates of the top level are the
+router's own buffers in the old cones, which carry no unit name.
+
+.. list-table:: Patch by unit, estimate and result
+   :header-rows: 1
+   :widths: 26 16 16 14 14 14
+
+   * - Unit
+     - Changed (est.)
+     - Changed
+     - New flops (est. / result)
+     - New gates (est. / result)
+     - Swept (est. / result)
+   * - ``ahb_regs`` and ports
+     - about 5
+     - 10
+     - 1 / 1
+     - 40 / 25
+     - 20 / 63
+   * - ``param_sync``
+     - 0
+     - 0
+     - 2 / 54
+     - 6 / 73
+     - 0 / 0
+   * - ``filter_path``, ``filter_control``
+     - 0
+     - 0
+     - 28 / 44
+     - 220 / 136
+     - 0 / 0
+   * - ``filter_row`` (four)
+     - 160
+     - 160
+     - 0 / 0
+     - 180 / 185
+     - 0 / 1
+   * - Total
+     - about 165
+     - 170
+     - 31 / 99
+     - 446 / 419
+     - 20 / 64
+
+The flops are three times the estimate, for two reasons. The row test of
+the estimate was a 13-bit comparison with the height in stage 1. Laid out
+from the synthesized ripple of full adders, it missed setup by 380 ps, so
+the last two source rows (``H - 1`` and ``H - 2``) are now found on the
+fabric clock when the held set is copied, and carried in the held and active
+sets (52 flops), and the row index waits a stage (13 flops) so that stage 2
+tests it by equality. The source row index also needs the top bits of
+``coord_ys_q`` that release 1.2's synthesis had swept as unread (7 flops).
+The ``ahb_regs`` change reaches eight control registers that see the ERROR
+limit (``index_q``, ``write_q``, ``readyout_q``, ``resp_q``), which the
+estimate left out, and the two read-data ports.
+
+After the patch the repair added 119 buffers and 15 hold cells on the
+patched nets and gave 199 start cells on paths through the tap registers a
+faster threshold flavour of the same footprint. The start layout's worst
+path into ``tap_q`` ran at 42 ps in the router's timing, and the key mask
+after the tap multiplexer adds about 28 ps to it.

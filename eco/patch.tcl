@@ -90,7 +90,18 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
-# Wires of every net whose pins changed or moved are routed again
+# Wires of every net whose pins changed or moved are routed again: the
+# patched nets, those of removed cells and every net of a new cell
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+}
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -392,6 +392,9 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
     # does not carry its function.
     routed_by_hash = {}
     for net, value in routed_hash.items():
+        source = routed.driver.get(net)
+        if source and source[0] == "PORT":
+            continue
         if value not in routed_by_hash and informative(value, width):
             routed_by_hash[value] = net
 
@@ -426,8 +429,10 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
     routed_net_of = {}  # new-netlist net -> routed net name
     created = set()     # new-netlist nets that get a net of their own
 
-    def new_name(name):
-        return name if new.sequential(name) else f"{prefix}{name}"
+    def new_name(name, exact=False):
+        if new.sequential(name):
+            return name
+        return f"{prefix}x_{name}" if exact else f"{prefix}{name}"
 
     for register in new_registers:
         cell = new.cells[register]
@@ -440,64 +445,80 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
                 nets.append(routed_net_of[net])
                 created.add(net)
 
-    def resolve(net):
+    # A forced sink's cone is copied whole, down to its registers and ports:
+    # its change lies where random values do not reach, so a routed net of
+    # equal signature may still differ from the new one there.
+    exact_net_of = {}
+    exact_created = set()
+
+    def resolve(net, exact=False):
         """Routed net for a net of the new netlist, creating its driver when needed."""
+        net_of = exact_net_of if exact else routed_net_of
+        made = exact_created if exact else created
         order = []
         stack = [net]
         while stack:
             current = stack.pop()
-            if current in routed_net_of:
+            if current in net_of:
                 continue
             value = new_hash.get(current)
             source = new.driver.get(current)
-            if source and source[0] != "PORT" and new.sequential(source[0]) and source[0] in routed.pins:
-                routed_net_of[current] = routed.pins[source[0]][source[1]]
+            if source and source[0] != "PORT" and new.sequential(source[0]):
+                if source[0] in routed.pins:
+                    net_of[current] = routed.pins[source[0]][source[1]]
+                else:
+                    net_of[current] = routed_net_of[current]
                 continue
             if source and source[0] == "PORT":
-                routed_net_of[current] = source[1]
+                net_of[current] = port_inside(routed, source[1])
                 continue
-            if value in routed_by_hash and informative(value, width):
-                routed_net_of[current] = routed_by_hash[value]
+            if not exact and value in routed_by_hash and informative(value, width):
+                net_of[current] = routed_by_hash[value]
                 continue
-            source = new.driver.get(current)
-            if source is None or source[0] == "PORT" or new.sequential(source[0]):
+            if source is None:
                 raise SystemExit(f"leaf net {current} of the new netlist has no routed net")
             name, _ = source
             for pin, output in new.pins[name].items():
-                if new.direction(name, pin) == "OUTPUT" and output not in routed_net_of:
-                    routed_net_of[output] = f"{prefix}{output}"
-                    nets.append(routed_net_of[output])
-                    created.add(output)
-            cells[new_name(name)] = new.cells[name]
-            order.append(name)
+                if new.direction(name, pin) == "OUTPUT" and output not in net_of:
+                    net_of[output] = f"{prefix}x_{output}" if exact else f"{prefix}{output}"
+                    nets.append(net_of[output])
+                    made.add(output)
+            cells[new_name(name, exact)] = new.cells[name]
+            order.append((name, exact))
             for pin in new.input_pins(name):
                 stack.append(new.pins[name][pin])
         return order
+
+    def is_forced(key):
+        return any(fnmatch.fnmatchcase(f"{key[0]}/{key[1]}", pattern) for pattern in forced)
 
     gates = []
     for key in changed + added:
         name, pin = key
         if pin == "CLK":
             continue
-        gates.extend(resolve(pin if name == "PORT" else new.pins[name][pin]))
-    for name in gates:
+        gates.extend(resolve(pin if name == "PORT" else new.pins[name][pin], exact=is_forced(key)))
+    for name, exact in gates:
+        net_of = exact_net_of if exact else routed_net_of
+        made = exact_created if exact else created
         for pin, net in new.pins[name].items():
-            if new.direction(name, pin) == "OUTPUT" and net not in created:
+            if new.direction(name, pin) == "OUTPUT" and net not in made:
                 continue
-            connections.append((new_name(name), pin, routed_net_of[net]))
+            connections.append((new_name(name, exact), pin, net_of[net]))
 
     # Reconnected sinks, their register copies with them. An output port is taken at the
     # input of the buffers that drive it, which stay in place.
     reconnected = []
     for name, pin in changed:
+        net_of = exact_net_of if is_forced((name, pin)) else routed_net_of
         if name == "PORT":
-            target = routed_net_of[pin]
+            target = net_of[pin]
             buffer_name, buffer_pin = port_buffer(routed, pin)
             old_net = routed.pins[buffer_name][buffer_pin]
             connections.append((buffer_name, buffer_pin, target))
             reconnected.append((buffer_name, buffer_pin, old_net))
             continue
-        target = routed_net_of[new.pins[name][pin]]
+        target = net_of[new.pins[name][pin]]
         old_net = routed.pins[name][pin]
         copies = [other for other, other_pin in routed.loads[old_net]
                   if other_pin == pin and (other == name or other.startswith(f"{name}_clone"))]
@@ -520,6 +541,20 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
         "new_hash": new_hash,
         "routed_net_of": routed_net_of,
     }
+
+
+def port_inside(routed, port):
+    """Net behind the buffers that an input port drives alone, so that new logic keeps them."""
+    net = port
+    while True:
+        loads = routed.loads.get(net, [])
+        if len(loads) != 1 or loads[0][0] == "PORT":
+            return net
+        name, pin = loads[0]
+        if not BUFFER.match(function_of(routed.cells[name])):
+            return net
+        outputs = [n for p, n in routed.pins[name].items() if routed.direction(name, p) == "OUTPUT"]
+        net = outputs[0]
 
 
 def port_buffer(routed, port):
@@ -775,7 +810,8 @@ def main():
         units_table[unit_of(name)][1] += 1
     for name in patch["cells"]:
         if name not in patch["new_registers"]:
-            units_table[unit_of(name[len(args.prefix):])][2] += 1
+            bare = name[len(args.prefix):]
+            units_table[unit_of(bare[2:] if bare.startswith("x_") else bare)][2] += 1
     for name in removed:
         units_table[unit_of(name)][3] += 1
     with open(args.report, "w") as report:

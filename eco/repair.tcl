@@ -78,6 +78,7 @@ proc instance_names {} {
   return $names
 }
 
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -133,6 +134,27 @@ dict for {name touch} $net_touch {
   [$block findNet $name] setDoNotTouch $touch
 }
 detailed_placement
+
+# New cells may have moved in the repair and the legalization, so every net
+# of a cell that is not a locked start cell is routed again.
+set rerouted {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_touch [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+dict for {name unused} $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/11_repair_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
