@@ -119,7 +119,7 @@ eco-commit-views: eco-views
 	cp $(ECO_VIEWS)/lens_warper.lef $(ECO_VIEWS)/lens_warper_slow.lib $(ECO_VIEWS)/lens_warper_fast.lib views/eco/
 
 eco-picture: eco-repair
-	sed -n '/^set patch_cells {/,/^}/p' $(ECO_RESULTS13)/patch_edits.tcl | sed -n 's/^  {{\([^}]*\)}.*/\1/p' \
+	sed -n '/^set patch_cells {/,/^}/p' $(ECO_RESULTS13)/patch_edits.tcl | sed -n 's/^  {{\([^}]*\)}.*/\1/p' | tr -d '\\' \
 	  > $(ECO_DIR)/patch_cells.txt
 	test -s $(ECO_DIR)/patch_cells.txt
 	PATCH_CELLS=$(ECO_DIR)/patch_cells.txt $(MAKE) --no-print-directory picture -o vtswap LAYOUT_DIR=$(ECO_LAYOUT)

@@ -78,7 +78,7 @@ proc instance_names {} {
   return $names
 }
 
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
