@@ -30,6 +30,7 @@ from collections import defaultdict
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC|fakeram)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 SIZE = re.compile(r"(xp\d+|x\d+f?|x\d+p\d+)$")
+LEAF_NEW_SINKS = 4
 
 
 def function_of(cell):
@@ -450,9 +451,10 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
                 nets.append(routed_net_of[net])
                 created.add(net)
 
-    # A forced sink's cone is copied whole, down to its registers and ports:
-    # its change lies where random values do not reach, so a routed net of
-    # equal signature may still differ from the new one there.
+    # The cone of a forced sink or a new register is copied whole, down to its
+    # registers and ports: a routed net of equal signature may still differ
+    # from the new one where random values do not reach (a comparison at its
+    # boundary, an address at the new limit).
     exact_net_of = {}
     exact_created = set()
 
@@ -502,7 +504,7 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
         name, pin = key
         if pin == "CLK":
             continue
-        gates.extend(resolve(pin if name == "PORT" else new.pins[name][pin], exact=is_forced(key)))
+        gates.extend(resolve(pin if name == "PORT" else new.pins[name][pin], exact=is_forced(key) or key in added))
     for name, exact in gates:
         net_of = exact_net_of if exact else routed_net_of
         made = exact_created if exact else created
@@ -532,8 +534,12 @@ def build_patch(old, new, routed, routed_hash, new_hash, width, prefix, forced):
             reconnected.append((copy, pin, old_net))
     for register in new_registers:
         for pin, net in new.pins[register].items():
-            if pin != "CLK":
+            if pin == "CLK":
+                continue
+            if new.direction(register, pin) == "OUTPUT":
                 connections.append((register, pin, routed_net_of[net]))
+            else:
+                connections.append((register, pin, exact_net_of[net]))
 
     return {
         "changed": changed,
@@ -651,8 +657,10 @@ def place_and_clock(routed, new, patch, places, removed):
         if value is None:
             raise SystemExit(f"new cell {name} has no placed neighbour")
 
-    # Clock leaves: the nearest leaf below the register's clock in the new netlist
+    # Clock leaves: the nearest leaf below the register's clock in the new
+    # netlist, with a few new sinks a leaf at most, so that no leaf's edges slow
     clocks = []
+    new_sinks = defaultdict(int)
     for register in patch["new_registers"]:
         clock_net = new.pins[register]["CLK"]
         value = patch["new_hash"][clock_net]
@@ -676,7 +684,9 @@ def place_and_clock(routed, new, patch, places, removed):
             px, py = places[source[0]]
             return abs(px - x) + abs(py - y)
 
-        leaf = min(leaves, key=distance)
+        open_leaves = [net for net in leaves if new_sinks[net] < LEAF_NEW_SINKS] or leaves
+        leaf = min(open_leaves, key=distance)
+        new_sinks[leaf] += 1
         clocks.append((register, leaf, clock_root(routed, leaf)))
     return position, clocks
 
