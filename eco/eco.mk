@@ -126,6 +126,7 @@ eco-picture: eco-repair
 
 # Layout measures of the ECO: SLVT share, utilization, register copies, hold cells, placed cells
 eco-checks: eco-repair
+	$(MAKE) --no-print-directory -C $(BASE_DIR)/src BUILD=$(BASE_DIR)/build NUM_CORES=$(NUM_CORES) early-def
 	python3 scripts/slvt_share.py $(ECO_LAYOUT)/lens_warper.def 25
 	python3 scripts/utilization.py $(ECO_LAYOUT)/lens_warper.def $(BASE_DIR)/build/lens_warper_placed.def $(LAYOUT_LEFS)
 	python3 scripts/clone_fanout.py $(ECO_LAYOUT)/lens_warper.def
