@@ -174,3 +174,12 @@ border-cases-check:
 	mkdir -p $(BUILD_DIR)/border_cases
 	python3 model/make_cases.py --border $(BUILD_DIR)/border_cases > /dev/null
 	diff -r -x README.rst eco/cases $(BUILD_DIR)/border_cases
+
+# Worst setup and hold paths through the patched cells, on sign-off's own netlist view of the layout
+.PHONY: patch-paths
+patch-paths: eco-repair
+	sed -n '/^set patch_cells {/,/^}/p' $(ECO_RESULTS13)/patch_edits.tcl | sed -n 's/^  {{\([^}]*\)}.*/\1/p' | tr -d '\\' \
+	  > $(ECO_DIR)/patch_cells.txt
+	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(ECO_LAYOUT)/lens_warper.v SPEF_FILE=$(ECO_DIR)/gate/lens_warper.spef \
+	  SDC_FILE=$(FUNC_SDC) CELLS_FILE=$(ECO_DIR)/patch_cells.txt $(STA) scripts/patch_paths.tcl > $(ECO_DIR)/patch_paths.txt
+	grep -E "^(Patch cells|FAIL)" $(ECO_DIR)/patch_paths.txt
