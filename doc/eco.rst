@@ -168,9 +168,10 @@ before the next starts.
 -----------------------------------
 
 The patch of the release layout (run r13) is compared below with the
-estimate of section 13.1. Changed counts the registers, macro inputs and
-outputs whose next state differs. The swept gates of the top level are the
-router's own buffers in the old cones, which carry no unit name.
+estimate of section 13.1. Changed counts the registers and outputs whose
+next state differs. The top level's gates are those whose synthesized names
+carry no unit, and its swept gates are the router's own buffers in the old
+cones.
 
 .. list-table:: Patch by unit, estimate and result
    :header-rows: 1
@@ -182,23 +183,23 @@ router's own buffers in the old cones, which carry no unit name.
      - New flops (est. / result)
      - New gates (est. / result)
      - Swept (est. / result)
-   * - ``ahb_regs`` and ports
+   * - ``ahb_regs``, ports and top level
      - about 5
      - 10
      - 1 / 1
-     - 40 / 25
-     - 20 / 63
+     - 40 / 90
+     - 20 / 99
    * - ``param_sync``
      - 0
      - 0
      - 2 / 54
-     - 6 / 73
+     - 6 / 89
      - 0 / 0
    * - ``filter_path``, ``filter_control``
      - 0
      - 0
      - 28 / 44
-     - 220 / 136
+     - 220 / 311
      - 0 / 0
    * - ``filter_row`` (four)
      - 160
@@ -210,23 +211,31 @@ router's own buffers in the old cones, which carry no unit name.
      - about 165
      - 170
      - 31 / 99
-     - 446 / 419
-     - 20 / 64
+     - 446 / 675
+     - 20 / 100
 
-The flops are three times the estimate, for two reasons. The row test of
-the estimate was a 13-bit comparison with the height in stage 1. Laid out
-from the synthesized ripple of full adders, it missed setup by 380 ps, so
-the last two source rows (``H - 1`` and ``H - 2``) are now found on the
-fabric clock when the held set is copied, and carried in the held and active
-sets (52 flops), and the row index waits a stage (13 flops) so that stage 2
-tests it by equality. The source row index also needs the top bits of
-``coord_ys_q`` that release 1.2's synthesis had swept as unread (7 flops).
-The ``ahb_regs`` change reaches eight control registers that see the ERROR
-limit (``index_q``, ``write_q``, ``readyout_q``, ``resp_q``), which the
-estimate left out, and the two read-data ports.
+The flops are three times the estimate. The row test of the estimate was a
+13-bit comparison with the height in stage 1. Laid out from the synthesized
+ripple of full adders, it missed setup by 380 ps, so the last two source
+rows (``H - 1`` and ``H - 2``) are now found on the fabric clock when the
+held set is copied and carried in the held and active sets (52 flops), and
+the row index waits a stage (13 flops) so that stage 2 tests it by equality.
+The source row index also needs the top bits of ``coord_ys_q`` that release
+1.2's synthesis had swept as unread (7 flops). The ``ahb_regs`` change
+reaches eight control registers that see the ERROR limit (``index_q``,
+``write_q``, ``readyout_q``, ``resp_q``) besides the two read-data ports.
 
-After the patch the repair added 119 buffers and 15 hold cells on the
-patched nets and gave 199 start cells on paths through the tap registers a
-faster threshold flavour of the same footprint. The start layout's worst
-path into ``tap_q`` ran at 42 ps in the router's timing, and the key mask
-after the tap multiplexer adds about 28 ps to it.
+The gates are half as many again as the estimate, because the cones of the
+new registers and of the eight control registers are copied whole from the
+new synthesis, where the estimate reused the comparisons that the lane
+selects already make. Two whole sign-off runs showed why: a reused routed
+net of equal random signature differed from the new one where a comparison
+meets its bound (``stage2_column_outside_q[2]``) and at the new address
+limit (the eight control registers). Only the tap registers' cones reuse
+routed nets now, and the equivalence check proves the whole.
+
+After the patch the repair added 63 buffers of ``repair_design`` and 24
+hold cells on the patched nets, and gave 179 start cells on paths
+through the tap registers a faster threshold flavour of the same footprint.
+The start layout's worst path into ``tap_q`` ran at 42 ps in the router's
+timing, and the key mask after the tap multiplexer adds about 28 ps to it.

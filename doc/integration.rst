@@ -16,6 +16,14 @@ and the compositor, and each computes alternate tile rows of a 3840 x 2160
 frame. The block takes ``clk_core`` at 1.0625 GHz (941.176 ps) and
 ``clk_fabric`` at 400 MHz (2.5 ns), which are asynchronous to each other.
 
+Release 1.3 is the routed layout of release 1.2 with a functional ECO, the
+key border mode: register ``BORDER`` at ``0x054`` (bit 0 ``KEY_ZERO``) makes
+key taps outside the source frame read zero, and ``ID`` reads
+``0x4C445702``. Pins, outline, pin order and the placement of every cell of
+release 1.2 are unchanged, and the views in ``views/eco/`` replace those of
+release 1.2 in ``views/``. A host that programs release 1.2 keeps working
+once it writes ``BORDER`` with the other parameter registers (section 5.1).
+
 1.1 Views
 ---------
 
@@ -379,13 +387,17 @@ closely, 0.98 ps (``runs/r12_clock_eco.rst``). A fast view written with both
 corners loaded failed 1,683 of them.
 
 The flow repairs hold to 4 ps above the SDC's 8 ps hold uncertainty, at
-every corner, on the ports and inside (``doc/plan.rst`` section 9.4). On
-release 1.2 (run r12) the router's optimism against the sign-off timing
-takes at most 1.96 ps of that and the fast view's distance from the routed
-netlist 0.74 ps, so the block carries at least 1 ps of hold reserve for the
-chip beyond
-what its views state. A chip that reads hold from the views can trust a
-positive slack there.
+every corner, on the ports and inside (``doc/plan.rst`` section 9.4). That
+margin was meant to cover the router's optimism against the sign-off timing
+and the views' distance, but ``make hold-optimism`` measures more: with
+port paths and every endpoint within 60 ps of the bar, the router reads
+hold up to 7.83, 6.25 and 5.55 ps above sign-off at SS, TT and FF on release
+1.2, and the figures of release 1.3 are in ``runs/r13_key_border_eco.rst``.
+The item is open in ``signoff/pending``. The reserve that the block carries
+therefore rests on the sign-off command's own hold, at least +11.6 ps at FF
+on release 1.3 in both modes, less the fast view's distance, and not on the
+router's margin. A chip that reads hold from the views can trust a slack
+above 1 ps there.
 
 4 Resets
 ========
@@ -648,8 +660,12 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-No item is open on the layout of release 1.2 (run r12). The stage-slack
-spread of the Newton step and filter, open on release 1.1 at 204.7 ps, is
-144.9 ps against the target of 150 ps (``doc/stages.rst``). The placed cell
+One item is open on release 1.3 (run r13): the router's hold optimism
+exceeds the flow's 4 ps hold margin (section 3.4, ``signoff/pending``). Every
+target of the requirements is met. The stage-slack spread of the Newton step
+and filter, open on release 1.1 at 204.7 ps, was 144.9 ps on release 1.2 and
+is 33.3 ps on release 1.3, against the target of 150 ps, because the ECO's
+faster flavours lifted the worst stages and its new stage-1 registers lowered
+the best. The placed cell
 count (73,428 against an estimate of about 52,000) is reported in
 ``doc/sizing.rst`` and is no target.

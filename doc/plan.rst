@@ -1008,7 +1008,7 @@ of two measured parts.
        register endpoints that sign-off reads within 20 ps (worst; 99th
        percentile 1.14 ps, median 0.36 ps)
      - 2.98 ps
-     - release 1.1, ``make hold-compare``
+     - release 1.1, by a comparison that has no run record
    * - Fast view's distance from the routed netlist at FF (worst of 1,693
        quantities)
      - 0.83 ps
@@ -1026,6 +1026,21 @@ On the first release 1.2 layout (r11) the two parts measured 1.92 ps (484
 endpoints within 20 ps) and 1.02 ps, and on the release layout (r12) they
 measure 1.96 ps (875 endpoints within 20 ps) and 0.74 ps, 2.70 ps together,
 inside the margin.
+
+The first part of the table rests on release 1.1 alone: register endpoints
+at FF within 20 ps of the bar, by a script that left out paths from ports,
+timed no other corner and checked no limit, and no run record holds it.
+``make hold-optimism`` now measures it at SS, TT and FF in both modes, port
+paths included, over every endpoint within 60 ps, and fails where the
+optimism and the views' distance together exceed the margin. On release 1.2
+it reads 7.83, 6.25 and 5.55 ps of optimism (8.81, 7.23 and 6.29 ps with the
+views' distance), on port paths such as ``scan_in[2]`` and on endpoints
+whose sign-off hold is far above the bar, so the 4 ps margin is not
+supported by the measurement and the item is open (``signoff/pending``).
+What stands is the sign-off command's own hold, above the 1 ps bar at every
+corner, and the views' distance from it. Release 1.3 repairs its own cells
+to the same margin, because the start layout's hold cells were placed to it
+and stay (``runs/r13_key_border_eco.rst``).
 
 Release 1.1 repaired hold to 10 ps, a margin without such a derivation,
 which cost 755 delay cells and 27 ps of setup floor in trials E and E0 of

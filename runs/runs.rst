@@ -169,3 +169,14 @@ of ``runs/r11_recovery.rst``, and those of r12 in that of
      - 0
      - 11,213
      - r12_clock_eco.rst
+   * - r13
+     - 1efa2a3
+     - key border ECO on release 1.2 (patch, spares, repair), clean make signoff, whole sign-off, release
+     - sign-off
+     - +47.9
+     - 0
+     - +30.8 / +11.6
+     - 2 tracks
+     - 0
+     - 11,350
+     - r13_key_border_eco.rst

@@ -13,3 +13,17 @@ lens_warper,setup_slack_ns,0.040041
 lens_warper,synth_cells,60436
 lens_warper,timed_endpoints,52772
 lens_warper,wire_length_um,536446
+lens_warper_eco,bench_cycles_per_pixel,4
+lens_warper_eco,cell_area_um2,11350.1
+lens_warper_eco,core_area_um2,62942.7
+lens_warper_eco,die_area_um2,65673
+lens_warper_eco,excepted_endpoints,1808
+lens_warper_eco,exceptions,18
+lens_warper_eco,hold_slack_ns,0.011623
+lens_warper_eco,max_delays_ns,14.1324
+lens_warper_eco,period_ns,0.941176
+lens_warper_eco,power_mw,112.125
+lens_warper_eco,setup_slack_ns,0.047886
+lens_warper_eco,synth_cells,60661
+lens_warper_eco,timed_endpoints,53168
+lens_warper_eco,wire_length_um,549158

@@ -86,7 +86,7 @@ def main():
         patch_names = {line.strip() for line in open(highlight) if line.strip()}
         patch_layer = layout.layer(102, 0)
         spare_layer = layout.layer(103, 0)
-        mark = 2 * units
+        mark = 3 * units
         for instance, master, x, y, orient in pattern.findall(components):
             name = instance.replace("\\", "")
             if name.startswith("spare_"):
@@ -113,7 +113,7 @@ def main():
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour
-        properties.frame_color = 0xFFFFFF
+        properties.frame_color = colour if source == "103/0" else 0xFFFFFF
         properties.dither_pattern = pattern_index
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#000000")
