@@ -128,6 +128,12 @@ are tied. A later metal-only change may alter M1 to M7 and the vias between
 them. The cells, their places, the base layers and the M8 and M9 grid stay
 as they are.
 
+The spare cells' outputs are constant, because their inputs are tied. The
+sign-off command's structure check of run r13 flagged none of them, and its
+``[[allow]]`` entries for constant outputs name the block's ports, so no
+entry was added for the spares, whose outputs are unloaded pins inside the
+block.
+
 13.3 ECO stages
 ---------------
 
@@ -163,6 +169,11 @@ before the next starts.
      - the timing gate in a fresh OpenSTA session at every corner and mode,
        the random-pattern comparison with the new netlist, the frozen
        exceptions, the spare grid and the own checks of section 10.4.
+
+The ECO's settings (``eco/config.mk``) run every stage at eight threads. The
+frozen ``flow/config.mk`` still says ``NUM_CORES ?= 4``, which no build
+reads: every call of the flow, the start commit's included, passes
+``NUM_CORES`` on the command line, and the stage digests hold it.
 
 13.4 The patch against its estimate
 -----------------------------------

@@ -23,6 +23,11 @@ key taps outside the source frame read zero, and ``ID`` reads
 release 1.2 are unchanged, and the views in ``views/eco/`` replace those of
 release 1.2 in ``views/``. A host that programs release 1.2 keeps working
 once it writes ``BORDER`` with the other parameter registers (section 5.1).
+The layout of release 1.3 is built from commit 1efa2a3 (run r13). Releases
+are named by commit: release 1.2 is rebuilt by ``make signoff`` in a
+checkout of commit b64a987 (layout of d6eae63), release 1.1 of 6475b2e and
+release 1.0 of ec51cce, each with an empty ``build/``
+(``doc/release.rst`` section 5).
 
 1.1 Views
 ---------
@@ -664,8 +669,8 @@ One item is open on release 1.3 (run r13): the router's hold optimism
 exceeds the flow's 4 ps hold margin (section 3.4, ``signoff/pending``). Every
 target of the requirements is met. The stage-slack spread of the Newton step
 and filter, open on release 1.1 at 204.7 ps, was 144.9 ps on release 1.2 and
-is 33.3 ps on release 1.3, against the target of 150 ps, because the ECO's
+is 89.6 ps on release 1.3, against the target of 150 ps, because the ECO's
 faster flavours lifted the worst stages and its new stage-1 registers lowered
 the best. The placed cell
-count (73,428 against an estimate of about 52,000) is reported in
+count (74,540 with 351 spare cells, against an estimate of about 52,000) is reported in
 ``doc/sizing.rst`` and is no target.

@@ -30,6 +30,7 @@ step model-self-checks make model-check
 step cases-current make cases-check
 step border-cases-current make border-cases-check
 step eco-sources make eco-src
+step slvt-share-probe make slvt-share-probe
 step signoff-function signoff run signoff/lens_warper_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step newton-loop make newton-loop
 step newton-fifo make newton-fifo
