@@ -80,7 +80,10 @@ ps. Release 1.3 does not run that stage again.
 =========
 
 The sign-off command gives SIGNOFF PASS on the release layout in the
-recording run (30 checks, ``runs/r13_key_border_eco.rst``). A first
+recording run (30 checks), in the release run with ``--release`` (31
+checks, every release bar applied) and in ``make signoff`` from a second
+fresh clone of commit c7115b8 (31 checks; 27 of its 28 own steps passed,
+``hold-optimism`` being the open item) (``runs/r13_key_border_eco.rst``). A first
 ``make signoff`` in a fresh clone passed every check of the command but
 ``record``, which a new configuration fails until its first recording run.
 The figures stand in ``runs/signoff.csv``.

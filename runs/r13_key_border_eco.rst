@@ -188,8 +188,20 @@ wrote the row in the working tree, whose layout has the same DEF digest:
 
    SIGNOFF PASS lens_warper_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The release run with ``--release`` and ``make signoff`` in a second fresh
-clone follow this record's commit.
+The release run with ``--release`` on the same layout, after the row was
+committed (c7115b8), and ``make signoff`` in a second fresh clone of that
+commit, whose DEF has the same digest:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lens_warper_eco: 31 passed; not applicable: antenna, levels, faults
+   (make signoff, second fresh clone of c7115b8, same DEF digest dc55f074)
+   SIGNOFF PASS lens_warper_eco: 31 passed; not applicable: antenna, levels, faults
+   === signoff: pass (1850 s)
+   === hold-optimism: FAIL (20 s)
+   failed steps: hold-optimism
+   27 passed, 1 failed
 
 The figures of the release runs (``runs/signoff.csv``):
 

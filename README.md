@@ -32,15 +32,16 @@ of spare cells are added for a later metal-only fix (`doc/plan.rst`
 section 13).
 
 The sign-off command gives SIGNOFF PASS on release 1.3 in the recording run
-of r13 (30 checks); `make signoff` from a fresh
-clone passed every check of the command but `record`, which a new
-sign-off configuration fails until its first recording run. Every
-target of the requirements is met, the project's own checks included, and
-every bar of the release holds: setup at SS +47.9 ps (bar +40.0), hold at
+of r13 (30 checks), in the release run with `--release` (31 checks) and in
+`make signoff` from a second fresh clone of commit c7115b8 (31 checks, and 27
+of its 28 own steps, hold-optimism being the open item); the first fresh clone's
+run passed every check of the command but `record`, which a new sign-off
+configuration fails until its first recording run. Every
+target of the requirements is met, and every bar of the release holds: setup at SS +47.9 ps (bar +40.0), hold at
 every corner above the 1 ps bar, frozen, equivalence with the new synthesis
 and with the new RTL, gate simulation, every bench run bit-exact, coverage
-and mutants at or above release 1.2's. One own item is open in
-`signoff/pending`: the router reads hold up to 6.3 / 7.5 / 5.7 ps above
+and mutants at or above release 1.2's. Every own check passes but one,
+which is open in `signoff/pending`: the router reads hold up to 6.3 / 7.5 / 5.7 ps above
 sign-off at SS / TT / FF, which with the views' distance exceeds the flow's
 4 ps hold margin (`doc/plan.rst` section 9.4); it read as much on release
 1.2 (7.8 / 6.3 / 5.6 ps), and sign-off's own hold stays above its bar.
