@@ -172,11 +172,14 @@ both with ``ahb_hresp`` high, and the erroneous write changes nothing. These
 transfers get an ERROR response:
 
 - an address above ``0x054`` or with ``ahb_haddr[1:0]`` not zero,
+- offset ``0x00C``, which holds no register, read or write,
 - an ``ahb_hsize`` other than 32 bits,
 - a write to ``ID``.
 
-Offset ``0x00C`` holds no register. It reads as zero and ignores writes,
-with an OKAY response. A read returns the register's value in its data phase, so a read that follows
+Release 1.3 and earlier answered ``0x00C`` with OKAY, read it as zero and
+ignored writes to it. A transfer that gets ERROR leaves every register,
+COMMIT and the sticky flags as they were, and the read data of its two
+cycles carry no value. A read returns the register's value in its data phase, so a read that follows
 a write to the same register returns the written value. Reserved bits read as
 zero and ignore writes.
 
@@ -198,7 +201,8 @@ returns the pending value.
    * - 0x000
      - ID
      - RO
-     - ``0x4C445702`` (release 1.3; release 1.2 and earlier read ``0x4C445701``)
+     - ``0x4C445703`` (release 1.4; release 1.3 read ``0x4C445702``, release
+       1.2 and earlier ``0x4C445701``)
    * - 0x004
      - CTRL
      - RW
@@ -211,6 +215,10 @@ returns the pending value.
        bit 8 START_BUSY, bit 9 START_RESET, bit 10 START_STALE, bit 11
        WINDOW_CLIPPED, bit 12 SINGULAR. Bits 8 to 12 are sticky and cleared by
        writing 1.
+   * - 0x00C
+     - none
+     - ERROR
+     - No register. Every transfer gets the ERROR response (release 1.4).
    * - 0x010 to 0x020
      - K1, K2, K3, P1, P2
      - RW
@@ -256,6 +264,12 @@ returns the pending value.
        fill. Bits 31:1 are reserved.
 
 Every register resets to zero except ID.
+
+Software that walks the map reads ``ID`` first. From release 1.4 on, only
+offsets ``0x000`` to ``0x008`` and ``0x010`` to ``0x054`` answer OKAY, so a
+walk skips ``0x00C``, and a bus fault at ``0x00C`` points to a wrong
+register pointer. A driver that also serves release 1.3 or earlier, which
+read ``0x00C`` as zero, must not take that read as a register value.
 
 4.3 Status flags
 ----------------

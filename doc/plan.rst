@@ -1297,3 +1297,8 @@ next table lists them.
 ================================
 
 .. include:: eco.rst
+
+14 Metal-only ECO of release 1.4
+================================
+
+.. include:: eco_metal.rst
