@@ -341,3 +341,221 @@ The following cases were worked through and found sound.
 * ID reads ``0x4C445702``. Every earlier release read ``0x4C445701``.
 * A core reset clears the held and active KEY_ZERO, and a stale frame after it
   has no tiles.
+
+5 Findings on the ERROR at offset 0x00C
+=======================================
+
+The release 1.4 change, the ERROR response at ``0x00C`` and ID
+``0x4C445703``, was read against interface sections 4 to 6, plan sections 8.2,
+8.3, 10.3 and 14.1, and the AHB-Lite rules for a two-cycle ERROR, for
+``ahb_hready`` and for a master that continues or cancels after an ERROR. The
+release 1.3 ``ahb_regs.v`` and ``param_sync.v`` were taken as the timing
+reference, and ``eco/rtl14.patch`` was applied to a copy of them. Each case
+was worked cycle by cycle and then run in a short simulation of both releases
+side by side, with the same trace from the simulator and from Icarus. In the
+table, A is the address phase of the transfer to ``0x00C``, B and C are the
+first and second ERROR cycles, and D is the cycle after C. The RTL does what
+the text says on every bus case. It departs from the text only where a strobe
+meets a bus reset (C3), as release 1.3 did. The faults lie in the text, in one
+claim of plan section 14.1 and in the testbench, and none of the proposed
+fixes needs a change to the layout. The proposed wording of C3, C6, C8, C9,
+C10 and C11 is in the interface and the plan, and each test named in the
+last column is part of run ``ahb`` (selectable alone as ``ahb_hole``).
+
+The findings are listed below.
+
+.. list-table:: Findings on the ERROR at 0x00C
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Read of ``0x00C`` in A, then a write of 0 to CTRL with COMMIT set.
+       Presented from B on and held into C, the CTRL write is not sampled in
+       B (``ahb_hready`` low) and is taken in C, with ``ahb_hreadyout`` and
+       ``ahb_hresp`` at 0 and 1 in B, 1 and 1 in C, and 1 and 0 in D. COMMIT
+       clears at the edge ending D. Presented first in D, it clears COMMIT
+       one edge later. A master that cancels with IDLE in C writes nothing
+       and COMMIT stays 1. Interface section 4.1 covers all three, since it
+       decodes only when ``ahb_hready`` is high.
+     - low
+     - None. The text and RTL agree, and the response flops do not depend on
+       the transfer that follows.
+     - ``ahb_hole_ctrl_follow`` drives a read of ``0x008``, a read of
+       ``0x00C`` and a write of 0 to CTRL held from B into C, then the same
+       with the CTRL write first in D, then with IDLE in C. It checks both
+       response signals in B, C and D and reads CTRL back (0, 0, 1).
+   * - C2
+     - Strobe during the ERROR of a write to ``0x00C``, acting at the edge
+       ending A, B, C or D. With COMMIT set and K1 pending at ``0x100``, each
+       strobe copies K1 into the held set and START_STALE stays clear. With
+       COMMIT clear, K1 pending at ``0x200`` and write data 1 in B (a CTRL
+       write with a wrong pointer), each strobe starts the frame with the
+       held set unchanged and sets START_STALE. The ERROR write never
+       reaches COMMIT or the pending set.
+     - low
+     - None. Interface sections 4.1 and 5 give the outcome and the RTL
+       follows it, as release 1.3 did for its OKAY write to ``0x00C``.
+     - ``ahb_hole_strobe_error`` drives the write to ``0x00C`` with
+       ``frame_start`` first sampled at each edge from A - 1 to C, once with
+       COMMIT set and once clear. It checks START_STALE, BUSY and each
+       frame's stream against the model for the committed or the held set.
+   * - C3
+     - Bus reset in the second ERROR cycle. COMMIT is set, K1 is pending at
+       ``0x12345``, the held K1 is ``0x777``, no frame is open and the core
+       is out of reset. ``ahb_hresetn`` is low at the edge ending C, where a
+       strobe also acts. The ERROR completes in C (1 and 1), but the strobe
+       is dropped with no copy, no frame and no flag, because ``take`` is
+       gated by ``ahb_hresetn`` and the same edge clears STATUS. A
+       ``frame_start`` edge first sampled while ``ahb_hresetn`` is low is no
+       strobe at all. Interface section 5 says that this strobe starts a
+       frame and copies the pending set, and section 6 has no row for it.
+       The next strobe with COMMIT clear runs K1 ``0x777``, although section
+       4.3 says that a stale frame runs the set of the last strobe that found
+       COMMIT set, which is the dropped one. With the reset low at the edge
+       ending B instead, C shows 1 and 0, as interface section 2 says.
+       Release 1.3 behaves the same.
+     - medium
+     - Interface section 5: "A strobe starts a frame when no frame is open,
+       the core is out of reset and ``ahb_hresetn`` is high." Add a row to
+       section 6, case "Strobe that acts at an edge at which ``ahb_hresetn``
+       is low", outcome "Dropped with no flag, because the same edge clears
+       STATUS. The held set is not updated. A ``frame_start`` edge first
+       sampled while ``ahb_hresetn`` is low is not a strobe." Section 4.3,
+       START_STALE: "the frame runs with the set of the last strobe that was
+       taken with COMMIT set".
+     - ``ahb_hole_reset_error`` drives a read of ``0x00C`` and a CTRL write
+       held from B, with ``ahb_hresetn`` low at the edge ending C in one pass
+       and at the edge ending B in another, and ``frame_start`` first sampled
+       at the edge ending B. It checks both response signals per cycle, BUSY
+       0 and no ``frame_go``, STATUS and CTRL 0 after release, and a later
+       strobe without COMMIT that sets START_STALE and runs the set with K1
+       ``0x777``.
+   * - C4
+     - ``0x00C`` with ``ahb_hsize`` 0, 1, 3 and 4 to 7, the unaligned
+       ``0x00D``, ``0x00E`` and ``0x00F``, and ``0x80C`` and ``0xF0C`` all
+       got ERROR in release 1.3 and still do. Over all 4,096 addresses the
+       patch adds ERROR only at ``0x00C``, and only a 32-bit transfer there
+       changes. The patch compares ``ahb_haddr[11:2]`` with 3, although every
+       address with a bit of 11:7 set is already above ``0x054``.
+     - low
+     - None. The text and RTL agree. Comparing ``ahb_haddr[6:2]`` alone gives
+       the same ERROR set on every address and uses fewer spare cells on the
+       path from ``ahb_haddr`` to the response flops, which has 1.25 ns of its
+       2.5 ns taken outside the block.
+     - ``ahb_hole_neighbors`` drives a read and a write of each address and
+       size above, each followed by reads of CTRL, STATUS and K1. It checks
+       ERROR on each and unchanged readback.
+   * - C5
+     - ``ahb_hready`` low from another slave. A write to ``0x00C`` shown in a
+       cycle with ``ahb_hready`` low and replaced by IDLE when it rises gets
+       no response and ``ahb_hreadyout`` stays 1. A read of ``0x00C`` shown
+       during another slave's wait and held is taken in the cycle in which
+       ``ahb_hready`` is high, and its first ERROR cycle follows that cycle.
+       Interface section 4.1 gives both.
+     - low
+     - None. The text and RTL agree. Decoding is gated by ``ahb_hready``, as
+       in release 1.3.
+     - ``ahb_hole_hready`` drives ``ahb_hready`` from the testbench. It shows
+       ``0x00C`` in a low cycle then IDLE, then a transfer to another slave
+       with two wait states during which a read of ``0x00C`` is held, then a
+       read of K1. It checks no ERROR in the first part, ERROR in the two
+       cycles after the rise in the second, and the K1 value.
+   * - C6
+     - ID read in C returns ``0x4C445703`` with OKAY in D, as the text says.
+       The testbench still expects ``0x4C445702`` (``eco/tb.patch``), so run
+       ``ahb`` fails at its first ID read on the release 1.4 RTL. No run of
+       plan section 10.3 probes ``0x00C``, and ``queue_all_readback`` skips
+       it, so once ``ID_VALUE`` is updated a netlist that still answers OKAY at
+       ``0x00C`` passes every run.
+     - medium
+     - Plan section 10.3, row ``ahb``: add "ERROR at ``0x00C`` for every
+       transfer, and ``ID`` ``0x4C445703`` (release 1.4)". The testbench's
+       ``ID_VALUE`` becomes ``0x4C445703``.
+     - ``ahb_hole_id_read`` drives a read of ``0x00C`` then a read of ID in
+       C, and a write to ``0x00C`` then a read of ID in D. It checks ERROR,
+       then OKAY with ``0x4C445703`` in each ID data phase.
+   * - C7
+     - Write to ``0x00C`` with a wrong pointer, once with ``0xFFFFFFFF``
+       while START_STALE is set (a W1C meant for STATUS), once with 0 while
+       COMMIT is set and KEY_ZERO is 1 (a parameter or CTRL write). START_STALE,
+       COMMIT, BORDER and every pending register keep their values, and a
+       strobe afterwards copies the set as before. Release 1.3 also left them,
+       since index 3 is neither STATUS nor a parameter.
+     - low
+     - None. Interface section 4.1 says that an ERROR leaves every register,
+       COMMIT and the sticky flags as they were, and the RTL does so.
+     - ``ahb_hole_wrong_pointer`` sets START_STALE, COMMIT and BORDER, writes
+       ``0xFFFFFFFF`` and 0 to ``0x00C``, and checks ERROR, then STATUS,
+       CTRL, BORDER and every parameter register by readback.
+   * - C8
+     - ``ahb_hrdata`` in B and C. Section 4.1 says that the read data "carry
+       no value", which a testbench can read as 0. The RTL drives the last
+       OKAY register, for example ``0x00012345`` after a read of K1 or the
+       sticky bits after a read of STATUS, where release 1.3 drove 0 for
+       ``0x00C``.
+     - low
+     - Interface section 4.1: replace "and the read data of its two cycles
+       carry no value" with "and ``ahb_hrdata`` is not defined in its two
+       cycles".
+     - ``ahb_hole_rdata_error`` drives a read of K1 (``0x00012345``) then a
+       read of ``0x00C``, and a read of STATUS with a sticky bit set then a
+       read of ``0x00C``. It checks ERROR, leaves ``ahb_hrdata`` unchecked in
+       B and C, and checks the next OKAY read.
+   * - C9
+     - Plan section 14.1 says that every other transfer and every output is
+       bit for bit that of release 1.3. After a read of K1, a read of
+       ``0x00C``, two IDLE cycles and a read of ``0x058``, release 1.3 drives
+       0 on ``ahb_hrdata`` from B until the next OKAY transfer, since it took
+       index 3. Release 1.4 keeps K1 and drives ``0x00012345`` there, in the
+       ERROR cycles of ``0x058`` as well. An equivalence check against
+       release 1.3 that excludes only the transfers to ``0x00C`` fails on
+       ``ahb_hrdata``.
+     - low
+     - Plan section 14.1: "Every other transfer gets the response and read
+       data of release 1.3, and every other output is bit for bit that of
+       release 1.3. ``ahb_hrdata`` differs only where it is not defined,
+       from the transfer to ``0x00C`` until the next OKAY transfer." If the
+       RTL must match instead, the index flop can also be loaded on a 32-bit
+       transfer to exactly ``0x00C``, at the cost of more spare cells.
+     - ``ahb_hole_rdata_after`` drives the sequence of the failing case, then
+       a read of K1. It checks ERROR at ``0x00C`` and ``0x058`` and
+       ``0x00012345`` in the data phase of the last read.
+   * - C10
+     - INCR burst of reads from ``0x008``: NONSEQ ``0x008``, SEQ ``0x00C``,
+       SEQ ``0x010``, SEQ ``0x014``. The SEQ beat at ``0x00C`` gets ERROR,
+       and a master that continues has ``0x010`` and ``0x014`` served with
+       OKAY. A debugger that dumps ``0x000`` to ``0x054`` in one burst now
+       faults midway, where release 1.3 completed. IDLE and BUSY to
+       ``0x00C`` get OKAY with no wait, and ``0x008`` and ``0x010`` answer
+       OKAY. Section 4.2 tells a walk to skip ``0x00C`` but does not mention
+       bursts, and section 4.1 does not give the response to IDLE and BUSY.
+     - low
+     - Interface section 4.1, after the first sentence: "IDLE and BUSY
+       transfers get OKAY with no wait state, and SEQ and NONSEQ are decoded
+       alike." Section 4.2, end of the last paragraph: "A burst that crosses
+       ``0x00C`` gets ERROR on that beat, and the following beats are
+       decoded as usual."
+     - ``ahb_hole_burst`` drives the burst of the failing case, continued and
+       then cancelled after the ERROR, and IDLE and BUSY to ``0x00C`` with
+       write data ``0xFFFFFFFF``. It checks the response of each beat, the
+       read data of ``0x008``, ``0x010`` and ``0x014``, and that CTRL and
+       STATUS are unchanged.
+   * - C11
+     - Section 4.2 says that only offsets ``0x000`` to ``0x008`` and
+       ``0x010`` to ``0x054`` answer OKAY. A write to ID at ``0x000`` and any
+       transfer other than 32 bits get ERROR there too, so a driver written
+       from that sentence can take an ID write as legal.
+     - low
+     - Interface section 4.2: "From release 1.4 on, only 32-bit transfers to
+       offsets ``0x000`` to ``0x008`` and ``0x010`` to ``0x054`` answer OKAY,
+       except a write to ID."
+     - ``ahb_hole_map_walk`` reads and then writes every word from ``0x000``
+       to ``0x058``, each register written with its own readback. It checks
+       OKAY on the reads of ``0x000`` to ``0x008`` and ``0x010`` to ``0x054``
+       and on the writes of ``0x004``, ``0x008`` and ``0x010`` to ``0x054``,
+       and ERROR on every other transfer.

@@ -166,7 +166,9 @@ the beat is taken. A frame ends when its last beat is taken.
 ----------------
 
 The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` are high. It inserts no wait states on an OKAY response.
+``ahb_htrans[1]`` are high, so SEQ and NONSEQ are decoded alike, and IDLE and
+BUSY transfers get OKAY with no wait state. It inserts no wait states on an
+OKAY response.
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 both with ``ahb_hresp`` high, and the erroneous write changes nothing. These
 transfers get an ERROR response:
@@ -178,8 +180,8 @@ transfers get an ERROR response:
 
 Release 1.3 and earlier answered ``0x00C`` with OKAY, read it as zero and
 ignored writes to it. A transfer that gets ERROR leaves every register,
-COMMIT and the sticky flags as they were, and the read data of its two
-cycles carry no value. A read returns the register's value in its data phase, so a read that follows
+COMMIT and the sticky flags as they were, and ``ahb_hrdata`` is not defined
+in its two cycles. A read returns the register's value in its data phase, so a read that follows
 a write to the same register returns the written value. Reserved bits read as
 zero and ignore writes.
 
@@ -266,9 +268,11 @@ returns the pending value.
 Every register resets to zero except ID.
 
 Software that walks the map reads ``ID`` first. From release 1.4 on, only
-offsets ``0x000`` to ``0x008`` and ``0x010`` to ``0x054`` answer OKAY, so a
-walk skips ``0x00C``, and a bus fault at ``0x00C`` points to a wrong
-register pointer. A driver that also serves release 1.3 or earlier, which
+32-bit transfers to offsets ``0x000`` to ``0x008`` and ``0x010`` to ``0x054``
+answer OKAY, except a write to ``ID``. A walk therefore skips ``0x00C``, and a
+bus fault at ``0x00C`` points to a wrong register pointer. A burst that
+crosses ``0x00C`` gets ERROR on that beat, and the following beats are
+decoded as usual. A driver that also serves release 1.3 or earlier, which
 read ``0x00C`` as zero, must not take that read as a register value.
 
 4.3 Status flags
@@ -286,8 +290,8 @@ read ``0x00C`` as zero, must not take that read as a register value.
      - a strobe arrives while the core is in reset; the strobe is dropped
    * - START_STALE
      - a frame starts with COMMIT clear. The held set is not updated, so the
-       frame runs with the set of the last strobe that found COMMIT set, even
-       when a bus reset kept that strobe's frame from starting
+       frame runs with the set of the last strobe that was taken with COMMIT
+       set, even when a bus reset kept that strobe's frame from starting
    * - WINDOW_CLIPPED
      - a tile of a frame had its window clipped (section 4.4 of the
        specification)
@@ -303,7 +307,8 @@ when they first rise in a frame.
 
 The host writes the parameter registers and then sets ``CTRL.COMMIT``. A
 rising edge of ``frame_start``, sampled on ``clk_fabric``, is a strobe. A
-strobe starts a frame when no frame is open and the core is out of reset. It
+strobe starts a frame when no frame is open, the core is out of reset and
+``ahb_hresetn`` is high. It
 then copies the pending set into the held set if COMMIT is set, and starts the
 frame in any case. A frame is open from the strobe until the core's
 acknowledge of its last output beat returns through the synchronizer, which
@@ -343,6 +348,10 @@ register or resource.
        write. A strobe that acts one edge later sees the write.
    * - Strobe while a frame is open
      - Dropped; START_BUSY is set.
+   * - Strobe that acts at an edge at which ``ahb_hresetn`` is low
+     - Dropped with no flag, because the same edge clears STATUS. The held set
+       is not updated. A ``frame_start`` edge first sampled while
+       ``ahb_hresetn`` is low is not a strobe.
    * - Strobe while the core is in reset
      - Dropped; START_RESET is set.
    * - Strobe with COMMIT clear

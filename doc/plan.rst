@@ -1213,6 +1213,10 @@ expected stream. Its runs are listed below.
        COMMIT cleared by a ``BORDER`` write, ERROR at ``0x058`` and above,
        ``ID``, strobes against ``BORDER`` and CTRL writes, and ``KEY_ZERO``
        changed during an open frame (review B3, B5, B7).
+   * - ``ahb`` (offset ``0x00C`` part)
+     - After the ``BORDER`` part: ERROR at ``0x00C`` for every transfer,
+       ``ID`` ``0x4C445703``, and the tests ``ahb_hole_*`` of review
+       findings C1 to C11 (release 1.4).
 
 10.4 Own checks
 ---------------
