@@ -120,13 +120,24 @@ kind, and ``make spare-grid`` holds the final DEF to that. Each spare has its in
 tied low through its group's tie cell, its outputs open and dont_touch set,
 and its name starts with ``spare``.
 
-The spare flop is not clocked: its clock pin is tied low with its other
-inputs, so the tree gains no sink and no load. A fix that uses it connects the
-clock pin to the nearest leaf net of the tree in metal, which adds one
-0.5 fF sink to that leaf. A spare's output is constant, because its inputs
-are tied. A later metal-only change may alter M1 to M7 and the vias between
-them. The cells, their places, the base layers and the M8 and M9 grid stay
-as they are.
+The spare flop is clocked. ``eco/spare_cells.tcl`` connects its clock pin to
+the leaf net of the nearest placed flop, so that a register fix needs no clock
+wire in metal and leaves the tree as it is. Its data, scan input and scan
+enable are tied low with the group's other inputs. The tree therefore gained
+27 sinks, all on ``clk_core``: 0.49 fF of pin load each at TT (13.3 fF in
+all), on leaves of 5 to 32 sinks, and the leaf wire to each. That wire is
+short where the group sits among flops, but the flops of groups
+``spare_0_0``, ``spare_1_0`` and ``spare_2_0`` lie 50, 40 and 29 um from
+their leaf's nearest other sink. The [frozen] table lists the 27 as new
+sinks, and the clock power of the README includes them. The skew and clock
+slew of release 1.3 (36.1 ps and 50.7 / 43.1 / 40.9 ps, run r13) are measured
+with them, and no figure without them was taken. The flop runs on the clock
+of its leaf. 22 of the 27 leaves lie behind a unit's clock gate and none is on
+``clk_fabric``, so a register fix that needs a free-running clock or the bus
+clock must still move the clock pin to another leaf, which changes the tree.
+A spare's output is constant, because its inputs are tied. A later metal-only
+change may alter M1 to M7 and the vias between them. The cells, their places,
+the base layers and the M8 and M9 grid stay as they are.
 
 The spare cells' outputs are constant, because their inputs are tied. The
 sign-off command's structure check of run r13 flagged none of them, and its
