@@ -179,38 +179,32 @@ def net_points(routed, places, net):
 
 
 def bind(mapped, spares, anchors, free_by_cell):
-    """Each gate to a free spare of its cell, nearest to its fixed points and bound neighbours."""
+    """Each gate to the free spare of its cell with the least wire to its nets.
+
+    A gate's wire to a routed net is counted to the nearest pin of that net, where its
+    branch will leave, and to a new net from the net's sinks and the other bound gates.
+    """
     binding = {}
+
+    def cost(name, place):
+        total = 0
+        for pin, net in mapped[name][1].items():
+            points = list(anchors["routed"].get(net, [])) + list(anchors["sinks"].get(net, []))
+            points += [spares[binding[other]]["place"] for other in anchors["gates"].get(net, [])
+                       if other != name and other in binding]
+            if points:
+                total += min(distance(point, place) for point in points)
+        return total
+
     for _ in range(4):
-        position = {}
-        for name, (cell, pins) in mapped.items():
-            points = []
-            for pin, net in pins.items():
-                if net in anchors["routed"]:
-                    # A branch leaves the existing net where it comes nearest
-                    target = binding.get(name)
-                    here = spares[target]["place"] if target else None
-                    candidates = anchors["routed"][net]
-                    points.append(min(candidates, key=lambda p: distance(p, here)) if here else
-                                  (sum(p[0] for p in candidates) / len(candidates),
-                                   sum(p[1] for p in candidates) / len(candidates)))
-                points.extend(anchors["sinks"].get(net, []))
-                for other in anchors["gates"].get(net, []):
-                    if other != name and other in binding:
-                        points.append(spares[binding[other]]["place"])
-            if not points:
-                fail(f"cone gate {name} has no placed neighbour")
-            xs = sorted(p[0] for p in points)
-            ys = sorted(p[1] for p in points)
-            position[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
         pairs = []
         for name, (cell, _) in mapped.items():
             for spare in free_by_cell.get(cell, []):
-                pairs.append((distance(position[name], spares[spare]["place"]), name, spare))
+                pairs.append((cost(name, spares[spare]["place"]), name, spare))
         pairs.sort()
         binding = {}
         taken = set()
-        for cost, name, spare in pairs:
+        for _, name, spare in pairs:
             if name in binding or spare in taken:
                 continue
             binding[name] = spare
@@ -218,7 +212,7 @@ def bind(mapped, spares, anchors, free_by_cell):
         missing = [name for name in mapped if name not in binding]
         if missing:
             fail(f"no free spare for {len(missing)} gates, such as {missing[0]} ({mapped[missing[0]][0]})")
-    return binding, position
+    return binding, None
 
 
 # ----------------------------------------------------------------------------
