@@ -232,6 +232,7 @@ run-base:
 
 include eco/eco.mk
 include eco/checks.mk
+include eco/eco14.mk
 
 # Final files of the last layout stage
 .PHONY: publish-layout

@@ -102,9 +102,12 @@ timing-gate-probe: $(GATE_SPEF) | $(GATE_WORK)
 # ----------------------------------------------------------------------------
 # Hold optimism
 # ----------------------------------------------------------------------------
-# The router's own hold on its own extraction, against sign-off's at every endpoint, ports
-# included; with the views' distance it must stay inside the flow's hold margin.
-HOLD_MARGIN_PS ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/backend.mk)
+# The router's own hold, against sign-off's at every endpoint, ports included; with the views'
+# distance it must stay inside the hold margin of plan section 9.4. The router times sign-off's
+# parasitics, as the release 1.4 repairs do (HOLD_SPEF empty: its own extraction, as release
+# 1.3 measured it).
+HOLD_MARGIN_PS ?= 3.0
+HOLD_SPEF      ?= $(GATE_SPEF)
 HOLD_WINDOW_PS ?= 60
 HOLD_WORK       = $(GATE_WORK)/hold
 HOLD_MODES      = $(if $(wildcard $(GATE_SIGNOFF)/timing/shift),func shift,func)
@@ -113,11 +116,12 @@ hold_compare = python3 scripts/hold_compare.py --router $(HOLD_WORK) --views-slo
   --views-fast $(GATE_VIEWS_FAST_LOG) --window $(HOLD_WINDOW_PS) --bar $(GATE_HOLD_BAR_PS)
 
 .PHONY: hold-router hold-optimism hold-optimism-probe
-hold-router:
+hold-router: $(HOLD_SPEF)
 	rm -rf $(HOLD_WORK)
 	mkdir -p $(HOLD_WORK)
 	$(foreach mode,$(HOLD_MODES),$(foreach corner,SS TT FF,\
 	  LIB_FILES="$(GATE_LIBS_$(corner))" DESIGN_DB=$(GATE_DB) SDC_FILE=constraints/$(mode).sdc RCX_RULES=$(RCX_RULES) \
+	  SPEF_FILE=$(HOLD_SPEF) \
 	  CORNER=$(corner) HOLD_TABLE=$(HOLD_WORK)/router_$(mode)_$(corner).tsv $(ROUTER) scripts/endpoint_hold.tcl \
 	  > $(HOLD_WORK)/router_$(mode)_$(corner).log 2>&1 || { grep -E "FAIL|ERROR" $(HOLD_WORK)/router_$(mode)_$(corner).log; exit 1; }; \
 	  grep "^FIGURE" $(HOLD_WORK)/router_$(mode)_$(corner).log;))
@@ -139,6 +143,16 @@ hold-optimism-probe: hold-router
 	! $(hold_compare) --signoff $(HOLD_WORK)/probe --margin 0 > $(HOLD_WORK)/probe_margin.log
 	grep "^FAIL" $(HOLD_WORK)/probe_margin.log
 	grep -q "^FAIL SS: .* exceed the 0.0 ps hold margin" $(HOLD_WORK)/probe_margin.log
+
+# Every endpoint's hold in the repairs' timing at or above the margin, in both modes
+.PHONY: hold-margin hold-margin-probe
+hold-margin: hold-router
+	python3 scripts/hold_margin.py --router $(HOLD_WORK) --margin $(HOLD_MARGIN_PS)
+
+# A margin that no layout meets: the check must fail
+hold-margin-probe: hold-router
+	! python3 scripts/hold_margin.py --router $(HOLD_WORK) --margin 1000 > $(HOLD_WORK)/margin_probe.log
+	grep -m1 "^FAIL" $(HOLD_WORK)/margin_probe.log
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -13,9 +13,15 @@ SPARE = re.compile(r"^spare_\d+_\d+_([a-z]+)\d$")
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: spare_grid.py DEF LIMIT_UM")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: spare_grid.py DEF LIMIT_UM [USED_SPARES]")
     def_file, limit = sys.argv[1], float(sys.argv[2])
+    used = set()
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+        if not used:
+            sys.exit(f"FAIL {sys.argv[3]} names no used spare")
     units = None
     spares = {}
     cells = []
@@ -36,6 +42,8 @@ def main():
                 index = words.index("(")
                 point = (int(words[index + 1]), int(words[index + 2]))
                 match = SPARE.match(name)
+                if match and name in used:
+                    continue
                 if match:
                     spares.setdefault(match.group(1), []).append(point)
                 elif not name.startswith("spare_") and "ASAP7" in master and not master.startswith(("FILLER", "DECAP", "TAPCELL")):

@@ -219,23 +219,61 @@ def bind(mapped, spares, anchors, free_by_cell):
 # Main
 # ----------------------------------------------------------------------------
 
+def compare_sinks(new, other, functions, width, fixed):
+    """Sinks of the new synthesis whose value differs in the other netlist."""
+    new_values = cones.signatures(new, functions, width, fixed)
+    other_values = cones.signatures(other, functions, width, fixed)
+    differ = []
+    checked = 0
+    for (name, pin), net in sorted(cones.sinks(new).items()):
+        if pin in ("CLK", "SE", "SI") or (name == "PORT" and pin.startswith("scan_out")):
+            continue
+        other_net = pin if name == "PORT" else other.pins.get(name, {}).get(pin)
+        if other_net is None:
+            differ.append(f"{name}/{pin} missing")
+            continue
+        checked += 1
+        if new_values.get(net) != other_values.get(other_net):
+            differ.append(f"{name}/{pin}")
+    return checked, differ
+
+
+def verify(args):
+    directions = cones.read_directions(args.lef)
+    new = cones.Netlist(args.new, directions)
+    other = cones.Netlist(args.verify, directions)
+    functions = cones.read_functions(args.lib)
+    checked, differ = compare_sinks(new, other, functions, args.width, bus_patterns(other.inputs, args.width))
+    print(f"verify: {checked} sinks compared over {args.width} patterns, half of them in the register map, "
+          f"{len(differ)} differ")
+    for item in differ[:100]:
+        print(f"FAIL {item}")
+    return 1 if differ or checked == 0 else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True, help="synthesized netlist of the routed RTL")
+    parser.add_argument("--verify", help="routed netlist to compare with --new, in place of a patch")
+    parser.add_argument("--old", help="synthesized netlist of the routed RTL")
     parser.add_argument("--new", required=True, help="synthesized netlist of the new RTL")
-    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--routed", help="netlist written from the routed database")
+    parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty of every cell flavour")
-    parser.add_argument("--spare-lib", nargs="+", required=True, help="Liberty that holds the spare kinds")
-    parser.add_argument("--patch", required=True, help="Verilog of the patch logic")
-    parser.add_argument("--points", required=True, help="routed nets and pins at the patch's ports")
-    parser.add_argument("--synthesis", required=True, help="command that maps the patch")
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--spare-lib", nargs="+", help="Liberty that holds the spare kinds")
+    parser.add_argument("--patch", help="Verilog of the patch logic")
+    parser.add_argument("--points", help="routed nets and pins at the patch's ports")
+    parser.add_argument("--synthesis", help="command that maps the patch")
+    parser.add_argument("--work")
     parser.add_argument("--width", type=int, default=16384)
-    parser.add_argument("--edits", required=True, help="JSON of the edits")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--edits", help="JSON of the edits")
+    parser.add_argument("--report")
     args = parser.parse_args()
+    if args.verify:
+        return verify(args)
+    for name in ("old", "routed", "def_file", "spare_lib", "patch", "points", "synthesis", "work", "edits", "report"):
+        if getattr(args, name) is None:
+            parser.error(f"--{name.replace('_file', '').replace('_', '-')} is needed for a patch")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -329,20 +367,9 @@ def main():
     for item in reconnect:
         routed.pins[item["inst"]][item["pin"]] = item["new"]
     routed.connect()
-    patched_values = cones.signatures(routed, functions, args.width, fixed)
-    differ = []
-    checked = 0
-    for (name, pin), net in sorted(cones.sinks(new).items()):
-        if pin in ("CLK", "SE", "SI") or (name == "PORT" and pin.startswith("scan_out")):
-            continue
-        routed_net = pin if name == "PORT" else routed.pins.get(name, {}).get(pin)
-        if routed_net is None:
-            differ.append(f"{name}/{pin} missing")
-            continue
-        checked += 1
-        if new_values.get(net) != patched_values.get(routed_net):
-            differ.append(f"{name}/{pin}")
+    checked, differ = compare_sinks(new, routed, functions, args.width, fixed)
     Path(args.edits).write_text(json.dumps(edits, indent=1, sort_keys=True) + "\n")
+    (work / "used_spares.txt").write_text("".join(f"{spare}\n" for spare in sorted(used)))
 
     # Report
     lines = [f"changed sinks: {len(whole['changed'])}",

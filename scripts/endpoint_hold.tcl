@@ -4,8 +4,8 @@
 # ============================================================================
 
 # Run in the router with LIB_FILES, DESIGN_DB, SDC_FILE, RCX_RULES, CORNER and HOLD_TABLE (TSV
-# out) from the environment. Timing is the router's own, on its own extraction, as the ECO's
-# repair sees it.
+# out) from the environment, and optionally ROUTER_SETUP_TCL and SPEF_FILE. Timing is the
+# router's own, on SPEF_FILE where it is given and on its own extraction otherwise.
 
 proc fail {message} {
   puts "FAIL $message"
@@ -32,10 +32,17 @@ if {[catch {
   if {[info exists ::env(ROUTER_SETUP_TCL)] && $::env(ROUTER_SETUP_TCL) ne ""} {
     source $::env(ROUTER_SETUP_TCL)
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(HOLD_TABLE)].spef
-  write_spef $spef
+
+  # The router's own extractor gives about 14% more wire capacitance than sign-off's on this
+  # layout, which made most of its hold optimism, so the repairs now time sign-off's parasitics.
+  if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    set spef $::env(SPEF_FILE)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(HOLD_TABLE)].spef
+    write_spef $spef
+  }
   read_spef $spef
 
   # Port budgets from the built tree

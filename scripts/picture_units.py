@@ -98,6 +98,26 @@ def main():
             centre_x, centre_y = int(x), int(y)
             top.shapes(layer).insert(db.Box(centre_x - mark // 2, centre_y - mark // 2, centre_x + mark // 2, centre_y + mark // 2))
 
+    # Spares that a metal patch used, and the wires that it added, in their own colours
+    used_file = os.environ.get("USED_SPARES")
+    wires_file = os.environ.get("PATCH_WIRES")
+    if used_file and wires_file:
+        used = {line.strip() for line in open(used_file) if line.strip()}
+        used_layer = layout.layer(104, 0)
+        wire_layer = layout.layer(105, 0)
+        mark = 4 * units
+        for instance, master, x, y, orient in pattern.findall(components):
+            if instance.replace("\\", "") in used:
+                top.shapes(used_layer).insert(db.Box(int(x) - mark // 2, int(y) - mark // 2,
+                                                     int(x) + mark // 2, int(y) + mark // 2))
+        # Drawn 0.5 um wide, so that the wires show at the picture's scale
+        drawn = units // 4
+        for line in open(wires_file):
+            words = line.split()
+            if len(words) == 5:
+                x1, y1, x2, y2 = (int(value) for value in words[1:])
+                top.shapes(wire_layer).insert(db.Box(x1 - drawn, y1 - drawn, x2 + drawn, y2 + drawn))
+
     view = lay.LayoutView()
     view.show_layout(layout, False)
     for layer_index, (_, label, colour) in enumerate(UNITS):
@@ -109,11 +129,12 @@ def main():
         properties.name = label
         view.insert_layer(view.end_layers(), properties)
     for source, colour, pattern_index in (("100/0", 0x505050, 0), ("101/0", 0xC0C0C0, 0),
-                                          ("102/0", 0xFFFFFF, 0), ("103/0", 0xFF30FF, 0)):
+                                          ("102/0", 0xFFFFFF, 0), ("103/0", 0xFF30FF, 0),
+                                          ("105/0", 0x00FFFF, 0), ("104/0", 0xFFFF00, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour
-        properties.frame_color = colour if source == "103/0" else 0xFFFFFF
+        properties.frame_color = colour if source in ("103/0", "104/0", "105/0") else 0xFFFFFF
         properties.dither_pattern = pattern_index
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#000000")
