@@ -71,16 +71,16 @@ ECO14_ROUTE_INPUTS = $(ECO14_DIR)/patch/edits.json $(ECO_LAYOUT)/lens_warper.def
                      eco/metal_route.sh eco/metal_splice.py eco/metal_check.tcl eco/metal_compare.py $(TOOLS_DIR)/tools.mk
 
 eco14-route: eco14-patch
-	$(call staged,eco14-route,$(ECO14_ROUTE_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-eco14-route,$(ECO14_DIR)/route/final.def)
+	$(call staged,eco14-route,$(ECO14_ROUTE_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-eco14-route,$(ECO14_DIR)/metal.def)
 
 run-eco14-route:
 	rm -rf $(ECO14_DIR)/route
 	ROUTER="$(ROUTER)" PYTHON_EXE=$(PYTHON_EXE) LEF_FILES="$(GATE_LEFS)" \
 	  eco/metal_route.sh $(ECO_LAYOUT)/lens_warper.def $(ECO14_DIR)/patch/edits.json $(ECO14_DIR)/route \
-	  $(ECO14_DIR)/route/final.def
+	  $(ECO14_DIR)/metal.def
 
 # Database of the routed DEF, final reports, GDS and the published layout
-ECO14_LAYOUT_INPUTS = $(ECO14_DIR)/route/final.def $(ECO14_DIR)/patch/used_spares.txt eco/metal_layout.tcl eco/layer_diff.py \
+ECO14_LAYOUT_INPUTS = $(ECO14_DIR)/metal.def $(ECO14_DIR)/patch/used_spares.txt eco/metal_layout.tcl eco/layer_diff.py \
                       eco/config.mk $(FLOW_CONFIG) $(BACKEND_CONFIG) $(TOOLS_DIR)/tools.mk
 
 eco14-layout: eco14-route
@@ -89,7 +89,7 @@ eco14-layout: eco14-route
 run-eco14-layout:
 	rm -rf $(ECO14_WORK) $(ECO14_LAYOUT)
 	mkdir -p $(ECO14_RESULTS)
-	LEF_FILES="$(GATE_LEFS)" FINAL_DEF=$(ECO14_DIR)/route/final.def USED_SPARES=$(ECO14_DIR)/patch/used_spares.txt \
+	LEF_FILES="$(GATE_LEFS)" FINAL_DEF=$(ECO14_DIR)/metal.def USED_SPARES=$(ECO14_DIR)/patch/used_spares.txt \
 	  DESIGN_DB=$(ECO14_RESULTS)/6_1_fill.odb $(ROUTER) eco/metal_layout.tcl > $(ECO14_DIR)/layout.log 2>&1 \
 	  || { tail -5 $(ECO14_DIR)/layout.log; exit 1; }
 	grep "^Spares" $(ECO14_DIR)/layout.log

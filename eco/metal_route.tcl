@@ -35,7 +35,7 @@ puts "Metal route: $count nets to route on $::env(BOTTOM_LAYER) to $::env(TOP_LA
 set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER)
 global_route -guide_file $::env(GUIDE_FILE) -verbose
 detailed_route -bottom_routing_layer $::env(BOTTOM_LAYER) -top_routing_layer $::env(TOP_LAYER) \
-  -output_drc $::env(DRC_REPORT) -drc_report_iter_step 1 -verbose 1
+  -output_drc $::env(DRC_REPORT) -verbose 1
 
 # Every net routed, and no net left open
 set open_nets 0

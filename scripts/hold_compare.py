@@ -10,7 +10,8 @@ DIR of --signoff is the sign-off command's output folder, whose timing/MODE/CORN
 holds each endpoint's slack; func is needed and shift is read where it was timed. DIR of
 --router holds router_MODE_CORNER.tsv from scripts/endpoint_hold.tcl. The optimism is the
 router's slack less the sign-off slack, over every endpoint that sign-off reads within
---window of the hold bar, port paths included.
+--window of the hold bar, port paths included. The optimism, the views' distance and the bar
+together must stay within --margin at each corner.
 """
 
 import argparse
@@ -154,9 +155,10 @@ def main():
         print(f"FIGURE hold_optimism_{corner}_every_endpoint_ps {everywhere[0]:.2f}")
         if not inside:
             print(f"{corner}: no endpoint within {args.window:.0f} ps of the {args.bar:.0f} ps bar")
-            print(f"FIGURE hold_reserve_{corner}_ps {args.margin - distance:.2f}")
-            if distance > args.margin:
-                print(f"FAIL {corner}: views' distance {distance:.2f} ps exceeds the {args.margin:.1f} ps hold margin")
+            print(f"FIGURE hold_reserve_{corner}_ps {args.margin - args.bar - distance:.2f}")
+            if distance + args.bar > args.margin:
+                print(f"FAIL {corner}: views' distance {distance:.2f} ps and the {args.bar:.1f} ps bar exceed the "
+                      f"{args.margin:.1f} ps hold margin")
                 failed = True
             continue
         count = len(inside)
@@ -165,7 +167,7 @@ def main():
         port_worst = max(ports, key=lambda entry: entry[0]) if ports else None
         endpoints = len({entry[1] for entry in inside})
         port_endpoints = len({entry[1] for entry in ports})
-        reserve = args.margin - max(worst[0], 0.0) - distance
+        reserve = args.margin - args.bar - max(worst[0], 0.0) - distance
         print(f"{corner}: {endpoints} endpoints within {args.window:.0f} ps ({port_endpoints} on port paths), "
               f"router less sign-off: worst {worst[0]:+.2f} ps at {worst[1]} ({worst[2]}, sign-off {worst[3]:.2f} ps, "
               f"from {worst[5]}), 99th percentile {inside[int(0.99 * (count - 1))][0]:+.2f} ps, "
@@ -176,8 +178,8 @@ def main():
         print(f"FIGURE hold_optimism_{corner}_ports_ps {port_worst[0] if port_worst else 0.0:.2f}")
         print(f"FIGURE hold_reserve_{corner}_ps {reserve:.2f}")
         if reserve < 0:
-            print(f"FAIL {corner}: optimism {max(worst[0], 0.0):.2f} ps and views' distance {distance:.2f} ps "
-                  f"exceed the {args.margin:.1f} ps hold margin")
+            print(f"FAIL {corner}: optimism {max(worst[0], 0.0):.2f} ps, views' distance {distance:.2f} ps and the "
+                  f"{args.bar:.1f} ps bar exceed the {args.margin:.1f} ps hold margin")
             failed = True
 
     if args.csv:
