@@ -75,3 +75,143 @@ into the register map, because random addresses reach one offset once in
 1,024 patterns. The sign-off command's equivalence check then proves the
 result. New wires are routed on M1 to M4 with every other wire held, and
 the old wire to each moved pin is cut back on the same layers (section 14.3).
+
+14.3 Route in metal
+-------------------
+
+The patch is routed on M2 to M4, with V1 to reach the cells' pins, and every
+other wire of the layout is held. ``eco/metal_edit.py`` applies the patch's
+connections to release 1.3's DEF. A net that loses a pin loses the wires
+that led only to it, cut back on M1 to M4, and a wire next to a held via
+stays, so that the via keeps a pad of full area. The router then works on a
+scratch copy in which every other net within 15 um of the patch is special
+wiring of the same shapes, which it neither moves nor crosses. New nets are
+routed whole. A net that gains a pin and has wire on a held layer joins by a
+branch: a 72-unit gap in its own M2 to M4 wire, away from its vias, becomes
+a pin of the branch, and the branch's wires join the net's wires in the
+final DEF. ``eco/metal_splice.py`` fails where a net loses a shape that it
+kept, or gains one on a held layer or outside the held region.
+
+The router's check of the whole layout (``eco/metal_check.tcl``) must then
+find nothing that the start lacks, but for two kinds that the method leaves
+on changed nets: a dead end where a cut stops at a held layer, and the
+overlap where a branch lands on its net's own wire. A failure at a tap is
+avoided on the next try (``eco/metal_route.sh``, four tries at most). On the
+first try the branch of ``_1917_`` (the index decode of bits 4:3) landed on
+M2 across ``_0999_``, and the second try took a tap 5 um away and closed.
+
+.. list-table:: Shapes changed by layer (``eco/layer_diff.py``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Gained
+     - Lost
+     - Cause of the loss
+   * - V1
+     - 24
+     - 17
+     - vias on the moved pins and on the used spares' tied inputs
+   * - M2
+     - 57
+     - 10
+     - wires to those pins
+   * - V2, M3, V3
+     - 68, 83, 93
+     - 6, 3, 1
+     - the same wires, cut back to the next junction
+   * - M4
+     - 51
+     - 0
+     -
+   * - M1, V4 to M9
+     - 0
+     - 0
+     -
+
+The changed layers are M2, M3, M4 and V1 to V3, and 18 nets changed: the 7
+new nets, 9 nets that gained a pin, and the two tie nets. Three cuts stop at
+a held layer. The read multiplexer's bit 0 (``net52650``) keeps its M5 run
+towards the hold cell that it no longer drives, and the tie net of
+``spare_0_2`` keeps one V4 via with its M4 wire. The router's check lists
+them among 40 dead ends. No cell was added, removed, resized or moved, fill
+included, and the supply wiring is unchanged.
+
+14.4 The patch against its plan
+-------------------------------
+
+The patch came out as planned: seven gates, the error terms in
+``spare_0_1`` and the ID bit in ``spare_0_2``. The table gives each used
+spare with its reach, the farthest of its drivers and loads (for a routed
+net, the nearest of its pins).
+
+.. list-table:: Used spares
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - Spare
+     - Cell
+     - Place (um)
+     - Reach (um)
+     - Function
+   * - ``spare_0_1_nor1``
+     - NOR2
+     - 77.2, 23.0
+     - 28.4
+     - address bits 4 and 5 clear
+   * - ``spare_0_1_nand0``
+     - NAND2
+     - 77.5, 23.0
+     - 28.9
+     - address bits 2 and 3 set, inverted
+   * - ``spare_0_1_nor0``
+     - NOR2
+     - 77.2, 22.7
+     - 27.4
+     - address bits 2 and 3 set, bit 6 clear
+   * - ``spare_0_1_aoi0``
+     - AOI21
+     - 77.8, 22.7
+     - 19.8
+     - error terms or word 3, inverted
+   * - ``spare_0_1_inv1``
+     - INV
+     - 77.5, 22.7
+     - 20.4
+     - new error terms, to the old buffer
+   * - ``spare_0_2_inv1``
+     - INV
+     - 133.2, 22.7
+     - 20.2
+     - read bit 0, inverted
+   * - ``spare_0_2_oai0``
+     - OAI21
+     - 132.0, 19.7
+     - 54.3
+     - read bit 0 or index 0, to the old hold cell
+
+The OAI21's reach is the index decode at (177, 10) um, 54 um from the group,
+while the read path's hold cell lies 31 um to the west. No group lies
+between them, because the grid's groups on this row stand at 133 and
+199 um. 317 spares are left: 26 AOI21, 26 OAI21, 52 INV, 53 NAND2, 52 NOR2,
+27 XOR2, 54 BUF and 27 flops.
+
+14.5 Spare grid
+---------------
+
+The grid of section 13.2 follows the core, not the logic. Its west column
+(``spare_0_0``, ``spare_1_0``, ``spare_2_0`` at x = 27 um) lies in the band
+west of the Newton step, where the layout picture shows almost no cells,
+while the dense Newton and filter regions get the same 50 um pitch. The two
+groups used here served the AHB slave's cells along the south edge at reach
+of 20 to 29 um, and 54 um for the one gate whose loads lay between groups.
+``make spare-grid14`` measures the spares that are left: every placed cell
+lies within 68.5 um of an AOI21 and 70.7 um of an OAI21, and within 65.1 um
+of every other kind, so the remaining grid's reach is 71 um, against 70 um
+stated for the full grid.
+
+A later layout should place its groups by cell density instead: one group
+for each equal share of the placed cells (about 2,750 cells here), at the
+centre of its share, with the kinds in proportion to the logic around it,
+and a group at most every 70 um in sparse bands. The placed spares of this
+layout stay where they are.

@@ -991,56 +991,64 @@ without the clock ECO, the worst slew rose to 59.0 / 49.4 / 46.2 ps.
 
 Hold is repaired at both corners after the tree, after global routing and in
 the ECO. The repair may use the kit's delay cells HB1xp67 to HB4xp67. Setup
-is repaired to a margin of 10 ps, and hold to 4 ps over the SDC's 8 ps hold
-uncertainty, which is the specification's own allowance for the chip's
+is repaired to a margin of 10 ps, and hold to a margin over the SDC's 8 ps
+hold uncertainty, which is the specification's own allowance for the chip's
 clock. The hold margin covers what can differ between the block's timing as
-the router repairs it and the timing that the chip will see. It is made up
-of two measured parts.
+a repair judges it and the timing that the chip will see, and it carries the
+release bar of 1 ps on sign-off's hold.
 
-.. list-table:: Parts of the hold margin
+The margin has three parts at each corner: the router's hold above the
+sign-off command's (the optimism), the views' distance from the routed
+netlist and the bar. The optimism is measured by ``make hold-optimism`` over
+every endpoint that sign-off reads within 60 ps of the bar, port paths
+included, at SS, TT and FF in both modes. Until release 1.3 the router timed
+its own extraction, which gives the block's nets a median 1.14 times the
+wire capacitance of the extraction that sign-off runs (96.5 pF against
+89.1 pF in all). The longer data paths and the clock's earlier arrival at
+the capture register read 6.28, 7.47 and 5.68 ps of optimism at SS, TT and
+FF on release 1.3, worst at ``u_fetch_engine.fs_rd_ready`` from
+``scan_in[10]``. The constraints that both read are the same: the driving
+cell, the load, the input and output budgets, the uncertainty and the
+derates. No setting of the router's extractor changes its result, so the
+repairs of release 1.4 time the router on sign-off's parasitics instead
+(``GATE_SPEF``, written by OpenROAD's extractor from the DEF with sign-off's
+cut resistances), and so does ``make hold-optimism``. The next table gives
+the parts on release 1.3's layout timed that way.
+
+.. list-table:: Parts of the hold margin on sign-off's parasitics
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 40 20 20 20
 
    * - Part
-     - Value
-     - Source
-   * - Router's hold at FF above the sign-off command's, over the 7,142
-       register endpoints that sign-off reads within 20 ps (worst; 99th
-       percentile 1.14 ps, median 0.36 ps)
-     - 2.98 ps
-     - release 1.1, by a comparison that has no run record
-   * - Fast view's distance from the routed netlist at FF (worst of 1,693
-       quantities)
-     - 0.83 ps
-     - release 1.1, ``make views-check``
-   * - Margin that the parts support, rounded up
-     - 4 ps
-     -
+     - SS
+     - TT
+     - FF
+   * - Optimism, worst over the window (port paths; register paths)
+     - 0.01; 0.09 ps
+     - 0.45; 0.12 ps
+     - 0.01; 0.13 ps
+   * - Views' distance (``make views-check``, release 1.3)
+     - 1.00 ps
+     - 1.00 ps
+     - 0.75 ps
+   * - Release bar on sign-off's hold
+     - 1 ps
+     - 1 ps
+     - 1 ps
+   * - Sum
+     - 2.09 ps
+     - 2.45 ps
+     - 1.88 ps
 
-The first part keeps sign-off at or above the second, and what the margin
-holds beyond both is the hold reserve that the block carries for the chip
-(``doc/integration.rst`` section 3.4). The release bar on hold is therefore
-1 ps at every corner, not 0. Over all 19,761 joined endpoints the router read
-up to 7.0 ps above sign-off, but only where sign-off reads more than 20 ps.
-On the first release 1.2 layout (r11) the two parts measured 1.92 ps (484
-endpoints within 20 ps) and 1.02 ps, and on the release layout (r12) they
-measure 1.96 ps (875 endpoints within 20 ps) and 0.74 ps, 2.70 ps together,
-inside the margin.
-
-The first part of the table rests on release 1.1 alone: register endpoints
-at FF within 20 ps of the bar, by a script that left out paths from ports,
-timed no other corner and checked no limit, and no run record holds it.
-``make hold-optimism`` now measures it at SS, TT and FF in both modes, port
-paths included, over every endpoint within 60 ps, and fails where the
-optimism and the views' distance together exceed the margin. On release 1.2
-it reads 7.83, 6.25 and 5.55 ps of optimism (8.81, 7.23 and 6.29 ps with the
-views' distance), on port paths such as ``scan_in[2]`` and on endpoints
-whose sign-off hold is far above the bar, so the 4 ps margin is not
-supported by the measurement and the item is open (``signoff/pending``).
-What stands is the sign-off command's own hold, above the 1 ps bar at every
-corner, and the views' distance from it. Release 1.3 repairs its own cells
-to the same margin, because the start layout's hold cells were placed to it
-and stay (``runs/r13_key_border_eco.rst``).
+What remains of the optimism is the port budgets' reference register at TT,
+which the budget helper picks among 11,116 clock sinks in the router and
+11,106 in sign-off (the SRAMs' clock pins), and under 0.13 ps of delay
+calculation. The margin is the largest sum rounded up, 3 ps at every corner.
+``make hold-margin`` holds every endpoint of the release layout to it in the
+router's timing on sign-off's parasitics, and ``make hold-optimism`` fails
+where the optimism, the views' distance and the bar exceed it at any corner.
+The layouts of releases 1.1 to 1.3 were repaired to 4 ps on the router's own
+extraction, and their hold cells stay.
 
 Release 1.1 repaired hold to 10 ps, a margin without such a derivation,
 which cost 755 delay cells and 27 ps of setup floor in trials E and E0 of
