@@ -193,3 +193,11 @@ patch-paths14: eco14-gate
 eco14-equivalence: eco14-synth
 	$(EQUIVALENCE) $(ECO14_DIR)/equivalence $(ECO14_SYNTH)/lens_warper.v $(ECO14_SYNTH)/stages $(NUM_CORES) \
 	  $$(ls $(ECO14_SRC)/rtl/*.v | sort)
+
+# Stage table of the release layout: its stage slacks (make stage-slack on the release 1.4
+# views), with the flow figures of the release 1.2 flow that built the start
+.PHONY: stage-table14
+stage-table14:
+	python3 scripts/stage_table.py --stages $(BUILD_DIR)/stages.csv --flow $(BASE_DIR)/build/flow \
+	  --synth $(BASE_DIR)/build/synth --schedule doc/newton_schedule.rst --run $(RUN_NAME) \
+	  --commit $(LAYOUT_COMMIT) -o $(STAGE_PAGE)
