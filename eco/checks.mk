@@ -179,3 +179,16 @@ HOLD_CELLS_LOGS    ?= $(BASE_DIR)/build/flow/logs/asap7/lens_warper/base
 base-hold-cells:
 	python3 eco/hold_cells.py --results $(HOLD_CELLS_RESULTS) --logs $(HOLD_CELLS_LOGS) --router "$(ROUTER)" \
 	  --work $(GATE_WORK)/hold_cells -o eco/base_hold_cells.txt
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# The limits of the SDC and Liberty at SS in both modes, on the gate's parasitics
+.PHONY: slew-check
+slew-check: $(GATE_SPEF) | $(GATE_WORK)
+	$(foreach mode,func shift,LIB_FILES="$(GATE_LIBS_SS)" NETLIST=$(GATE_NETLIST) SPEF_FILE=$(GATE_SPEF) \
+	  SDC_FILE=constraints/$(mode).sdc $(STA) scripts/slew_check.tcl > $(GATE_WORK)/slew_$(mode).log 2>&1 \
+	  || { tail -5 $(GATE_WORK)/slew_$(mode).log; exit 1; }; \
+	  grep -q "^Limits checked" $(GATE_WORK)/slew_$(mode).log || { echo "FAIL slew check of $(mode) did not finish"; exit 1; }; \
+	  ! grep -B3 "VIOLATED" $(GATE_WORK)/slew_$(mode).log || { echo "FAIL $(mode): pins over their limits"; exit 1; }; \
+	  echo "slew and capacitance in $(mode) at SS: no pin over its limit";)

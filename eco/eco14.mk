@@ -53,7 +53,7 @@ eco14-start: eco-repair eco-synth
 # Patch logic on the spare kinds, bound to spares
 ECO14_PATCH_INPUTS = $(ECO_LAYOUT)/lens_warper.v $(ECO_LAYOUT)/lens_warper.def $(ECO_SYNTH)/lens_warper.v \
                      $(ECO14_SYNTH)/lens_warper.v eco/spare_patch.py eco/patch_cones.py eco/patch14.v \
-                     eco/patch14_points.txt $(TOOLS_DIR)/tools.mk
+                     eco/patch14_points.txt eco/repair14.txt $(TOOLS_DIR)/tools.mk
 
 eco14-patch: eco14-start eco14-synth
 	$(call staged,eco14-patch,$(ECO14_PATCH_INPUTS),$(SYNTH_VERSION),$(MAKE) --no-print-directory run-eco14-patch,$(ECO14_DIR)/patch/edits.json)
@@ -63,7 +63,8 @@ run-eco14-patch:
 	mkdir -p $(ECO14_DIR)/patch
 	$(PYTHON_EXE) eco/spare_patch.py --old $(ECO_SYNTH)/lens_warper.v --new $(ECO14_SYNTH)/lens_warper.v \
 	  --routed $(ECO_LAYOUT)/lens_warper.v --def $(ECO_LAYOUT)/lens_warper.def --lef $(ECO_LEFS) --lib $(SLOW_LIBS) \
-	  --spare-lib $(SPARE_LIBS) --patch eco/patch14.v --points eco/patch14_points.txt --synthesis "$(SYNTH_EXE)" \
+	  --spare-lib $(SPARE_LIBS) --patch eco/patch14.v --points eco/patch14_points.txt --repairs eco/repair14.txt \
+	  --synthesis "$(SYNTH_EXE)" \
 	  --work $(ECO14_DIR)/patch --edits $(ECO14_DIR)/patch/edits.json --report $(ECO14_DIR)/patch/report.txt
 
 # Route on M1 to M4 with every other wire held, and the router's check against the start
@@ -109,6 +110,7 @@ ECO14_GATE = GATE_NETLIST=$(ECO14_LAYOUT)/lens_warper.v GATE_DEF=$(ECO14_LAYOUT)
 
 eco14-gate: eco14-layout
 	$(MAKE) --no-print-directory -j2 timing-gate $(ECO14_GATE)
+	$(MAKE) --no-print-directory slew-check $(ECO14_GATE)
 	$(MAKE) --no-print-directory hold-margin $(ECO14_GATE) HOLD_MODES="func shift"
 
 # ----------------------------------------------------------------------------

@@ -190,6 +190,35 @@ def layers_of(element):
     return names
 
 
+STUB = 150
+
+
+def shorten(element, shapes, index, alive, openable):
+    """A straight wire cut back to STUB units from the held shape at one of its ends."""
+    words = element.replace("(", " ( ").replace(")", " ) ").split()
+    if "RECT" in words or words[-1].startswith("VIA") or words.count("(") != 2:
+        return None
+    layer, box = shapes[index][0][0]
+    x1, y1, x2, y2 = box
+    half = WIDTH[layer] // 2
+    horizontal = x2 - x1 > y2 - y1
+    ends = [(x1 + half, y1 + half), (x2 - half, y2 - half)]
+    for end, other in (ends, ends[::-1]):
+        for neighbour in range(len(shapes)):
+            if neighbour == index or not alive[neighbour] or openable(neighbour):
+                continue
+            if any(near_layer == layer and near[0] <= end[0] <= near[2] and near[1] <= end[1] <= near[3]
+                   for near_layer, near in shapes[neighbour][0]):
+                length = abs(other[0] - end[0]) + abs(other[1] - end[1])
+                if length <= 2 * STUB:
+                    return None
+                step = STUB if (other[0] > end[0] or other[1] > end[1]) else -STUB
+                tip = (end[0] + step, end[1]) if horizontal else (end[0], end[1] + step)
+                taper = " TAPER" if "TAPER" in words else ""
+                return f"{layer}{taper} ( {end[0]} {end[1]} ) ( {tip[0]} {tip[1]} )"
+    return None
+
+
 def prune(net, lost_shapes, kept_shapes, open_layers):
     """Removes the wires that led only to lost pins, on the open layers."""
     shapes = [element_shapes(element) for element in net.elements]
@@ -222,6 +251,7 @@ def prune(net, lost_shapes, kept_shapes, open_layers):
         return sides, held_next
 
     held_stubs = []
+    shortened = set()
     changed = True
     while changed:
         changed = False
@@ -232,10 +262,18 @@ def prune(net, lost_shapes, kept_shapes, open_layers):
             via = shapes[index][1]
             dangling = (len(sides) < 2) if via else (sum(sides.values()) < 2)
             if dangling:
-                # The wire next to a held via stays, so that the via keeps a pad of full area
+                # The wire next to a held via stays as a short stub, so that the via keeps a
+                # pad of full area and the net sheds the rest of the dead wire
                 if openable(index) and not held_next:
                     alive[index] = False
                     changed = True
+                elif openable(index) and index not in shortened:
+                    stub = shorten(net.elements[index], shapes, index, alive, openable)
+                    if stub:
+                        net.elements[index] = stub
+                        shapes[index] = element_shapes(stub)
+                        changed = True
+                    shortened.add(index)
                 elif net.elements[index] not in held_stubs:
                     held_stubs.append(net.elements[index])
     removed = [element for element, keep in zip(net.elements, alive) if not keep]
@@ -380,9 +418,9 @@ def main():
         if removed is None:
             fail(f"net {name}: {stubs}")
         report.append(f"cut {name}: lost {len(pins)} pins, removed {len(removed)} wire elements, "
-                      f"held stubs {len(stubs)}")
+                      f"stubs at held layers {len(stubs)}")
         for stub in stubs:
-            report.append(f"  held stub: {stub}")
+            report.append(f"  stub at a held layer: {stub}")
 
     # Patched DEF: every pin on its new net
     grown = []

@@ -108,6 +108,23 @@ def read_points(path, routed):
     return inputs, outputs
 
 
+def read_repairs(path, routed):
+    """Buffers that a repair puts in front of named sinks, with their reasons."""
+    repairs = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or words[0] != "buffer":
+            fail(f"{path}:{number}: expected buffer NET INSTANCE/PIN")
+        _, net, sink = words
+        inst, _, pin = sink.rpartition("/")
+        if net not in routed.driver or routed.pins.get(inst, {}).get(pin) != net:
+            fail(f"{path}:{number}: {sink} is not a pin of routed net {net}")
+        repairs.append((net, inst, pin))
+    return repairs
+
+
 def library_cells(lib_files):
     cells = []
     for path in lib_files:
@@ -167,13 +184,13 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def net_points(routed, places, net):
+def net_points(routed, places, net, moved=()):
     points = []
     source = routed.driver.get(net)
     if source and source[0] != "PORT" and source[0] in places:
         points.append(places[source[0]])
-    for load, _ in routed.loads.get(net, []):
-        if load != "PORT" and load in places:
+    for load, pin in routed.loads.get(net, []):
+        if load != "PORT" and load in places and (load, pin) not in moved:
             points.append(places[load])
     return points
 
@@ -192,8 +209,10 @@ def bind(mapped, spares, anchors, free_by_cell):
             points = list(anchors["routed"].get(net, [])) + list(anchors["sinks"].get(net, []))
             points += [spares[binding[other]]["place"] for other in anchors["gates"].get(net, [])
                        if other != name and other in binding]
+            # A repair buffer relieves the net at its input, so wire there counts four times
+            weight = 4 if name.startswith("repair_") and net in anchors["routed"] else 1
             if points:
-                total += min(distance(point, place) for point in points)
+                total += weight * min(distance(point, place) for point in points)
         return total
 
     for _ in range(4):
@@ -264,6 +283,7 @@ def main():
     parser.add_argument("--patch", help="Verilog of the patch logic")
     parser.add_argument("--points", help="routed nets and pins at the patch's ports")
     parser.add_argument("--synthesis", help="command that maps the patch")
+    parser.add_argument("--repairs", help="buffers put in front of sinks after a first route, with reasons")
     parser.add_argument("--work")
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--edits", help="JSON of the edits")
@@ -315,7 +335,11 @@ def main():
     # Mapped gates on routed nets and new ones
     inputs, outputs = read_points(args.points, routed)
 
+    repair_sinks = {}
+
     def real(net):
+        if net in repair_sinks:
+            return repair_sinks[net]
         if net in inputs:
             return inputs[net]
         if net in outputs:
@@ -327,6 +351,17 @@ def main():
         if cell not in kinds:
             fail(f"patch synthesis used {cell}, which is no spare kind")
         mapped[name] = (cell, {pin: real(net) for pin, net in pins.items()})
+    # Repair buffers from the spare buffers, each driving the sinks named for it
+    repairs = read_repairs(args.repairs, routed) if args.repairs else []
+    buffer_cells = sorted({spare["cell"] for spare in spares.values() if spare["kind"] == "buf"})
+    if repairs and len(buffer_cells) != 1:
+        fail(f"spare buffers of {len(buffer_cells)} kinds, where one is expected")
+    for index, (net, inst, pin) in enumerate(repairs):
+        name = f"repair_{index}"
+        output = f"{PREFIX}buffered_{index}"
+        mapped[name] = (buffer_cells[0], {"A": net, "Y": output})
+        outputs[f"repair_{index}"] = (inst, pin)
+        repair_sinks[f"repair_{index}"] = output
     driven = {net for cell, pins in mapped.values() for pin, net in pins.items() if directions[cell][pin] == "OUTPUT"}
     for port in outputs:
         if real(port) not in driven:
@@ -338,7 +373,7 @@ def main():
         for pin, net in pins.items():
             anchors["gates"][net].append(name)
             if net in routed.driver:
-                points = net_points(routed, places, net)
+                points = net_points(routed, places, net, set(outputs.values()))
                 if not points:
                     fail(f"routed net {net} has no placed pin")
                 anchors["routed"][net] = points
