@@ -46,6 +46,7 @@ run-eco14-synth:
 
 # Release 1.3's layout, rebuilt by its own stages, must be the signed-off one
 eco14-start: eco-repair eco-synth
+	mkdir -p $(ECO14_DIR)
 	md5sum $(ECO_LAYOUT)/lens_warper.def | tee $(ECO14_DIR)/start.md5
 	[ "$$(cut -d' ' -f1 $(ECO14_DIR)/start.md5)" = "$(ECO13_DEF_MD5)" ] \
 	  || { echo "FAIL the rebuilt start differs from release 1.3's DEF ($(ECO13_DEF_MD5))"; exit 1; }
