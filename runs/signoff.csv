@@ -27,3 +27,17 @@ lens_warper_eco,setup_slack_ns,0.047886
 lens_warper_eco,synth_cells,60661
 lens_warper_eco,timed_endpoints,53168
 lens_warper_eco,wire_length_um,549158
+lens_warper_eco14,bench_cycles_per_pixel,4
+lens_warper_eco14,cell_area_um2,11350.1
+lens_warper_eco14,core_area_um2,62942.7
+lens_warper_eco14,die_area_um2,65673
+lens_warper_eco14,excepted_endpoints,1808
+lens_warper_eco14,exceptions,18
+lens_warper_eco14,hold_slack_ns,0.011641
+lens_warper_eco14,max_delays_ns,14.1324
+lens_warper_eco14,period_ns,0.941176
+lens_warper_eco14,power_mw,112.126
+lens_warper_eco14,setup_slack_ns,0.047886
+lens_warper_eco14,synth_cells,60744
+lens_warper_eco14,timed_endpoints,53168
+lens_warper_eco14,wire_length_um,549533
