@@ -82,8 +82,9 @@ the old wire to each moved pin is cut back on the same layers (section 14.3).
 The patch is routed on M2 to M4, with V1 to reach the cells' pins, and every
 other wire of the layout is held. ``eco/metal_edit.py`` applies the patch's
 connections to release 1.3's DEF. A net that loses a pin loses the wires
-that led only to it, cut back on M1 to M4, and a wire next to a held via
-stays, so that the via keeps a pad of full area. The router then works on a
+that led only to it, cut back on M1 to M4. Where the cut reaches a held via,
+150 units of the open-layer wire stay beside it, so that the via keeps a pad
+of full area. The router then works on a
 scratch copy in which every other net within 15 um of the patch is special
 wiring of the same shapes, which it neither moves nor crosses. New nets are
 routed whole. A net that gains a pin and has wire on a held layer joins by a
@@ -109,41 +110,45 @@ M2 across ``_0999_``, and the second try took a tap 5 um away and closed.
      - Lost
      - Cause of the loss
    * - V1
-     - 24
-     - 17
+     - 27
+     - 19
      - vias on the moved pins and on the used spares' tied inputs
    * - M2
-     - 57
-     - 10
+     - 61
+     - 11
      - wires to those pins
    * - V2, M3, V3
-     - 68, 83, 93
-     - 6, 3, 1
+     - 73, 98, 117
+     - 7, 4, 2
      - the same wires, cut back to the next junction
    * - M4
-     - 51
-     - 0
-     -
+     - 65
+     - 1
+     - a dead wire of ``net155`` cut to a stub at its held via
    * - M1, V4 to M9
      - 0
      - 0
      -
 
-The changed layers are M2, M3, M4 and V1 to V3, and 18 nets changed: the 7
-new nets, 9 nets that gained a pin, and the two tie nets. Three cuts stop at
-a held layer. The read multiplexer's bit 0 (``net52650``) keeps its M5 run
-towards the hold cell that it no longer drives, and the tie net of
-``spare_0_2`` keeps one V4 via with its M4 wire. The router's check lists
-them among 40 dead ends. No cell was added, removed, resized or moved, fill
-included, and the supply wiring is unchanged.
+The changed layers are M2, M3, M4 and V1 to V3, and 19 nets changed: the 8
+new nets, 9 nets that gained a pin (one of them rerouted whole on the open
+layers, because only a via was left of it) and the two tie nets. Cuts stop
+at a held layer on two nets. The read multiplexer's bit 0 (``net52650``)
+keeps its M5 run towards the hold cell that it no longer drives, and
+``net155`` keeps its M5 and M6 run to x = 115 um, which led to the sink that
+the repair buffer now drives. The router's check lists 59 dead ends on these
+and the tie nets, and 8 overlaps where the branches land. No cell was added,
+removed, resized or moved, fill included, and the supply wiring is
+unchanged.
 
 14.4 The patch against its plan
 -------------------------------
 
 The patch came out as planned: seven gates, the error terms in
-``spare_0_1`` and the ID bit in ``spare_0_2``. The table gives each used
-spare with its reach, the farthest of its drivers and loads (for a routed
-net, the nearest of its pins).
+``spare_0_1`` and the ID bit in ``spare_0_2``. The repair of section 14.6
+added a spare buffer of ``spare_0_1``. The table gives each used spare with
+its reach, the farthest of its drivers and loads (for a routed net, the
+nearest of its pins).
 
 .. list-table:: Used spares
    :header-rows: 1
@@ -179,6 +184,11 @@ net, the nearest of its pins).
      - 77.5, 22.7
      - 20.4
      - new error terms, to the old buffer
+   * - ``spare_0_1_buf1``
+     - BUF
+     - 77.1, 23.2
+     - 86.6
+     - repair: drives the far sink of ``ahb_haddr[4]``
    * - ``spare_0_2_inv1``
      - INV
      - 133.2, 22.7
@@ -193,8 +203,8 @@ net, the nearest of its pins).
 The OAI21's reach is the index decode at (177, 10) um, 54 um from the group,
 while the read path's hold cell lies 31 um to the west. No group lies
 between them, because the grid's groups on this row stand at 133 and
-199 um. 317 spares are left: 26 AOI21, 26 OAI21, 52 INV, 53 NAND2, 52 NOR2,
-27 XOR2, 54 BUF and 27 flops.
+199 um. 316 spares are left: 26 AOI21, 26 OAI21, 52 INV, 53 NAND2, 52 NOR2,
+27 XOR2, 53 BUF and 27 flops.
 
 14.5 Spare grid
 ---------------
@@ -215,3 +225,27 @@ for each equal share of the placed cells (about 2,750 cells here), at the
 centre of its share, with the kinds in proportion to the logic around it,
 and a group at most every 70 um in sparse bands. The placed spares of this
 layout stay where they are.
+
+14.6 Repair and gate
+--------------------
+
+The layout is extracted again before any repair, by OpenROAD from the DEF
+with sign-off's cut resistances, and the repair may use spare cells alone.
+On the first route, sign-off's electrical check read 166.6 ps of slew at SS
+on ``eco13_x_u_ahb_regs._1007_/B3``, the far sink of ``ahb_haddr[4]``
+(``net155``), against the 160 ps limit. That net runs from its BUFx3 input
+buffer at the west edge to x = 145 um with 20 fF of wire, and the branch to
+the spare NOR2 loaded it. ``eco/repair14.txt`` puts the spare buffer
+``spare_0_1_buf1`` in front of that sink. The buffer sits by the net that it
+relieves, and its own 87 um of wire hangs on its output. The route is then
+made again from release 1.3's DEF with the patch and the repair together.
+
+The stage ends with the gate: the written netlist timed on the fresh
+parasitics in fresh OpenSTA sessions at SS, TT and FF in both modes against
+the release's bars, the slew and capacitance limits at SS in both modes
+(``make slew-check``, which failed on the first route), and every endpoint's
+hold in the router's timing on the same parasitics held to the 3 ps margin
+of section 9.4 (``make hold-margin``). No endpoint falls short of that
+margin, and the worst, at FF, reads 11.6 ps. The patched paths keep the AHB
+budget: the worst reaches ``ahb_hrdata[0]`` with 412.0 ps to spare at SS
+against its 1.25 ns output budget, and ``index_q`` 472.9 ps.

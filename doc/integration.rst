@@ -16,26 +16,28 @@ and the compositor, and each computes alternate tile rows of a 3840 x 2160
 frame. The block takes ``clk_core`` at 1.0625 GHz (941.176 ps) and
 ``clk_fabric`` at 400 MHz (2.5 ns), which are asynchronous to each other.
 
-Release 1.3 is the routed layout of release 1.2 with a functional ECO, the
-key border mode: register ``BORDER`` at ``0x054`` (bit 0 ``KEY_ZERO``) makes
-key taps outside the source frame read zero, and ``ID`` reads
-``0x4C445702``. Pins, outline, pin order and the placement of every cell of
-release 1.2 are unchanged, and the views in ``views/eco/`` replace those of
-release 1.2 in ``views/``. A host that programs release 1.2 keeps working
-once it writes ``BORDER`` with the other parameter registers (section 5.1).
-The layout of release 1.3 is built from commit 1efa2a3 (run r13). Releases
-are named by commit: release 1.2 is rebuilt by ``make signoff`` in a
-checkout of commit b64a987 (layout of d6eae63), release 1.1 of 6475b2e and
-release 1.0 of ec51cce, each with an empty ``build/``
-(``doc/release.rst`` section 5).
+Release 1.4 is the routed layout of release 1.3 changed in metal alone:
+every transfer to offset ``0x00C`` gets the ERROR response, and ``ID`` reads
+``0x4C445703``. Release 1.3 added the key border mode to release 1.2 as a
+functional ECO: register ``BORDER`` at ``0x054`` (bit 0 ``KEY_ZERO``) makes
+key taps outside the source frame read zero. Pins, outline, pin order and
+the placement of every cell of release 1.3 are unchanged, and the views in
+``views/eco14/`` replace those of release 1.3 in ``views/eco/``. A host
+that programs release 1.3 keeps working unless it accesses ``0x00C``
+(section 5.1). The layout of release 1.4 is built from commit ce3707a (run
+r14). Releases are named by commit: release 1.3 is rebuilt by ``make
+signoff`` in a checkout of commit 0e991dc (layout of 1efa2a3), release 1.2
+of b64a987 (layout of d6eae63), release 1.1 of 6475b2e and release 1.0 of
+ec51cce, each with an empty ``build/`` (``doc/release.rst`` section 5).
 
 1.1 Views
 ---------
 
-The views are listed below. ``make views`` builds them from the routed layout
-after the ECO into ``build/views/``, in one session for each corner and one
-for the shift constraints. The LEF and both Liberty files are also committed
-in ``views/``.
+The views are listed below. ``make eco14-views`` builds those of release
+1.4 from its routed layout into ``build/eco14/views/``, in one session for
+each corner and one for the shift constraints, and the LEF and both Liberty
+files are also committed in ``views/eco14/``. The views of release 1.3 stay
+in ``views/eco/`` and those of release 1.2 in ``views/``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -383,7 +385,10 @@ table between two load points plus 0.3% of its clock and data delay, for the
 two timers, and at least 0.5 ps. On release 1.2 (run r12) all 1,693
 quantities of each view lie within it, the worst 0.98 ps apart at SS, on the
 clock-to-output of the AHB read-data port ``ahb_hrdata[30]``, and 0.74 ps at
-FF, on ``scan_out[13]`` (release 1.1: 1.51 and 0.83 ps). On the first layout
+FF, on ``scan_out[13]`` (release 1.1: 1.51 and 0.83 ps). On release 1.4
+(run r14) the worst are 1.13 ps at SS, on the clock-to-output of
+``ahb_hrdata[0]``, whose read path now runs through two spare gates, and
+0.75 ps at FF. On the first layout
 of the release (r11) the slow view stood 1.81 ps off. With the cells of the
 port paths left at their built flavour it stood 1.59 ps off, and with each
 output driven by at least a ``BUFx4f`` instead of the smallest buffer,
@@ -391,18 +396,17 @@ output driven by at least a ``BUFx4f`` instead of the smallest buffer,
 closely, 0.98 ps (``runs/r12_clock_eco.rst``). A fast view written with both
 corners loaded failed 1,683 of them.
 
-The flow repairs hold to 4 ps above the SDC's 8 ps hold uncertainty, at
-every corner, on the ports and inside (``doc/plan.rst`` section 9.4). That
-margin was meant to cover the router's optimism against the sign-off timing
-and the views' distance, but ``make hold-optimism`` measures more: with
-port paths and every endpoint within 60 ps of the bar, the router reads
-hold up to 7.83, 6.25 and 5.55 ps above sign-off at SS, TT and FF on release
-1.2, and the figures of release 1.3 are in ``runs/r13_key_border_eco.rst``.
-The item is open in ``signoff/pending``. The reserve that the block carries
-therefore rests on the sign-off command's own hold, at least +11.6 ps at FF
-on release 1.3 in both modes, less the fast view's distance, and not on the
-router's margin. A chip that reads hold from the views can trust a slack
-above 1 ps there.
+The flow repairs hold to a margin above the SDC's 8 ps hold uncertainty, at
+every corner, on the ports and inside (``doc/plan.rst`` section 9.4). Until
+release 1.3 the router timed its own extraction, whose wires carry a median
+1.14 times sign-off's capacitance, and read hold up to 7.47 ps above
+sign-off. From release 1.4 the repairs time sign-off's parasitics, where
+the optimism is at most 0.45 ps, and the margin is 3 ps: the optimism, the
+views' distance and the 1 ps bar together fit in it at every corner. Every
+endpoint of release 1.4 holds the margin in that timing, and ``make
+hold-optimism`` passes, with 0.71, 0.17 and 1.12 ps of the margin to spare at
+SS, TT and FF. A chip that reads hold from the views
+can trust a slack above 1 ps there.
 
 4 Resets
 ========
@@ -468,6 +472,13 @@ complete set. A strobe while a frame is open or the core is in reset is
 dropped and sets START_BUSY or START_RESET. The pending set may be rewritten
 while a frame runs, and the writes take effect at the next committed frame
 start.
+
+Offset ``0x00C`` holds no register. From release 1.4 every transfer to it
+gets the ERROR response, as do addresses above ``0x054``, a write to ``ID``
+and any transfer other than 32 bits, so a bus fault there points to a wrong
+register pointer. Release 1.3 and earlier answered ``0x00C`` with OKAY and
+read it as zero. A driver for both reads ``ID`` first (``0x4C445703`` from
+release 1.4, ``0x4C445702`` in release 1.3) and never accesses ``0x00C``.
 
 5.2 Two warpers
 ---------------
@@ -665,12 +676,13 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-One item is open on release 1.3 (run r13): the router's hold optimism
-exceeds the flow's 4 ps hold margin (section 3.4, ``signoff/pending``). Every
-target of the requirements is met. The stage-slack spread of the Newton step
-and filter, open on release 1.1 at 204.7 ps, was 144.9 ps on release 1.2 and
-is 89.6 ps on release 1.3, against the target of 150 ps, because the ECO's
-faster flavours lifted the worst stages and its new stage-1 registers lowered
-the best. The placed cell
-count (74,540 with 351 spare cells, against an estimate of about 52,000) is reported in
-``doc/sizing.rst`` and is no target.
+No item is open on release 1.4 (run r14). The router's hold optimism, open
+on release 1.3, is closed: the repairs time sign-off's parasitics, and the
+optimism, the views' distance and the bar fit in the 3 ps margin (section
+3.4). Every target of the requirements is met. The stage-slack spread of
+the Newton step and filter, open on release 1.1 at 204.7 ps, is 89.6 ps on
+releases 1.3 and 1.4, against the target of 150 ps. The placed cell count
+(74,540 with 351 spare cells, 8 of them used, against an estimate of about
+52,000) is reported in ``doc/sizing.rst`` and is no target. 316 spare cells
+are left for a later metal fix, within 71 um of every placed cell for each
+kind (``doc/plan.rst`` section 14.5).

@@ -1047,8 +1047,10 @@ calculation. The margin is the largest sum rounded up, 3 ps at every corner.
 ``make hold-margin`` holds every endpoint of the release layout to it in the
 router's timing on sign-off's parasitics, and ``make hold-optimism`` fails
 where the optimism, the views' distance and the bar exceed it at any corner.
-The layouts of releases 1.1 to 1.3 were repaired to 4 ps on the router's own
-extraction, and their hold cells stay.
+On release 1.4 (run r14) the optimism is 0.16, 0.70 and 0.13 ps and the
+views' distance 1.13, 1.13 and 0.75 ps, so 0.71, 0.17 and 1.12 ps of the
+margin are left at SS, TT and FF. The layouts of releases 1.1 to 1.3 were
+repaired to 4 ps on the router's own extraction, and their hold cells stay.
 
 Release 1.1 repaired hold to 10 ps, a margin without such a derivation,
 which cost 755 delay cells and 27 ps of setup floor in trials E and E0 of

@@ -180,3 +180,14 @@ of ``runs/r11_recovery.rst``, and those of r12 in that of
      - 0
      - 11,350
      - r13_key_border_eco.rst
+   * - r14
+     - ce3707a
+     - metal-only ECO on release 1.3's spares (patch, route on M2 to M4, spare-buffer repair), clean make signoff, whole sign-off, release
+     - sign-off
+     - +47.9
+     - 0
+     - +30.8 / +11.6
+     - 0 (patch)
+     - 0
+     - 11,350
+     - r14_metal_eco.rst
