@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Lens-distortion warper: ports and registers
-==========================================
+===========================================
 
 .. ===========================================================================
 .. interface.rst
