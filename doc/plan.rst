@@ -1041,9 +1041,9 @@ the parts on release 1.3's layout timed that way.
      - 1.88 ps
 
 What remains of the optimism is the port budgets' reference register at TT,
-which the budget helper picks among 11,116 clock sinks in the router and
-11,106 in sign-off (the SRAMs' clock pins), and under 0.13 ps of delay
-calculation. The margin is the largest sum rounded up, 3 ps at every corner.
+which the SDC's port-budget procedure picks among 11,116 clock sinks in the
+router and 11,106 in sign-off (the SRAMs' clock pins), and under 0.13 ps of
+delay calculation. The margin is the largest sum rounded up, 3 ps at every corner.
 ``make hold-margin`` holds every endpoint of the release layout to it in the
 router's timing on sign-off's parasitics, and ``make hold-optimism`` fails
 where the optimism, the views' distance and the bar exceed it at any corner.
