@@ -7,6 +7,10 @@ NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 BUILD     ?= build
 
+# Core clock period of the 1.2 GHz grade in ps, which constraints/func.sdc reads; release 1.4's
+# stages run without it (rel14 below)
+export CORE_PERIOD_PS := 833.333
+
 include tools/tools.mk
 
 SYNTH_VERSION  := $(shell $(SYNTH_STAMP) 2>&1)
@@ -43,8 +47,8 @@ PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/sc
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES)
 
-# Digest of files and settings; a missing file changes it too
-digest = { sha256sum $(1) 2>&1; echo '$(2)'; } | sha256sum | cut -d' ' -f1
+# Digest of files and settings, the core period among them; a missing file changes it too
+digest = { sha256sum $(1) 2>&1; echo '$(2) $(CORE_PERIOD_PS)'; } | sha256sum | cut -d' ' -f1
 
 # A stage runs again when the digest of its inputs differs from its stamp, whatever the file dates.
 # $(call staged,NAME,INPUT_FILES,SETTINGS,COMMANDS,OUTPUT_FILES)
@@ -207,32 +211,39 @@ run-vtswap:
 	cat $(FLOW_WORK)/reports/asap7/lens_warper/vt/9_vt_swap.txt
 	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(VT_RESULTS)
 
-# Start of the functional ECO of release 1.3: release 1.2's routed layout, rebuilt from the files of
-# its commit by that commit's own flow, in a folder of its own. The DEF must equal the signed-off one
-# (runs/r12_clock_eco.rst); a run that differs stops here.
-BASE_COMMIT  = d6eae63
-BASE_DEF_MD5 = dc04f82bb77f34b07e6bd74965bbaa35
-BASE_DIR     = $(BUILD_DIR)/base12
-BASE_LAYOUT  = $(BASE_DIR)/build/layout
+# Release 1.4, the 1.0625 GHz grade, rebuilt by the files and stages of its last commit in a folder
+# of its own. Those stages take release 1.2's layout and sources from commit d6eae63 and apply the
+# release 1.3 and 1.4 patches to a copy, so the working tree's RTL, constraints and flow serve the
+# 1.2 GHz grade alone. git reads the repository's history (GIT_DIR), and the stages repeat exactly
+# at eight threads. The DEF must equal the signed-off one (runs/r14_metal_eco.rst).
+REL14_COMMIT  = e3349fa
+REL14_DEF_MD5 = 802cc4baecace49d84e7443c54371fab
+REL14_DIR     = $(BUILD_DIR)/rel14
+REL14_MAKE    = env -u CORE_PERIOD_PS GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(REL14_DIR)/src BUILD=$(REL14_DIR)/build NUM_CORES=8
 
-.PHONY: base run-base
-base:
-	$(call staged,base,,$(BASE_COMMIT) $(BASE_DEF_MD5) $(NUM_CORES),$(MAKE) --no-print-directory run-base,$(BASE_LAYOUT)/lens_warper.odb)
+.PHONY: rel14-src rel14 rel14-signoff
+rel14-src:
+	$(call staged,rel14-src,,$(REL14_COMMIT),$(MAKE) --no-print-directory run-rel14-src,$(REL14_DIR)/src/Makefile)
 
-run-base:
-	git cat-file -e $(BASE_COMMIT)^{commit}
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	$(MAKE) --no-print-directory -C $(BASE_DIR)/src BUILD=$(BASE_DIR)/build NUM_CORES=$(NUM_CORES) vtswap \
-	  > $(BASE_DIR)/base.log 2>&1 || { tail -30 $(BASE_DIR)/base.log; exit 1; }
-	md5sum $(BASE_LAYOUT)/lens_warper.def | tee $(BASE_DIR)/def.md5
-	[ "$$(cut -d' ' -f1 $(BASE_DIR)/def.md5)" = "$(BASE_DEF_MD5)" ] \
-	  || { echo "FAIL the rebuilt start differs from release 1.2's DEF ($(BASE_DEF_MD5))"; exit 1; }
+.PHONY: run-rel14-src
+run-rel14-src:
+	git cat-file -e $(REL14_COMMIT)^{commit}
+	rm -rf $(REL14_DIR)/src
+	mkdir -p $(REL14_DIR)/src
+	git archive $(REL14_COMMIT) | tar -x -C $(REL14_DIR)/src
 
-include eco/eco.mk
+# Layout, gate and views of release 1.4, and its DEF digest
+rel14: rel14-src
+	$(REL14_MAKE) base eco14-start eco14-gate eco14-views eco14-src
+	md5sum $(REL14_DIR)/build/eco14/layout/lens_warper.def | tee $(REL14_DIR)/def.md5
+	[ "$$(cut -d' ' -f1 $(REL14_DIR)/def.md5)" = "$(REL14_DEF_MD5)" ] \
+	  || { echo "FAIL the rebuilt release 1.4 differs from its signed-off DEF ($(REL14_DEF_MD5))"; exit 1; }
+
+# Its sign-off configuration on the rebuilt layout
+rel14-signoff: rel14
+	env -u CORE_PERIOD_PS signoff run signoff/lens_warper_eco14.toml --out $(BUILD_DIR)/signoff/lens_warper_eco14
+
 include eco/checks.mk
-include eco/eco14.mk
 
 # Final files of the last layout stage
 .PHONY: publish-layout
@@ -350,7 +361,7 @@ stage-slack-probe-skipped: views
 # Measurements of the recovery (plan section 12): power split from the sign-off report, cells
 # that the flow added, slack over cells, registers behind clock gates and the worst paths into
 # the output packer's counters. The router's hold against sign-off is hold-optimism (eco/checks.mk).
-SIGNOFF_OUT = $(BUILD_DIR)/signoff/lens_warper
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/lens_warper_1200
 .PHONY: power-split repair-cells slack-histogram gated-share packer-paths
 power-split:
 	python3 scripts/power_split.py $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances.tsv \
@@ -440,6 +451,17 @@ cases-check:
 
 model-check:
 	python3 model/test_model.py
+
+# Key border cases of register BORDER (release 1.3), written by the model
+.PHONY: border-cases border-cases-check
+border-cases:
+	python3 model/make_cases.py --border eco/cases
+
+border-cases-check:
+	rm -rf $(BUILD_DIR)/border_cases
+	mkdir -p $(BUILD_DIR)/border_cases
+	python3 model/make_cases.py --border $(BUILD_DIR)/border_cases > /dev/null
+	diff -r -x README.rst eco/cases $(BUILD_DIR)/border_cases
 
 # Own measurements that the sign-off command does not make
 SIM_DIR = $(BUILD_DIR)/sim
@@ -540,7 +562,7 @@ region-density: place
 # Early sign-off of the placed design's constraints and taps
 .PHONY: early
 early: early-def
-	signoff run signoff/lens_warper.toml --early $(BUILD_DIR)/lens_warper_placed.def --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/lens_warper_1200.toml --early $(BUILD_DIR)/lens_warper_placed.def --out $(BUILD_DIR)/signoff/early
 
 # Whole sign-off from a clean checkout: layout, own checks and the sign-off command
 .PHONY: signoff

@@ -19,6 +19,7 @@
     "rtl/fetch_engine.v",
     "rtl/source_cache.v",
     "rtl/filter_control.v",
+    "rtl/key_mask.v",
     "rtl/filter_row.v",
     "rtl/filter_column.v",
     "rtl/output_packer.v",
@@ -27,18 +28,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": false}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lens_warper_tb",
-    "files": ["tb/lens_warper_tb.sv"],
+    "files": [
+      "tb/lens_warper_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases",
+      "eco/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -57,9 +79,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/lens_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,7 +5,13 @@
 
 # Functional mode of lens_warper (ps, fF)
 
-set core_period   941.176
+# Core clock period: 941.176 ps for the 1.0625 GHz grade, the default; the 1.2 GHz grade
+# sets CORE_PERIOD_PS to 833.333 in its flow and sign-off settings (doc/plan.rst section 15).
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 941.176
+}
 set fabric_period 2500.0
 
 # Clocks
@@ -27,7 +33,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Transition limits
 # Clock edges are held to the 60 ps that sign-off holds at the typical corner, at every corner.
-# Data stays within the Liberty tables' 160 ps point, a sixth of the core period.
+# Data stays within the Liberty tables' 160 ps point, a sixth of the 1.0625 GHz grade's period.
 set_max_transition 60 -clock_path [all_clocks]
 set_max_transition 160 -data_path [all_clocks]
 set_max_transition 160 [current_design]

@@ -124,23 +124,26 @@ stands above release 1.3's, inside its tolerance.
 ============
 
 Every view is rebuilt from a clean checkout with the installed tools alone,
-and the checkout needs its history, because the start layout is rebuilt
-from commit d6eae63. ``build/`` may be a link to a larger disk.
+and the checkout needs its history. ``build/`` may be a link to a larger
+disk. From the commit that folds the release 1.3 and 1.4 patches into
+``rtl/`` and ``tb/``, the working tree serves the 1.2 GHz grade, and release
+1.4 is rebuilt by the files and stages of its last commit, e3349fa, in
+``build/rel14/`` (plan section 15.7).
 
 .. code-block:: text
 
-   make eco14-views  # release 1.2's layout, the release 1.3 ECO, the metal ECO, views
-   make signoff      # the above, the project's checks and the sign-off command
+   make rel14          # release 1.4 from commit e3349fa, stopped unless its DEF digest is 802cc4ba
+   make rel14-signoff  # signoff/lens_warper_eco14.toml on that layout
 
-The flow repeats exactly at eight threads, the default of ``NUM_CORES``. A
-build at another thread count gives another layout, so the committed views
-then differ from the built ones and sign-off's rebuilt check fails.
+The flow repeats exactly at eight threads, the default of ``NUM_CORES``, and
+``make rel14`` always runs release 1.4's stages at eight threads. A build at
+another thread count gives another layout, so the committed views then
+differ from the built ones and sign-off's rebuilt check fails.
 
 Releases are named by commit, because the repository holds no tags. Release
 1.3 is rebuilt with ``make signoff`` in a checkout of commit 0e991dc whose
 ``build/`` starts empty; its layout is that of commit 1efa2a3, which ``make
-eco14-start`` also rebuilds here and checks by its DEF digest (dc55f074).
-Release 1.2 is rebuilt the same way from commit b64a987 (layout of d6eae63,
-which ``make base`` also rebuilds here), release 1.1 from commit 6475b2e
-(layout of 54dd0bf), and release 1.0 from commit ec51cce (layout of
-3b43ade).
+rel14`` also rebuilds and checks by its DEF digest (dc55f074). Release 1.2
+is rebuilt the same way from commit b64a987 (layout of d6eae63, which ``make
+rel14`` also rebuilds), release 1.1 from commit 6475b2e (layout of 54dd0bf),
+and release 1.0 from commit ec51cce (layout of 3b43ade).

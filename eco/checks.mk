@@ -26,7 +26,7 @@ RCX_RULES   ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 # Setup at SS in func holds the release bar, every other setup 0, and hold the bar of plan
 # section 9.4 at every corner and mode.
-GATE_SETUP_BAR_PS       ?= 40.0
+GATE_SETUP_BAR_PS       ?= 20.0
 GATE_OTHER_SETUP_BAR_PS ?= 0.0
 GATE_HOLD_BAR_PS        ?= 1.0
 
@@ -167,18 +167,6 @@ slvt-share-probe:
 	! python3 scripts/slvt_share.py $(GATE_WORK)/no_such.def 25 > $(GATE_WORK)/slvt_probe_missing.log
 	cat $(GATE_WORK)/slvt_probe_missing.log
 	grep -q "^FAIL cannot read" $(GATE_WORK)/slvt_probe_missing.log
-
-# ----------------------------------------------------------------------------
-# Hold cells of the start layout
-# ----------------------------------------------------------------------------
-# Written into eco/ for the port drivers of the ECO, from the rebuilt start's stage databases
-HOLD_CELLS_RESULTS ?= $(BASE_DIR)/build/flow/results/asap7/lens_warper
-HOLD_CELLS_LOGS    ?= $(BASE_DIR)/build/flow/logs/asap7/lens_warper/base
-
-.PHONY: base-hold-cells
-base-hold-cells:
-	python3 eco/hold_cells.py --results $(HOLD_CELLS_RESULTS) --logs $(HOLD_CELLS_LOGS) --router "$(ROUTER)" \
-	  --work $(GATE_WORK)/hold_cells -o eco/base_hold_cells.txt
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance

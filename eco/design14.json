@@ -1,30 +1,30 @@
 {
   "top": "lens_warper",
   "files": [
-    "build/eco14/src/rtl/clock_gate.v",
-    "build/eco14/src/rtl/sync_2ff.v",
-    "build/eco14/src/rtl/reset_sync.v",
-    "build/eco14/src/rtl/coord_ram.v",
-    "build/eco14/src/rtl/cache_ram.v",
-    "build/eco14/src/rtl/ahb_regs.v",
-    "build/eco14/src/rtl/param_sync.v",
-    "build/eco14/src/rtl/tile_sequencer.v",
-    "build/eco14/src/rtl/newton_seed_rom.v",
-    "build/eco14/src/rtl/newton_fifo.v",
-    "build/eco14/src/rtl/newton_mult.v",
-    "build/eco14/src/rtl/newton_core.v",
-    "build/eco14/src/rtl/newton_step.v",
-    "build/eco14/src/rtl/source_map.v",
-    "build/eco14/src/rtl/coord_buffer.v",
-    "build/eco14/src/rtl/fetch_engine.v",
-    "build/eco14/src/rtl/source_cache.v",
-    "build/eco14/src/rtl/filter_control.v",
-    "build/eco14/src/rtl/key_mask.v",
-    "build/eco14/src/rtl/filter_row.v",
-    "build/eco14/src/rtl/filter_column.v",
-    "build/eco14/src/rtl/output_packer.v",
-    "build/eco14/src/rtl/filter_path.v",
-    "build/eco14/src/rtl/lens_warper.v"
+    "build/rel14/build/eco14/src/rtl/clock_gate.v",
+    "build/rel14/build/eco14/src/rtl/sync_2ff.v",
+    "build/rel14/build/eco14/src/rtl/reset_sync.v",
+    "build/rel14/build/eco14/src/rtl/coord_ram.v",
+    "build/rel14/build/eco14/src/rtl/cache_ram.v",
+    "build/rel14/build/eco14/src/rtl/ahb_regs.v",
+    "build/rel14/build/eco14/src/rtl/param_sync.v",
+    "build/rel14/build/eco14/src/rtl/tile_sequencer.v",
+    "build/rel14/build/eco14/src/rtl/newton_seed_rom.v",
+    "build/rel14/build/eco14/src/rtl/newton_fifo.v",
+    "build/rel14/build/eco14/src/rtl/newton_mult.v",
+    "build/rel14/build/eco14/src/rtl/newton_core.v",
+    "build/rel14/build/eco14/src/rtl/newton_step.v",
+    "build/rel14/build/eco14/src/rtl/source_map.v",
+    "build/rel14/build/eco14/src/rtl/coord_buffer.v",
+    "build/rel14/build/eco14/src/rtl/fetch_engine.v",
+    "build/rel14/build/eco14/src/rtl/source_cache.v",
+    "build/rel14/build/eco14/src/rtl/filter_control.v",
+    "build/rel14/build/eco14/src/rtl/key_mask.v",
+    "build/rel14/build/eco14/src/rtl/filter_row.v",
+    "build/rel14/build/eco14/src/rtl/filter_column.v",
+    "build/rel14/build/eco14/src/rtl/output_packer.v",
+    "build/rel14/build/eco14/src/rtl/filter_path.v",
+    "build/rel14/build/eco14/src/rtl/lens_warper.v"
   ],
   "inc": [],
   "clocks": [
@@ -54,7 +54,7 @@
   "bench": {
     "top": "lens_warper_tb",
     "files": [
-      "build/eco14/src/tb/lens_warper_tb.sv"
+      "build/rel14/build/eco14/src/tb/lens_warper_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -13,7 +13,7 @@ module ahb_regs (
   input  wire [2:0]  hsize,
   input  wire [31:0] hwdata,
   input  wire        hready,
-  output reg  [31:0] hrdata,
+  output wire [31:0] hrdata,
   output wire        hreadyout,
   output wire        hresp,
   input  wire        frame_start,
@@ -43,7 +43,8 @@ module ahb_regs (
   output wire [31:0] pend_src_size,
   output wire [31:0] pend_fs_base,
   output wire [31:0] pend_fs_stride,
-  output wire [31:0] pend_tiles
+  output wire [31:0] pend_tiles,
+  output wire [31:0] pend_border
 );
 
   // Word index of each register
@@ -67,12 +68,14 @@ module ahb_regs (
   localparam [4:0] INDEX_FS_BASE   = 5'd18;
   localparam [4:0] INDEX_FS_STRIDE = 5'd19;
   localparam [4:0] INDEX_TILES     = 5'd20;
+  localparam [4:0] INDEX_BORDER    = 5'd21;
 
-  localparam [31:0] ID_VALUE = 32'h4C445701;
+  localparam [31:0] ID_VALUE = 32'h4C445703;
 
   // Address phase decode
   wire transfer = hsel & hready & htrans[1];
-  wire address_error = (haddr > 12'h050) | (haddr[1:0] != 2'b00);
+  wire unmapped = (haddr[11:2] == 10'd3);
+  wire address_error = (haddr > 12'h054) | (haddr[1:0] != 2'b00) | unmapped;
   wire size_error = (hsize != 3'b010);
   wire id_write = hwrite & (haddr[6:2] == INDEX_ID);
   wire error = transfer & (address_error | size_error | id_write);
@@ -210,6 +213,18 @@ module ahb_regs (
   assign pend_fs_stride = {12'd0, fs_stride_q, 5'd0};
   assign pend_tiles = {7'd0, tiles_q};
 
+  // Key border mode
+  reg key_zero_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      key_zero_q <= 1'b0;
+    else if (write_q & (index_q == INDEX_BORDER))
+      key_zero_q <= hwdata[0];
+  end
+
+  assign pend_border = {31'd0, key_zero_q};
+
   // Commit flag
   reg commit_q;
 
@@ -274,51 +289,59 @@ module ahb_regs (
   end
 
   // Read data
+  reg [31:0] register_read;
+
   always @(*) begin
     case (index_q)
       INDEX_ID:
-        hrdata = ID_VALUE;
+        register_read = ID_VALUE;
       INDEX_CTRL:
-        hrdata = {31'd0, commit_q};
+        register_read = {31'd0, commit_q};
       INDEX_STATUS:
-        hrdata = {19'd0, sticky_q, 6'd0, status_core_reset, status_busy};
+        register_read = {19'd0, sticky_q, 6'd0, status_core_reset, status_busy};
       INDEX_K1:
-        hrdata = pend_k1;
+        register_read = pend_k1;
       INDEX_K2:
-        hrdata = pend_k2;
+        register_read = pend_k2;
       INDEX_K3:
-        hrdata = pend_k3;
+        register_read = pend_k3;
       INDEX_P1:
-        hrdata = pend_p1;
+        register_read = pend_p1;
       INDEX_P2:
-        hrdata = pend_p2;
+        register_read = pend_p2;
       INDEX_OUT_X0:
-        hrdata = pend_out_x0;
+        register_read = pend_out_x0;
       INDEX_OUT_DX:
-        hrdata = pend_out_dx;
+        register_read = pend_out_dx;
       INDEX_OUT_Y0:
-        hrdata = pend_out_y0;
+        register_read = pend_out_y0;
       INDEX_OUT_DY:
-        hrdata = pend_out_dy;
+        register_read = pend_out_dy;
       INDEX_SRC_CX:
-        hrdata = pend_src_cx;
+        register_read = pend_src_cx;
       INDEX_SRC_CY:
-        hrdata = pend_src_cy;
+        register_read = pend_src_cy;
       INDEX_SRC_FX:
-        hrdata = pend_src_fx;
+        register_read = pend_src_fx;
       INDEX_SRC_FY:
-        hrdata = pend_src_fy;
+        register_read = pend_src_fy;
       INDEX_SRC_SIZE:
-        hrdata = pend_src_size;
+        register_read = pend_src_size;
       INDEX_FS_BASE:
-        hrdata = pend_fs_base;
+        register_read = pend_fs_base;
       INDEX_FS_STRIDE:
-        hrdata = pend_fs_stride;
+        register_read = pend_fs_stride;
       INDEX_TILES:
-        hrdata = pend_tiles;
+        register_read = pend_tiles;
       default:
-        hrdata = 32'd0;
+        register_read = 32'd0;
     endcase
   end
+
+  // BORDER is read beside the register multiplexer, whose default gives zero
+  // at its index.
+  wire [31:0] border_read = (index_q == INDEX_BORDER) ? pend_border : 32'd0;
+
+  assign hrdata = register_read | border_read;
 
 endmodule

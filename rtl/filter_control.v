@@ -8,6 +8,10 @@ module filter_control (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [11:0]  src_width,
+  input  wire [11:0]  src_height,
+  input  wire [12:0]  height_less_one,
+  input  wire [12:0]  height_less_two,
+  input  wire         key_zero,
 
   // Source coordinates
   input  wire         cb_valid,
@@ -42,6 +46,8 @@ module filter_control (
   output wire [7:0]   tap_chroma_pair,
   output wire [42:0]  weight_luma,
   output wire [42:0]  weight_chroma,
+  output wire [3:0]   key_column_zero,
+  output wire [3:0]   key_bank_zero,
 
   // Column filter
   output wire [51:0]  weight_vertical,
@@ -241,6 +247,14 @@ module filter_control (
     stage1_last_q  <= coord_last_q;
   end
 
+  // Key border: the source row index waits a stage, so that its tests
+  // against the height do not follow the window clamp in one cycle.
+  reg  [12:0] row_index_q;
+
+  always @(posedge stage1_clk) begin
+    row_index_q <= row_index;
+  end
+
   // --------------------------------------------------------------------------
   // Stage 2: tap columns clamped to the plane
   // --------------------------------------------------------------------------
@@ -329,6 +343,42 @@ module filter_control (
     stage2_last_q         <= stage1_last_q;
   end
 
+  // Key border: tap columns outside the frame, in the form of the luma_lane
+  // tests so that synthesis shares them
+  function outside;
+    input signed [13:0] column;
+    input signed [13:0] limit;
+    begin
+      outside = (column < 14'sd0) | (column >= limit);
+    end
+  endfunction
+
+  wire [3:0] columns_outside = {outside(index_x + 14'sd2, luma_limit),
+                                outside(index_x + 14'sd1, luma_limit),
+                                outside(index_x,          luma_limit),
+                                outside(index_x - 14'sd1, luma_limit)};
+
+  // Tap rows outside the frame. Tap row j lies in source row iy - 1 + j.
+  // The source clamp keeps iy at or below the height H, and clipping only
+  // lowers it, so the bottom tests are equalities with H, H - 1 and H - 2.
+  wire signed [13:0] index_y   = {row_index_q[12], row_index_q};
+  wire               at_last   = (row_index_q == {1'b0, src_height});
+  wire               at_less_1 = (row_index_q == height_less_one);
+  wire               at_less_2 = (row_index_q == height_less_two);
+
+  wire [3:0] rows_outside = {(index_y < -14'sd2) | at_last | at_less_1 | at_less_2,
+                             (index_y < -14'sd1) | at_last | at_less_1,
+                             (index_y <  14'sd0) | at_last,
+                             (index_y <  14'sd1)};
+
+  reg  [3:0]  stage2_column_outside_q;
+  reg  [3:0]  stage2_row_outside_q;
+
+  always @(posedge stage2_clk) begin
+    stage2_column_outside_q <= columns_outside;
+    stage2_row_outside_q    <= rows_outside;
+  end
+
   // --------------------------------------------------------------------------
   // Stage 4: cache reads
   // --------------------------------------------------------------------------
@@ -382,6 +432,20 @@ module filter_control (
     stage4_last_q         <= stage2_last_q;
     read_row_q            <= bank_rows;
     read_set_q            <= stage2_set_q;
+  end
+
+  // Key border: row bits in bank order, as for bank_rows
+  wire [3:0] bank_outside = (row_phase == 2'd0) ? stage2_row_outside_q :
+                            (row_phase == 2'd1) ? {stage2_row_outside_q[2:0], stage2_row_outside_q[3]} :
+                            (row_phase == 2'd2) ? {stage2_row_outside_q[1:0], stage2_row_outside_q[3:2]} :
+                                                  {stage2_row_outside_q[0], stage2_row_outside_q[3:1]};
+
+  reg  [3:0]  stage4_column_outside_q;
+  reg  [3:0]  stage4_bank_outside_q;
+
+  always @(posedge stage4_clk) begin
+    stage4_column_outside_q <= stage2_column_outside_q;
+    stage4_bank_outside_q   <= bank_outside;
   end
 
   // Low word first, then the next word when the span crosses into it.
@@ -460,6 +524,17 @@ module filter_control (
     tap_odd_q         <= stage4_odd_q;
   end
 
+  // Key border: the mode is applied here, where the paths run flop to flop.
+  // The bits load with tap_luma_lane_q and still hold for the key plane, one
+  // cycle after the luma plane.
+  reg  [3:0]  tap_column_zero_q;
+  reg  [3:0]  tap_bank_zero_q;
+
+  always @(posedge tap_select_clk) begin
+    tap_column_zero_q <= stage4_column_outside_q & {4{key_zero}};
+    tap_bank_zero_q   <= stage4_bank_outside_q & {4{key_zero}};
+  end
+
   // Odd columns skip chroma, which comes from the even column to the left.
   reg        tap_enable_q;
   reg  [1:0] tap_plane_q;
@@ -485,6 +560,8 @@ module filter_control (
   assign tap_plane       = tap_plane_q;
   assign tap_luma_lane   = tap_luma_lane_q;
   assign tap_chroma_pair = tap_chroma_pair_q;
+  assign key_column_zero = tap_column_zero_q;
+  assign key_bank_zero   = tap_bank_zero_q;
   assign column_slot     = column_slot_q;
   assign column_plane    = column_plane_q;
 

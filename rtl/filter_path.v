@@ -11,6 +11,9 @@ module filter_path (
   input  wire [15:0]  tiles_total,
   input  wire [11:0]  src_width,
   input  wire [11:0]  src_height,
+  input  wire         key_zero,
+  input  wire [12:0]  height_less_one,
+  input  wire [12:0]  height_less_two,
 
   // Source coordinates
   input  wire         cb_valid,
@@ -60,6 +63,8 @@ module filter_path (
   wire [7:0]    tap_chroma_pair;
   wire [42:0]   weight_luma;
   wire [42:0]   weight_chroma;
+  wire [3:0]    key_column_zero;
+  wire [3:0]    key_bank_zero;
   wire [51:0]   weight_vertical;
   wire [3:0]    vertical_negative;
   wire          column_slot;
@@ -78,6 +83,10 @@ module filter_path (
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .src_width         (src_width),
+    .src_height        (src_height),
+    .height_less_one   (height_less_one),
+    .height_less_two   (height_less_two),
+    .key_zero          (key_zero),
     .cb_valid          (cb_valid),
     .cb_ready          (cb_ready),
     .cb_xs             (cb_xs),
@@ -102,6 +111,8 @@ module filter_path (
     .tap_chroma_pair   (tap_chroma_pair),
     .weight_luma       (weight_luma),
     .weight_chroma     (weight_chroma),
+    .key_column_zero   (key_column_zero),
+    .key_bank_zero     (key_bank_zero),
     .weight_vertical   (weight_vertical),
     .vertical_negative (vertical_negative),
     .column_slot       (column_slot),
@@ -143,6 +154,8 @@ module filter_path (
     .tap_chroma_pair (tap_chroma_pair),
     .weight_luma     (weight_luma),
     .weight_chroma   (weight_chroma),
+    .key_column_zero (key_column_zero),
+    .key_row_zero    (key_bank_zero[0]),
     .row_sum         (row_sums[15:0])
   );
 
@@ -158,6 +171,8 @@ module filter_path (
     .tap_chroma_pair (tap_chroma_pair),
     .weight_luma     (weight_luma),
     .weight_chroma   (weight_chroma),
+    .key_column_zero (key_column_zero),
+    .key_row_zero    (key_bank_zero[1]),
     .row_sum         (row_sums[31:16])
   );
 
@@ -173,6 +188,8 @@ module filter_path (
     .tap_chroma_pair (tap_chroma_pair),
     .weight_luma     (weight_luma),
     .weight_chroma   (weight_chroma),
+    .key_column_zero (key_column_zero),
+    .key_row_zero    (key_bank_zero[2]),
     .row_sum         (row_sums[47:32])
   );
 
@@ -188,6 +205,8 @@ module filter_path (
     .tap_chroma_pair (tap_chroma_pair),
     .weight_luma     (weight_luma),
     .weight_chroma   (weight_chroma),
+    .key_column_zero (key_column_zero),
+    .key_row_zero    (key_bank_zero[3]),
     .row_sum         (row_sums[63:48])
   );
 

@@ -15,6 +15,8 @@ module filter_row (
   input  wire [7:0]   tap_chroma_pair,
   input  wire [42:0]  weight_luma,
   input  wire [42:0]  weight_chroma,
+  input  wire [3:0]   key_column_zero,
+  input  wire         key_row_zero,
   output wire [15:0]  row_sum
 );
 
@@ -98,11 +100,22 @@ module filter_row (
     cr_hold_q <= cr_taps;
   end
 
+  // Key border mask
+  wire [39:0] masked_taps;
+
+  key_mask u_key_mask (
+    .tap_plane       (tap_plane),
+    .key_column_zero (key_column_zero),
+    .key_row_zero    (key_row_zero),
+    .taps            (plane_taps),
+    .masked_taps     (masked_taps)
+  );
+
   reg  [39:0] tap_q;
   reg         tap_chroma_q;
 
   always @(posedge tap_clk) begin
-    tap_q        <= plane_taps;
+    tap_q        <= masked_taps;
     tap_chroma_q <= tap_plane[1];
   end
 

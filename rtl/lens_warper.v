@@ -107,6 +107,7 @@ module lens_warper #(
   wire [31:0]  pend_fs_base;
   wire [31:0]  pend_fs_stride;
   wire [31:0]  pend_tiles;
+  wire [31:0]  pend_border;
   wire         commit;
   wire         strobe;
   wire         strobe_taken;
@@ -158,7 +159,8 @@ module lens_warper #(
     .pend_src_size     (pend_src_size),
     .pend_fs_base      (pend_fs_base),
     .pend_fs_stride    (pend_fs_stride),
-    .pend_tiles        (pend_tiles)
+    .pend_tiles        (pend_tiles),
+    .pend_border       (pend_border)
   );
 
   wire         frame_go;
@@ -187,6 +189,9 @@ module lens_warper #(
   wire [7:0]   row_first;
   wire         row_alternate;
   wire [15:0]  tiles_total;
+  wire         key_zero;
+  wire [12:0]  height_less_one;
+  wire [12:0]  height_less_two;
 
   param_sync u_param_sync (
     .clk_fabric        (clk_fabric),
@@ -223,6 +228,7 @@ module lens_warper #(
     .pend_fs_base      (pend_fs_base),
     .pend_fs_stride    (pend_fs_stride),
     .pend_tiles        (pend_tiles),
+    .pend_border       (pend_border),
     .frame_go          (frame_go),
     .frame_done        (frame_done),
     .frame_clipped     (frame_clipped),
@@ -248,7 +254,10 @@ module lens_warper #(
     .tile_rows         (tile_rows),
     .row_first         (row_first),
     .row_alternate     (row_alternate),
-    .tiles_total       (tiles_total)
+    .tiles_total       (tiles_total),
+    .key_zero          (key_zero),
+    .height_less_one   (height_less_one),
+    .height_less_two   (height_less_two)
   );
 
   // --------------------------------------------------------------------------
@@ -451,6 +460,9 @@ module lens_warper #(
     .tiles_total  (tiles_total),
     .src_width    (src_width),
     .src_height   (src_height),
+    .key_zero     (key_zero),
+    .height_less_one (height_less_one),
+    .height_less_two (height_less_two),
     .cb_valid     (cb_valid),
     .cb_ready     (cb_ready),
     .cb_xs        (cb_xs),

@@ -38,6 +38,7 @@ module param_sync (
   input  wire [31:0] pend_fs_base,
   input  wire [31:0] pend_fs_stride,
   input  wire [31:0] pend_tiles,
+  input  wire [31:0] pend_border,
   output wire        frame_go,
   input  wire        frame_done,
   input  wire        frame_clipped,
@@ -63,7 +64,10 @@ module param_sync (
   output wire [7:0]  tile_rows,
   output wire [7:0]  row_first,
   output wire        row_alternate,
-  output wire [15:0] tiles_total
+  output wire [15:0] tiles_total,
+  output wire        key_zero,
+  output wire [12:0] height_less_one,
+  output wire [12:0] height_less_two
 );
 
   // Handshake
@@ -210,6 +214,24 @@ module param_sync (
     end
   end
 
+  // The last two source rows are found here, on the fabric clock, so that
+  // the core's key border test compares without an adder.
+  reg        held_key_zero_q;
+  reg [12:0] held_height_less_one_q;
+  reg [12:0] held_height_less_two_q;
+
+  always @(posedge held_clk) begin
+    if (!core_rst_fabric_n) begin
+      held_key_zero_q        <= 1'b0;
+      held_height_less_one_q <= 13'd0;
+      held_height_less_two_q <= 13'd0;
+    end else begin
+      held_key_zero_q        <= pend_border[0];
+      held_height_less_one_q <= {1'b0, pend_src_size[27:16]} - 13'd1;
+      held_height_less_two_q <= {1'b0, pend_src_size[27:16]} - 13'd2;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Core side
   // --------------------------------------------------------------------------
@@ -347,6 +369,22 @@ module param_sync (
     end
   end
 
+  reg        active_key_zero_q;
+  reg [12:0] active_height_less_one_q;
+  reg [12:0] active_height_less_two_q;
+
+  always @(posedge active_clk) begin
+    if (!core_rst_n) begin
+      active_key_zero_q        <= 1'b0;
+      active_height_less_one_q <= 13'd0;
+      active_height_less_two_q <= 13'd0;
+    end else begin
+      active_key_zero_q        <= held_key_zero_q;
+      active_height_less_one_q <= held_height_less_one_q;
+      active_height_less_two_q <= held_height_less_two_q;
+    end
+  end
+
   assign k1 = active_k1_q;
   assign k2 = active_k2_q;
   assign k3 = active_k3_q;
@@ -369,6 +407,9 @@ module param_sync (
   assign row_first = active_row_first_q;
   assign row_alternate = active_row_alternate_q;
   assign tiles_total = active_tiles_total_q;
+  assign key_zero = active_key_zero_q;
+  assign height_less_one = active_height_less_one_q;
+  assign height_less_two = active_height_less_two_q;
 
   // --------------------------------------------------------------------------
   // Per-frame flags

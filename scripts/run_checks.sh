@@ -29,9 +29,8 @@ step() {
 step model-self-checks make model-check
 step cases-current make cases-check
 step border-cases-current make border-cases-check
-step eco-sources make eco-src eco14-src
 step slvt-share-probe make slvt-share-probe
-step signoff-function signoff run signoff/lens_warper_eco14.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step signoff-function signoff run signoff/lens_warper_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step newton-loop make newton-loop
 step newton-fifo make newton-fifo
 step newton-fifo-probe make newton-fifo-probe
@@ -40,11 +39,9 @@ step newton-saturation-probe make newton-saturation-probe
 step mutant-110 make mutant-110
 step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
-step reset-xcheck make reset-xcheck RTL_FILES="$(ls build/eco14/src/rtl/*.v | sort | tr '\n' ' ')"
+step reset-xcheck make reset-xcheck
 step flow-to-global-place make ci-flow
 step equivalence make equivalence
-step eco-equivalence make eco-equivalence
-step eco14-equivalence make eco14-equivalence
 step signoff-early make early
 step floorplan-targets make check-floorplan
 

@@ -1,6 +1,7 @@
 # ============================================================================
 # lens_warper_eco14.toml
-# Sign-off configuration of the release 1.4 metal ECO
+# Sign-off configuration of the release 1.4 metal ECO, the 1.0625 GHz grade, on the layout
+# that make rel14 rebuilds from commit e3349fa
 # ============================================================================
 
 include = ["signoff/lens_warper.limits.toml"]
@@ -9,13 +10,13 @@ name = "lens_warper_eco14"
 patience = 3
 
 [files]
-synth = "build/eco14/synth/lens_warper.v"
-def   = "build/eco14/layout/lens_warper.def"
-gds   = "build/eco14/layout/lens_warper.gds"
+synth = "build/rel14/build/eco14/synth/lens_warper.v"
+def   = "build/rel14/build/eco14/layout/lens_warper.def"
+gds   = "build/rel14/build/eco14/layout/lens_warper.gds"
 
 # Metal only: every cell, pin and clock sink of release 1.3 stays, and V4 to M9 keep their shapes
 [frozen]
-start  = "build/eco/layout/lens_warper.def"
+start  = "build/rel14/build/eco/layout/lens_warper.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
@@ -23,6 +24,7 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "shift"
@@ -99,12 +101,12 @@ output_ns = [0.0, 1.0]
 # Committed views, compared with the ones that make views builds
 [[rebuilt]]
 committed = "views/eco14/lens_warper.lef"
-built     = "build/eco14/views/lens_warper.lef"
+built     = "build/rel14/build/eco14/views/lens_warper.lef"
 
 [[rebuilt]]
 committed = "views/eco14/lens_warper_slow.lib"
-built     = "build/eco14/views/lens_warper_slow.lib"
+built     = "build/rel14/build/eco14/views/lens_warper_slow.lib"
 
 [[rebuilt]]
 committed = "views/eco14/lens_warper_fast.lib"
-built     = "build/eco14/views/lens_warper_fast.lib"
+built     = "build/rel14/build/eco14/views/lens_warper_fast.lib"

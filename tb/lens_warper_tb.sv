@@ -11,7 +11,9 @@ module lens_warper_tb;
   localparam [11:0] ADDR_ID        = 12'h000;
   localparam [11:0] ADDR_CTRL      = 12'h004;
   localparam [11:0] ADDR_STATUS    = 12'h008;
+  localparam [11:0] ADDR_HOLE      = 12'h00C;
   localparam [11:0] ADDR_K1        = 12'h010;
+  localparam [11:0] ADDR_K2        = 12'h014;
   localparam [11:0] ADDR_OUT_X0    = 12'h024;
   localparam [11:0] ADDR_OUT_Y0    = 12'h02C;
   localparam [11:0] ADDR_OUT_DY    = 12'h030;
@@ -19,8 +21,10 @@ module lens_warper_tb;
   localparam [11:0] ADDR_FS_BASE   = 12'h048;
   localparam [11:0] ADDR_FS_STRIDE = 12'h04C;
   localparam [11:0] ADDR_TILES     = 12'h050;
-  localparam [11:0] ADDR_LAST      = 12'h050;
-  localparam [31:0] ID_VALUE       = 32'h4C445701;
+  localparam [11:0] ADDR_BORDER    = 12'h054;
+  localparam [11:0] ADDR_LAST      = 12'h054;
+  localparam [11:0] ADDR_PAST      = 12'h058;
+  localparam [31:0] ID_VALUE       = 32'h4C445703;
 
   // Status bits
   localparam [31:0] STATUS_BUSY        = 32'h0000_0001;
@@ -51,6 +55,12 @@ module lens_warper_tb;
   localparam KIND_IDLE         = 1;
   localparam KIND_NOT_SELECTED = 2;
 
+  // Bus transfer types
+  localparam [1:0] TRANS_IDLE   = 2'b00;
+  localparam [1:0] TRANS_BUSY   = 2'b01;
+  localparam [1:0] TRANS_NONSEQ = 2'b10;
+  localparam [1:0] TRANS_SEQ    = 2'b11;
+
   localparam MAX_TRANSFERS  = 512;
   localparam QUEUE_DEPTH    = 1024;
   localparam SHOWN_FAILURES = 40;
@@ -64,6 +74,10 @@ module lens_warper_tb;
   localparam RESET_BUS  = 0;
   localparam RESET_CORE = 1;
   localparam RESET_BOTH = 2;
+
+  // Slots of the key border toggle pair
+  localparam KEY_ON  = 0;
+  localparam KEY_OFF = 1;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -195,6 +209,7 @@ module lens_warper_tb;
   logic [31:0] case_fs_stride [0:1];
   int          case_width [0:1];
   int          case_height [0:1];
+  logic        case_writes_border [0:1];
 
   // Output checker
   logic         expect_active = 1'b0;
@@ -248,7 +263,7 @@ module lens_warper_tb;
   logic        transfer_error [0:MAX_TRANSFERS-1];
   logic [31:0] transfer_result [0:MAX_TRANSFERS-1];
   int          transfer_count = 0;
-  logic [31:0] shadow [0:20];
+  logic [31:0] shadow [0:ADDR_LAST/4];
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -358,13 +373,19 @@ module lens_warper_tb;
   endfunction
 
   task automatic load_case(input int slot, input string name);
-    string path;
+    load_case_file(slot, name, {"tests/cases/", name, ".hex"});
+  endtask
+
+  task automatic load_border_case(input int slot, input string name);
+    load_case_file(slot, name, {"eco/cases/", name, ".hex"});
+  endtask
+
+  task automatic load_case_file(input int slot, input string name, input string path);
     int count;
     int index;
     int position;
     logic [31:0] address;
     logic [31:0] data;
-    path = {"tests/cases/", name, ".hex"};
     for (index = 0; index < CASE_WORDS; index = index + 1) begin
       if (slot == 0)
         case_words_0[index] = 32'hxxxx_xxxx;
@@ -398,9 +419,12 @@ module lens_warper_tb;
     case_fs_stride[slot] = 32'h0;
     case_width[slot] = 0;
     case_height[slot] = 0;
+    case_writes_border[slot] = 1'b0;
     for (index = 0; index < count; index = index + 1) begin
       address = case_word(slot, 3 + 2 * index);
       data = case_word(slot, 4 + 2 * index);
+      if (address[11:0] == ADDR_BORDER)
+        case_writes_border[slot] = 1'b1;
       if (address[11:0] == ADDR_FS_BASE)
         case_fs_base[slot] = {data[31:5], 5'b00000};
       if (address[11:0] == ADDR_FS_STRIDE)
@@ -793,6 +817,8 @@ module lens_warper_tb;
         return {12'h000, data[19:5], 5'b00000};
       12'h050:
         return {7'h00, data[24:0]};
+      12'h054:
+        return {31'h0, data[0]};
       default:
         return 32'h0;
     endcase
@@ -800,7 +826,7 @@ module lens_warper_tb;
 
   task automatic reset_shadow;
     int index;
-    for (index = 0; index <= 20; index = index + 1)
+    for (index = 0; index <= int'(ADDR_LAST) / 4; index = index + 1)
       shadow[index] = 32'h0;
     shadow[0] = ID_VALUE;
   endtask
@@ -993,8 +1019,22 @@ module lens_warper_tb;
     return word[11:0];
   endfunction
 
+  // A case without a BORDER write must not inherit KEY_ZERO from the case
+  // before it, so a pending BORDER left non-zero is written back to zero.
+  // The write bypasses queue_write and updates the register model itself,
+  // because this task is inlined into every copy of program_case and
+  // queue_write's model would add a large block to each.
+  task automatic queue_border_default(input int slot);
+    if (!case_writes_border[slot] && shadow[ADDR_BORDER >> 2] != 32'h0) begin
+      queue_transfer(ADDR_BORDER, 1'b1, 3'b010, KIND_DECODED, 32'h0, 32'h0, 1'b0);
+      shadow[ADDR_BORDER >> 2] = 32'h0;
+      shadow[ADDR_CTRL >> 2] = 32'h0;
+    end
+  endtask
+
   task automatic program_case(input int slot);
     int index;
+    queue_border_default(slot);
     for (index = 0; index < case_writes[slot]; index = index + 1)
       queue_write(case_address(slot, index), case_word(slot, 4 + 2 * index));
     ahb_run;
@@ -1006,6 +1046,7 @@ module lens_warper_tb;
   task automatic queue_case_parameters(input int slot);
     int index;
     logic [11:0] address;
+    queue_border_default(slot);
     for (index = 0; index < case_writes[slot]; index = index + 1) begin
       address = case_address(slot, index);
       if (is_parameter(address))
@@ -1373,9 +1414,9 @@ module lens_warper_tb;
     ahb_run;
 
     // ERROR responses
-    queue_error(12'h054, 1'b1, 3'b010, 32'hFFFF_FFFF);
+    queue_error(ADDR_LAST + 12'h004, 1'b1, 3'b010, 32'hFFFF_FFFF);
     queue_read_shadow(ADDR_CTRL);
-    queue_error(12'h054, 1'b0, 3'b010, 32'h0);
+    queue_error(ADDR_LAST + 12'h004, 1'b0, 3'b010, 32'h0);
     queue_error(12'hFFC, 1'b1, 3'b010, 32'hFFFF_FFFF);
     queue_error(12'h100, 1'b0, 3'b010, 32'h0);
     queue_error(ADDR_K1 + 12'h001, 1'b1, 3'b010, 32'hFFFF_FFFF);
@@ -1396,6 +1437,9 @@ module lens_warper_tb;
     queue_error(ADDR_ID, 1'b1, 3'b010, 32'h0000_0000);
     queue_read_shadow(ADDR_ID);
     queue_error(ADDR_ID, 1'b1, 3'b010, 32'hFFFF_FFFF);
+    queue_error(ADDR_HOLE, 1'b0, 3'b010, 32'h0);
+    queue_error(ADDR_HOLE, 1'b1, 3'b010, 32'hFFFF_FFFF);
+    queue_read_shadow(ADDR_CTRL);
     ahb_run;
     queue_all_readback;
     queue_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
@@ -1496,6 +1540,288 @@ module lens_warper_tb;
     repeat (3000) @(posedge clk_core);
   endtask
 
+  // Writes the same value into every parameter register but BORDER.
+  task automatic queue_parameters_but_border(input logic [31:0] value);
+    logic [11:0] address;
+    for (address = ADDR_K1; address < ADDR_BORDER; address = address + 12'h004)
+      queue_write(address, value);
+  endtask
+
+  // Erroneous transfers at and above the first address past BORDER, which
+  // take in the aliases of every register in the low address bits.
+  task automatic queue_errors_above_border(input logic [31:0] value);
+    logic [11:0] address;
+    logic [11:0] aliases [0:9];
+    int index;
+    for (address = ADDR_LAST + 12'h004; address <= 12'h0FC; address = address + 12'h004) begin
+      queue_error(address, 1'b1, 3'b010, value);
+      queue_error(address, 1'b0, 3'b010, 32'h0);
+    end
+    aliases[0] = 12'h104;
+    aliases[1] = 12'h154;
+    aliases[2] = 12'h254;
+    aliases[3] = 12'h454;
+    aliases[4] = 12'h804;
+    aliases[5] = 12'h854;
+    aliases[6] = 12'hC54;
+    aliases[7] = 12'hF54;
+    aliases[8] = 12'hFD4;
+    aliases[9] = 12'hFFC;
+    for (index = 0; index < 10; index = index + 1) begin
+      queue_error(aliases[index], 1'b1, 3'b010, value);
+      queue_error(aliases[index], 1'b0, 3'b010, 32'h0);
+    end
+  endtask
+
+  task automatic check_border_register;
+    logic [31:0] patterns [0:7];
+    logic [31:0] values [0:4];
+    logic [31:0] fill;
+    int index;
+    int pass;
+
+    // Reset values
+    queue_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    queue_read(ADDR_BORDER, 32'h0, 32'hFFFF_FFFF);
+    queue_all_readback;
+    queue_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // KEY_ZERO and reserved bits
+    patterns[0] = 32'h0000_0001;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hFFFF_FFFF;
+    patterns[3] = 32'hFFFF_FFFE;
+    patterns[4] = 32'h5555_5555;
+    patterns[5] = 32'hAAAA_AAAA;
+    patterns[6] = 32'h8000_0001;
+    patterns[7] = 32'h7FFF_FFFE;
+    queue_parameters_but_border(32'hFFFF_FFFF);
+    for (index = 0; index < 8; index = index + 1) begin
+      queue_write(ADDR_BORDER, patterns[index]);
+      queue_read(ADDR_BORDER, {31'h0, patterns[index][0]}, 32'hFFFF_FFFF);
+      queue_read_shadow(ADDR_TILES);
+      queue_read_shadow(ADDR_CTRL);
+    end
+    queue_all_readback;
+
+    // Any BORDER write clears COMMIT, the same value included
+    values[0] = 32'h0000_0000;
+    values[1] = 32'h0000_0001;
+    values[2] = 32'h0000_0001;
+    values[3] = 32'hFFFF_FFFE;
+    values[4] = 32'hFFFF_FFFE;
+    for (index = 0; index < 5; index = index + 1) begin
+      queue_write(ADDR_CTRL, 32'h1);
+      queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+      queue_write(ADDR_BORDER, values[index]);
+      queue_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+      queue_read(ADDR_BORDER, {31'h0, values[index][0]}, 32'hFFFF_FFFF);
+    end
+
+    // Erroneous BORDER transfers neither write it nor clear COMMIT
+    queue_write(ADDR_BORDER, 32'h1);
+    queue_write(ADDR_CTRL, 32'h1);
+    queue_error(ADDR_BORDER, 1'b1, 3'b000, 32'h0);
+    queue_error(ADDR_BORDER, 1'b1, 3'b001, 32'h0);
+    queue_error(ADDR_BORDER, 1'b1, 3'b011, 32'h0);
+    queue_error(ADDR_BORDER, 1'b1, 3'b101, 32'h0);
+    queue_error(ADDR_BORDER + 12'h001, 1'b1, 3'b010, 32'h0);
+    queue_error(ADDR_BORDER + 12'h002, 1'b1, 3'b010, 32'h0);
+    queue_error(ADDR_BORDER + 12'h003, 1'b1, 3'b010, 32'h0);
+    queue_error(ADDR_BORDER, 1'b0, 3'b000, 32'h0);
+    queue_error(ADDR_BORDER + 12'h002, 1'b0, 3'b010, 32'h0);
+    queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+    queue_read(ADDR_BORDER, 32'h1, 32'hFFFF_FFFF);
+
+    // Transfers to BORDER that are not decoded
+    queue_transfer(ADDR_BORDER, 1'b1, 3'b010, KIND_IDLE, 32'h0, 32'h0, 1'b0);
+    queue_transfer(ADDR_BORDER, 1'b1, 3'b010, KIND_NOT_SELECTED, 32'h0, 32'h0, 1'b0);
+    queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+    queue_read(ADDR_BORDER, 32'h1, 32'hFFFF_FFFF);
+    ahb_run;
+
+    // Above BORDER, zeros into a set register file with COMMIT set, then
+    // ones into a clear one with COMMIT clear
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      fill = (pass == 0) ? 32'hFFFF_FFFF : 32'h0;
+      queue_parameters_but_border(fill);
+      queue_write(ADDR_BORDER, {31'h0, fill[0]});
+      queue_write(ADDR_CTRL, {31'h0, fill[0]});
+      queue_errors_above_border(~fill);
+      queue_all_readback;
+      queue_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+      if (pass == 1)
+        queue_write(ADDR_BORDER, 32'h1);
+      ahb_run;
+    end
+
+    // A core reset keeps the pending BORDER, a bus reset clears it.
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      if (pass == 0) begin
+        assert_core_reset;
+        repeat (4) fabric_step;
+        rst_core_n = 1'b1;
+        repeat (4) fabric_step;
+      end else begin
+        ahb_hresetn = 1'b0;
+        repeat (2) fabric_step;
+        ahb_hresetn = 1'b1;
+        reset_shadow;
+      end
+      queue_read(ADDR_BORDER, (pass == 0) ? 32'h1 : 32'h0, 32'hFFFF_FFFF);
+      queue_all_readback;
+      ahb_run;
+    end
+  endtask
+
+  // Raises frame_start so that it is first sampled at the edge that ends the
+  // address phase of queued transfer `transfer`. The strobe then acts at the
+  // edge that ends that transfer's data phase, and must see the registers as
+  // they stand before it. The frame that follows must be the case of `slot`.
+  task automatic strobe_against_transfer(input int transfer, input int slot, input logic stale, input string label);
+    logic [31:0] status;
+    logic [31:0] expected;
+    fabric_step;
+    fork
+      ahb_run;
+      begin
+        repeat (transfer) fabric_step;
+        frame_start = 1'b1;
+      end
+    join
+    repeat (3) fabric_step;
+    frame_start = 1'b0;
+    read_register(ADDR_STATUS, status);
+    expected = stale ? (STATUS_BUSY | STATUS_START_STALE) : STATUS_BUSY;
+    if ((status & (STATUS_BUSY | STATUS_STARTS)) !== expected)
+      fail($sformatf("fabric cycle %0d: STATUS %h after the strobe %s, expected %h under mask %h", fabric_cycle, status, label, expected, STATUS_BUSY | STATUS_STARTS));
+    $display("strobe %s: START_STALE %b, runs %s", label, status[10], case_name[slot]);
+    open_frame(slot);
+    finish_frame({"frame strobed ", label});
+    clear_sticky;
+  endtask
+
+  task automatic run_ahb_border;
+    string label;
+    int trial;
+    int first;
+    int offset;
+    int slot;
+    int frame;
+    logic stale;
+    load_border_case(KEY_ON, "border_toggle_on");
+    load_border_case(KEY_OFF, "border_toggle_off");
+    power_on;
+    check_border_register;
+
+    // Strobes against BORDER and CTRL writes. In trials 0 to 3 the held set
+    // has KEY_ZERO 0, the pending set is committed with KEY_ZERO 1, and a
+    // read of CTRL is followed by a write of BORDER to 0. Up to the write's
+    // own edge the strobe copies the set before the write. In trials 4 to 9
+    // both sets have KEY_ZERO 0 and COMMIT is still set from the last
+    // program. BORDER is written to 1, and CTRL to 1 one idle cycle later. A
+    // strobe acting at the BORDER write's edge copies the old set, at the
+    // next two edges it finds COMMIT clear, and from the edge after the CTRL
+    // write's data phase on it copies the new set.
+    for (trial = 0; trial < 10; trial = trial + 1) begin
+      run_case(KEY_OFF, "border_toggle_off frame ahead of a strobe trial");
+      if (trial < 4) begin
+        offset = trial;
+        queue_case_parameters(KEY_ON);
+        queue_write(ADDR_CTRL, 32'h1);
+        first = transfer_count;
+        queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+        queue_write(ADDR_BORDER, 32'h0);
+        queue_read(ADDR_BORDER, 32'h0, 32'hFFFF_FFFF);
+        queue_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+        slot = (offset < 2) ? KEY_ON : KEY_OFF;
+        stale = (offset >= 2);
+        label = $sformatf("at offset %0d against the BORDER write", offset);
+      end else begin
+        offset = trial - 4;
+        first = transfer_count;
+        queue_write(ADDR_BORDER, 32'h1);
+        queue_transfer(ADDR_CTRL, 1'b1, 3'b010, KIND_IDLE, 32'h0, 32'h0, 1'b0);
+        queue_write(ADDR_CTRL, 32'h1);
+        queue_read(ADDR_BORDER, 32'h1, 32'hFFFF_FFFF);
+        queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+        slot = (offset < 3) ? KEY_OFF : KEY_ON;
+        stale = (offset == 1 || offset == 2);
+        label = $sformatf("at offset %0d against the BORDER and CTRL writes", offset);
+      end
+      strobe_against_transfer(first + offset, slot, stale, label);
+    end
+
+    // KEY_ZERO cleared and committed while a frame is open takes effect at
+    // the next frame only.
+    queue_case_parameters(KEY_ON);
+    queue_write(ADDR_CTRL, 32'h1);
+    ahb_run;
+    for (frame = 0; frame < 2; frame = frame + 1) begin
+      open_frame((frame == 0) ? KEY_ON : KEY_OFF);
+      pulse_frame_start;
+      if (frame == 0) begin
+        while (beats_taken < expect_total / 4)
+          @(posedge clk_core);
+        fabric_step;
+        queue_write(ADDR_BORDER, 32'h0);
+        queue_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+        queue_write(ADDR_CTRL, 32'h1);
+        ahb_run;
+      end
+      label = (frame == 0) ? "border_toggle_on frame with KEY_ZERO cleared while open" : "frame after KEY_ZERO was cleared in the frame before";
+      finish_frame(label);
+      check_status(32'h0, STATUS_BUSY | STATUS_STARTS, {"after the ", label});
+    end
+  endtask
+
+  // Release 1.2 cases follow key border cases, so each is programmed with
+  // BORDER written back to 0.
+  task automatic run_border;
+    string names [0:19];
+    int count;
+    int index;
+    int slot;
+    if (test_name == "border_clip") begin
+      names[0] = "border_clip";
+      names[1] = "clip";
+      names[2] = "border_clip";
+      count = 3;
+    end else begin
+      names[0]  = "border_left";
+      names[1]  = "border_right";
+      names[2]  = "border_top";
+      names[3]  = "border_bottom";
+      names[4]  = "border_top_left";
+      names[5]  = "border_top_right";
+      names[6]  = "border_bottom_left";
+      names[7]  = "border_bottom_right";
+      names[8]  = "border_outside";
+      names[9]  = "edges_pincushion";
+      names[10] = "border_chroma";
+      names[11] = "chroma_25";
+      names[12] = "border_single_row";
+      names[13] = "edges_barrel";
+      names[14] = "border_clip";
+      names[15] = "clip";
+      names[16] = "border_toggle_on";
+      names[17] = "border_toggle_off";
+      count = 18;
+    end
+    power_on;
+    slot = 0;
+    for (index = 0; index < count; index = index + 1) begin
+      if (names[index].substr(0, 6) == "border_")
+        load_border_case(slot, names[index]);
+      else
+        load_case(slot, names[index]);
+      if (names[index] == "border_clip" && case_flags[slot][0] !== 1'b1)
+        fail("case border_clip has no clipped window");
+      run_case(slot, {names[index], " frame"});
+      slot = 1 - slot;
+    end
+  endtask
+
   task automatic run_reset_core;
     load_case(0, "small_b");
     load_case(1, "small_a");
@@ -1558,6 +1884,10 @@ module lens_warper_tb;
     load_case(1, "small_a");
     power_on;
 
+    // A key border frame ahead of the release 1.2 cases
+    hand_over_key_border;
+    load_case(0, "small_b");
+
     // Mid-frame
     program_case(0);
     open_frame(0);
@@ -1594,6 +1924,46 @@ module lens_warper_tb;
         fail($sformatf("a bus reset %0d fabric cycles after the strobe stopped the frame", offset));
     end
     run_case(0, "frame after the bus reset trials");
+    hand_over_key_border;
+  endtask
+
+  // The same trials between the toggle pair, which differ in BORDER alone.
+  // A transfer that starts no frame leaves the held set as its strobe left
+  // it, and a strobe with COMMIT clear then runs that set. At offset 0 the
+  // bus reset is already low at the edge where the strobe would act, so the
+  // strobe is not taken and the held set keeps the frame before.
+  task automatic bus_reset_border_trials;
+    logic started;
+    int offset;
+    int slot;
+    int held_slot;
+    load_border_case(0, "border_toggle_on");
+    load_border_case(1, "border_toggle_off");
+    run_case(0, "border_toggle_on frame ahead of the border transfer trials");
+    held_slot = 0;
+    for (offset = 0; offset < 8; offset = offset + 1) begin
+      slot = 1 - held_slot;
+      program_case(slot);
+      open_frame(slot);
+      fabric_step;
+      frame_start = 1'b1;
+      fabric_step;
+      repeat (offset) fabric_step;
+      bus_reset_with_access(3, 32'h0200_0000 + 32'(offset));
+      settle_optional_frame($sformatf("%s frame with a bus reset at offset %0d", case_name[slot], offset), started);
+      $display("bus reset at transfer offset %0d of %s: %s", offset, case_name[slot], outcome(started));
+      if (!started && offset >= TRANSFER_CYCLES)
+        fail($sformatf("a bus reset %0d fabric cycles after the strobe stopped the %s frame", offset, case_name[slot]));
+      if (started || offset > 0)
+        held_slot = slot;
+      if (!started) begin
+        open_frame(held_slot);
+        pulse_frame_start;
+        finish_frame($sformatf("stale frame after the %s transfer cut at offset %0d", case_name[slot], offset));
+        check_status(STATUS_START_STALE, STATUS_BUSY | STATUS_STARTS, $sformatf("after the stale frame that followed offset %0d", offset));
+        clear_sticky;
+      end
+    end
   endtask
 
   task automatic run_reset_both;
@@ -1714,6 +2084,522 @@ module lens_warper_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Key border process
+  // --------------------------------------------------------------------------
+
+  // The key border runs live in a process of their own. Each task call is
+  // inlined into the process that makes it, and Verilator compiles each
+  // process as one function, so in the main process they would double its
+  // size and slow the bench's build severalfold.
+  logic  key_border_go = 1'b0;
+  int    key_border_step = 0;
+  string key_border_run = "";
+
+  task automatic hand_over_key_border;
+    key_border_go = 1'b1;
+    wait (!key_border_go);
+  endtask
+
+  initial begin : key_border_process
+    forever begin
+      wait (key_border_go);
+      case (key_border_run)
+        "ahb_border":
+          run_ahb_border;
+        "reset_bus":
+          if (key_border_step == 0) begin
+            load_border_case(0, "border_toggle_on");
+            run_case(0, "border_toggle_on frame ahead of small_b");
+          end else begin
+            bus_reset_border_trials;
+          end
+        default:
+          run_border;
+      endcase
+      key_border_step = key_border_step + 1;
+      key_border_go = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset 0x00C
+  // --------------------------------------------------------------------------
+
+  logic        cycle_ready = 1'b1;
+  logic        cycle_response = 1'b0;
+  logic [31:0] cycle_data = 32'h0;
+
+  // Drives one clk_fabric cycle by hand and checks the response in it. With
+  // other_slave set, hready is driven to ready_value as another slave's
+  // would be.
+  task automatic hole_cycle(input string label, input logic [1:0] trans, input logic [11:0] address, input logic write,
+                            input logic [31:0] write_data, input logic other_slave, input logic ready_value,
+                            input logic ready_expected, input logic response_expected);
+    if ($realtime != last_step_time)
+      fabric_step;
+    ahb_hsel = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = write_data;
+    hready_override = other_slave;
+    hready_random = ready_value;
+    @(negedge clk_fabric);
+    cycle_ready = ahb_hreadyout;
+    cycle_response = ahb_hresp;
+    cycle_data = ahb_hrdata;
+    fabric_step;
+    if (cycle_ready !== ready_expected || cycle_response !== response_expected)
+      fail($sformatf("fabric cycle %0d: %s: hreadyout %b and hresp %b, expected %b and %b", fabric_cycle, label, cycle_ready, cycle_response, ready_expected, response_expected));
+  endtask
+
+  task automatic hole_okay(input string label, input logic [1:0] trans, input logic [11:0] address, input logic write, input logic [31:0] write_data);
+    hole_cycle(label, trans, address, write, write_data, 1'b0, 1'b1, 1'b1, 1'b0);
+  endtask
+
+  task automatic hole_data(input string label, input logic [31:0] expected);
+    if (cycle_data !== expected)
+      fail($sformatf("fabric cycle %0d: %s: hrdata %h, expected %h", fabric_cycle, label, cycle_data, expected));
+  endtask
+
+  task automatic hole_release;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_haddr = 12'h000;
+    ahb_hwrite = 1'b0;
+    hready_override = 1'b0;
+    hready_random = 1'b1;
+  endtask
+
+  // A committed frame of no tiles, then a stale one
+  task automatic raise_start_stale;
+    clear_sticky;
+    queue_write(ADDR_TILES, 32'h0);
+    queue_write(ADDR_CTRL, 32'h1);
+    ahb_run;
+    pulse_frame_start;
+    repeat (30) fabric_step;
+    queue_write(ADDR_CTRL, 32'h0);
+    ahb_run;
+    pulse_frame_start;
+    repeat (30) fabric_step;
+    check_status(STATUS_START_STALE, 32'hFFFF_FFFF, "after a stale start of no tiles");
+  endtask
+
+  task automatic ahb_hole_ctrl_follow;
+    logic [31:0] expected;
+    int pass;
+    for (pass = 0; pass < 3; pass = pass + 1) begin
+      queue_write(ADDR_CTRL, 32'h1);
+      queue_read_shadow(ADDR_CTRL);
+      ahb_run;
+
+      // CTRL write held from B, first shown in D, or dropped in C
+      hole_okay("ctrl_follow A-1", TRANS_NONSEQ, ADDR_STATUS, 1'b0, 32'h0);
+      hole_okay("ctrl_follow A", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0);
+      if (pass == 1)
+        hole_cycle("ctrl_follow B", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+      else
+        hole_cycle("ctrl_follow B", TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+      if (pass == 0)
+        hole_cycle("ctrl_follow C", TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+      else
+        hole_cycle("ctrl_follow C", TRANS_IDLE, ADDR_CTRL, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+      if (pass == 1)
+        hole_okay("ctrl_follow D", TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0);
+      else
+        hole_okay("ctrl_follow D", TRANS_IDLE, ADDR_CTRL, 1'b0, 32'h0);
+      hole_okay("ctrl_follow D+1", TRANS_IDLE, ADDR_CTRL, 1'b0, 32'h0);
+      hole_release;
+
+      expected = (pass == 2) ? 32'h1 : 32'h0;
+      shadow[ADDR_CTRL >> 2] = expected;
+      queue_read(ADDR_CTRL, expected, 32'hFFFF_FFFF);
+      ahb_run;
+    end
+  endtask
+
+  // Writes 1 to 0x00C with frame_start first sampled at the edge ending
+  // cycle A-1 (first_edge 0) up to C (first_edge 3). The frame that follows
+  // must be the case of `slot`.
+  task automatic hole_strobe_trial(input int first_edge, input logic committed, input int slot);
+    logic [31:0] status;
+    logic [31:0] expected;
+    string label;
+    label = $sformatf("strobe_error edge %0d COMMIT %b", first_edge, committed);
+    open_frame(slot);
+    fabric_step;
+
+    frame_start = (first_edge == 0);
+    hole_okay({label, " A-1"}, TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0);
+    if (first_edge == 1)
+      frame_start = 1'b1;
+    hole_okay({label, " A"}, TRANS_NONSEQ, ADDR_HOLE, 1'b1, 32'h0);
+    if (first_edge == 2)
+      frame_start = 1'b1;
+    hole_cycle({label, " B"}, TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h1, 1'b0, 1'b1, 1'b0, 1'b1);
+    if (first_edge == 3)
+      frame_start = 1'b1;
+    hole_cycle({label, " C"}, TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h1, 1'b0, 1'b1, 1'b1, 1'b1);
+    hole_okay({label, " D"}, TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h1);
+    hole_okay({label, " D+1"}, TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h1);
+    hole_release;
+    frame_start = 1'b0;
+
+    repeat (3) fabric_step;
+    read_register(ADDR_STATUS, status);
+    expected = committed ? STATUS_BUSY : (STATUS_BUSY | STATUS_START_STALE);
+    if ((status & (STATUS_BUSY | STATUS_STARTS)) !== expected)
+      fail($sformatf("fabric cycle %0d: STATUS %h after the %s, expected %h under mask %h", fabric_cycle, status, label, expected, STATUS_BUSY | STATUS_STARTS));
+    finish_frame({"frame of ", label});
+    clear_sticky;
+  endtask
+
+  task automatic ahb_hole_strobe_error;
+    int held;
+    int pass;
+    int first_edge;
+    logic committed;
+    run_case(0, "small_a frame ahead of the 0x00C strobe trials");
+    held = 0;
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      committed = (pass == 0);
+      for (first_edge = 0; first_edge < 4; first_edge = first_edge + 1) begin
+        program_case(1 - held);
+        if (committed) begin
+          held = 1 - held;
+        end else begin
+          queue_write(ADDR_CTRL, 32'h0);
+          ahb_run;
+        end
+        hole_strobe_trial(first_edge, committed, held);
+      end
+    end
+  endtask
+
+  // Pass 0 holds ahb_hresetn low at the edges that end C and D, pass 1 at
+  // those that end B and C. The strobe is first sampled at the edge that
+  // ends B, so it acts in reset in pass 0 and is no strobe in pass 1.
+  task automatic ahb_hole_reset_error;
+    string label;
+    int held;
+    int pass;
+    run_case(1, "small_b frame ahead of the 0x00C bus reset trials");
+    held = 1;
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      label = (pass == 0) ? "reset_error, reset at C" : "reset_error, reset at B";
+      program_case(1 - held);
+      fabric_step;
+
+      hole_okay({label, " A"}, TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0);
+      frame_start = 1'b1;
+      if (pass == 1)
+        ahb_hresetn = 1'b0;
+      hole_cycle({label, " B"}, TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+      if (pass == 0)
+        ahb_hresetn = 1'b0;
+      if (pass == 0)
+        hole_cycle({label, " C"}, TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+      else
+        hole_okay({label, " C"}, TRANS_NONSEQ, ADDR_CTRL, 1'b1, 32'h0);
+      if (pass == 1)
+        ahb_hresetn = 1'b1;
+      hole_okay({label, " D"}, TRANS_IDLE, ADDR_CTRL, 1'b0, 32'h1);
+      ahb_hresetn = 1'b1;
+      frame_start = 1'b0;
+      reset_shadow;
+      hole_okay({label, " E"}, TRANS_IDLE, ADDR_CTRL, 1'b0, 32'h0);
+      hole_release;
+
+      // No frame: the frame store is closed, so any request fails.
+      repeat (4) fabric_step;
+      queue_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+      queue_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF);
+      queue_all_readback;
+      ahb_run;
+      repeat (2000) @(posedge clk_core);
+      check_status(32'h0, 32'hFFFF_FFFF, {"after ", label});
+
+      // The held set is still the frame before.
+      open_frame(held);
+      pulse_frame_start;
+      repeat (4) fabric_step;
+      check_status(STATUS_BUSY | STATUS_START_STALE, STATUS_BUSY | STATUS_STARTS, {"after a stale strobe that followed ", label});
+      finish_frame({"stale frame after ", label});
+      clear_sticky;
+    end
+  endtask
+
+  task automatic queue_neighbor_checks;
+    queue_read_shadow(ADDR_CTRL);
+    queue_read(ADDR_STATUS, STATUS_START_STALE, 32'hFFFF_FFFF);
+    queue_read_shadow(ADDR_K1);
+  endtask
+
+  task automatic ahb_hole_neighbors;
+    logic [11:0] addresses [0:11];
+    logic [2:0]  sizes [0:11];
+    int index;
+    raise_start_stale;
+    queue_write(ADDR_K1, 32'h0001_2345);
+    queue_write(ADDR_CTRL, 32'h1);
+    ahb_run;
+
+    addresses[0]  = ADDR_HOLE;
+    addresses[1]  = ADDR_HOLE;
+    addresses[2]  = ADDR_HOLE;
+    addresses[3]  = ADDR_HOLE;
+    addresses[4]  = ADDR_HOLE;
+    addresses[5]  = ADDR_HOLE;
+    addresses[6]  = ADDR_HOLE;
+    addresses[7]  = 12'h00D;
+    addresses[8]  = 12'h00E;
+    addresses[9]  = 12'h00F;
+    addresses[10] = 12'h80C;
+    addresses[11] = 12'hF0C;
+    sizes[0] = 3'd0;
+    sizes[1] = 3'd1;
+    sizes[2] = 3'd3;
+    sizes[3] = 3'd4;
+    sizes[4] = 3'd5;
+    sizes[5] = 3'd6;
+    sizes[6] = 3'd7;
+    for (index = 7; index < 12; index = index + 1)
+      sizes[index] = 3'd2;
+    for (index = 0; index < 12; index = index + 1) begin
+      queue_error(addresses[index], 1'b0, sizes[index], 32'h0);
+      queue_neighbor_checks;
+      queue_error(addresses[index], 1'b1, sizes[index], 32'hFFFF_FFFF);
+      queue_neighbor_checks;
+      queue_error(addresses[index], 1'b1, sizes[index], 32'h0);
+      queue_neighbor_checks;
+    end
+    ahb_run;
+  endtask
+
+  task automatic ahb_hole_hready;
+    queue_write(ADDR_K1, 32'h0001_2345);
+    ahb_run;
+
+    // Shown in another slave's wait state, then withdrawn
+    hole_cycle("hready low, 0x00C shown", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0, 1'b1, 1'b0, 1'b1, 1'b0);
+    hole_okay("hready low, then IDLE", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0);
+    hole_okay("hready low, IDLE after", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0);
+    hole_okay("hready low, second IDLE after", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0);
+
+    // Held through two wait states of another slave
+    hole_cycle("first wait of another slave", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0, 1'b1, 1'b0, 1'b1, 1'b0);
+    hole_cycle("second wait of another slave", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0, 1'b1, 1'b0, 1'b1, 1'b0);
+    hole_cycle("last cycle of another slave", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0, 1'b1, 1'b1, 1'b1, 1'b0);
+    hole_cycle("hready B", TRANS_NONSEQ, ADDR_K1, 1'b0, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+    hole_cycle("hready C", TRANS_NONSEQ, ADDR_K1, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+    hole_okay("hready K1 data phase", TRANS_IDLE, ADDR_K1, 1'b0, 32'h0);
+    hole_data("hready K1 data phase", 32'h0001_2345);
+    hole_release;
+    queue_read(ADDR_K1, 32'h0001_2345, 32'hFFFF_FFFF);
+    ahb_run;
+  endtask
+
+  task automatic ahb_hole_id_read;
+    // ID presented in C
+    hole_okay("id_read A", TRANS_NONSEQ, ADDR_HOLE, 1'b0, 32'h0);
+    hole_cycle("id_read B", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+    hole_cycle("id_read C", TRANS_NONSEQ, ADDR_ID, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+    hole_okay("id_read D", TRANS_IDLE, ADDR_ID, 1'b0, 32'h0);
+    hole_data("id_read D", ID_VALUE);
+
+    // ID first presented in D after a write
+    hole_okay("id_read write A", TRANS_NONSEQ, ADDR_HOLE, 1'b1, 32'h0);
+    hole_cycle("id_read write B", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'hFFFF_FFFF, 1'b0, 1'b1, 1'b0, 1'b1);
+    hole_cycle("id_read write C", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+    hole_okay("id_read write D", TRANS_NONSEQ, ADDR_ID, 1'b0, 32'h0);
+    hole_okay("id_read write D+1", TRANS_IDLE, ADDR_ID, 1'b0, 32'h0);
+    hole_data("id_read write D+1", ID_VALUE);
+    hole_release;
+  endtask
+
+  task automatic ahb_hole_wrong_pointer;
+    logic [11:0] address;
+    raise_start_stale;
+    for (address = ADDR_K1; address <= ADDR_LAST; address = address + 12'h004)
+      queue_write(address, 32'h5A5A_5A5A ^ {20'h0, address});
+    queue_write(ADDR_BORDER, 32'h1);
+    queue_write(ADDR_CTRL, 32'h1);
+    ahb_run;
+
+    queue_error(ADDR_HOLE, 1'b1, 3'b010, 32'hFFFF_FFFF);
+    queue_error(ADDR_HOLE, 1'b1, 3'b010, 32'h0);
+    queue_read(ADDR_STATUS, STATUS_START_STALE, 32'hFFFF_FFFF);
+    queue_read(ADDR_BORDER, 32'h1, 32'hFFFF_FFFF);
+    queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+    queue_all_readback;
+    ahb_run;
+  endtask
+
+  task automatic ahb_hole_rdata_error;
+    raise_start_stale;
+    queue_write(ADDR_K1, 32'h0001_2345);
+    queue_write(ADDR_OUT_X0, 32'h1357_9BDF);
+    ahb_run;
+
+    queue_read(ADDR_K1, 32'h0001_2345, 32'hFFFF_FFFF);
+    queue_error(ADDR_HOLE, 1'b0, 3'b010, 32'h0);
+    queue_read(ADDR_OUT_X0, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    queue_read(ADDR_STATUS, STATUS_START_STALE, 32'hFFFF_FFFF);
+    queue_error(ADDR_HOLE, 1'b0, 3'b010, 32'h0);
+    queue_read(ADDR_K1, 32'h0001_2345, 32'hFFFF_FFFF);
+    ahb_run;
+  endtask
+
+  task automatic ahb_hole_rdata_after;
+    queue_write(ADDR_K1, 32'h0001_2345);
+    queue_read(ADDR_K1, 32'h0001_2345, 32'hFFFF_FFFF);
+    queue_error(ADDR_HOLE, 1'b0, 3'b010, 32'h0);
+    queue_transfer(ADDR_HOLE, 1'b0, 3'b010, KIND_IDLE, 32'h0, 32'h0, 1'b0);
+    queue_transfer(ADDR_HOLE, 1'b0, 3'b010, KIND_IDLE, 32'h0, 32'h0, 1'b0);
+    queue_error(ADDR_PAST, 1'b0, 3'b010, 32'h0);
+    queue_read(ADDR_K1, 32'h0001_2345, 32'hFFFF_FFFF);
+    ahb_run;
+  endtask
+
+  task automatic ahb_hole_burst;
+    int pass;
+    string label;
+    raise_start_stale;
+    queue_write(ADDR_K1, 32'h0001_2345);
+    queue_write(ADDR_K2, 32'h0002_ABCD);
+    queue_write(ADDR_CTRL, 32'h1);
+    ahb_run;
+
+    // INCR burst across 0x00C, continued and then cancelled after the ERROR
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      label = (pass == 0) ? "burst continued" : "burst cancelled";
+      hole_okay({label, " NONSEQ 0x008"}, TRANS_NONSEQ, ADDR_STATUS, 1'b0, 32'h0);
+      hole_okay({label, " SEQ 0x00C"}, TRANS_SEQ, ADDR_HOLE, 1'b0, 32'h0);
+      hole_data({label, " read of 0x008"}, STATUS_START_STALE);
+      hole_cycle({label, " B"}, TRANS_SEQ, ADDR_K1, 1'b0, 32'h0, 1'b0, 1'b1, 1'b0, 1'b1);
+      if (pass == 0) begin
+        hole_cycle({label, " C"}, TRANS_SEQ, ADDR_K1, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+        hole_okay({label, " SEQ 0x014"}, TRANS_SEQ, ADDR_K2, 1'b0, 32'h0);
+        hole_data({label, " read of 0x010"}, shadow[ADDR_K1 >> 2]);
+        hole_okay({label, " after the burst"}, TRANS_IDLE, ADDR_K2, 1'b0, 32'h0);
+        hole_data({label, " read of 0x014"}, shadow[ADDR_K2 >> 2]);
+      end else begin
+        hole_cycle({label, " C"}, TRANS_IDLE, ADDR_K1, 1'b0, 32'h0, 1'b0, 1'b1, 1'b1, 1'b1);
+        hole_okay({label, " D"}, TRANS_IDLE, ADDR_K1, 1'b0, 32'h0);
+      end
+      hole_okay({label, " IDLE"}, TRANS_IDLE, ADDR_K1, 1'b0, 32'h0);
+    end
+
+    // IDLE and BUSY transfers to 0x00C
+    hole_okay("IDLE write of 0x00C", TRANS_IDLE, ADDR_HOLE, 1'b1, 32'hFFFF_FFFF);
+    hole_okay("BUSY write of 0x00C", TRANS_BUSY, ADDR_HOLE, 1'b1, 32'hFFFF_FFFF);
+    hole_okay("IDLE read of 0x00C", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'hFFFF_FFFF);
+    hole_okay("BUSY read of 0x00C", TRANS_BUSY, ADDR_HOLE, 1'b0, 32'hFFFF_FFFF);
+    hole_okay("after the BUSY read", TRANS_IDLE, ADDR_HOLE, 1'b0, 32'hFFFF_FFFF);
+    hole_release;
+
+    queue_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF);
+    queue_read(ADDR_STATUS, STATUS_START_STALE, 32'hFFFF_FFFF);
+    queue_read_shadow(ADDR_K1);
+    queue_read_shadow(ADDR_K2);
+    ahb_run;
+  endtask
+
+  // Reads and writes every word up to the first one past BORDER. The
+  // registers keep the written values, so this test comes last.
+  task automatic ahb_hole_map_walk;
+    logic [11:0] address;
+    logic [31:0] value;
+    clear_sticky;
+    for (address = ADDR_ID; address <= ADDR_PAST; address = address + 12'h004) begin
+      value = 32'hC3A5_9600 ^ {20'h0, address};
+      if (address == ADDR_HOLE || address == ADDR_PAST) begin
+        queue_error(address, 1'b0, 3'b010, 32'h0);
+        queue_error(address, 1'b1, 3'b010, value);
+        queue_error(address, 1'b0, 3'b010, 32'h0);
+      end else if (address == ADDR_ID) begin
+        queue_read_shadow(address);
+        queue_error(address, 1'b1, 3'b010, value);
+        queue_read_shadow(address);
+      end else if (address == ADDR_STATUS) begin
+        queue_read(address, 32'h0, 32'hFFFF_FFFF);
+        queue_write(address, STATUS_STICKY);
+        queue_read(address, 32'h0, 32'hFFFF_FFFF);
+      end else begin
+        queue_read_shadow(address);
+        queue_write(address, (address == ADDR_CTRL) ? 32'h1 : value);
+        queue_read_shadow(address);
+      end
+    end
+    queue_all_readback;
+    ahb_run;
+  endtask
+
+  task automatic report_hole_test(input string name, input int start);
+    $display("%s: %0d failures", name, failures - start);
+  endtask
+
+  task automatic run_ahb_hole;
+    int start;
+    load_case(0, "small_a");
+    load_case(1, "small_b");
+    power_on;
+
+    start = failures;
+    ahb_hole_ctrl_follow;
+    report_hole_test("ahb_hole_ctrl_follow", start);
+    start = failures;
+    ahb_hole_strobe_error;
+    report_hole_test("ahb_hole_strobe_error", start);
+    start = failures;
+    ahb_hole_reset_error;
+    report_hole_test("ahb_hole_reset_error", start);
+    start = failures;
+    ahb_hole_neighbors;
+    report_hole_test("ahb_hole_neighbors", start);
+    start = failures;
+    ahb_hole_hready;
+    report_hole_test("ahb_hole_hready", start);
+    start = failures;
+    ahb_hole_id_read;
+    report_hole_test("ahb_hole_id_read", start);
+    start = failures;
+    ahb_hole_wrong_pointer;
+    report_hole_test("ahb_hole_wrong_pointer", start);
+    start = failures;
+    ahb_hole_rdata_error;
+    report_hole_test("ahb_hole_rdata_error", start);
+    start = failures;
+    ahb_hole_rdata_after;
+    report_hole_test("ahb_hole_rdata_after", start);
+    start = failures;
+    ahb_hole_burst;
+    report_hole_test("ahb_hole_burst", start);
+    start = failures;
+    ahb_hole_map_walk;
+    report_hole_test("ahb_hole_map_walk", start);
+  endtask
+
+  // The 0x00C tests run in a process of their own for the same reason as
+  // the key border runs.
+  logic hole_go = 1'b0;
+
+  task automatic hand_over_hole;
+    hole_go = 1'b1;
+    wait (!hole_go);
+  endtask
+
+  initial begin : hole_process
+    forever begin
+      wait (hole_go);
+      run_ahb_hole;
+      hole_go = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1730,6 +2616,7 @@ module lens_warper_tb;
       case_fs_stride[index] = 32'h0;
       case_width[index] = 0;
       case_height[index] = 0;
+      case_writes_border[index] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1739,13 +2626,18 @@ module lens_warper_tb;
       rng_sink = rng_sink ^ 32'(seed * 15485863);
       rng_bus = rng_bus ^ 32'(seed * 32452843);
     end
+    key_border_run = test_name;
     store_mode = STORE_IN_TIME;
     store_ready_percent = 100;
     sink_mode = SINK_ALWAYS;
     // Watchdog at about twice the longest simulated time of each run
     deadline_ns = 150000.0;
-    if (test_name == "reset_bus")
-      deadline_ns = 200000.0;
+    if (test_name == "reset_bus" || test_name == "border" || test_name == "edges")
+      deadline_ns = 400000.0;
+    if (test_name == "ahb_border" || test_name == "ahb")
+      deadline_ns = 600000.0;
+    if (test_name == "ahb_hole")
+      deadline_ns = 300000.0;
     if (test_name == "reset_min")
       deadline_ns = 500000.0;
     case (test_name)
@@ -1773,14 +2665,28 @@ module lens_warper_tb;
         power_on;
         run_case(0, "backpressure frame");
       end
-      "edges":
+      // The key border frames follow the edge frames, and the BORDER
+      // register tests the bus tests, so that the sign-off bench keeps its
+      // twelve runs.
+      "edges": begin
         run_sequence("edges_barrel", "edges_pincushion", "");
+        key_border_run = "border";
+        hand_over_key_border;
+      end
       "chroma":
         run_sequence("chroma_0", "chroma_25", "chroma_75");
       "clip":
         run_clip;
-      "ahb":
+      "ahb": begin
         run_ahb;
+        key_border_run = "ahb_border";
+        hand_over_key_border;
+        hand_over_hole;
+      end
+      "ahb_hole":
+        hand_over_hole;
+      "ahb_border", "border", "border_clip":
+        hand_over_key_border;
       "reset_core":
         run_reset_core;
       "reset_bus":

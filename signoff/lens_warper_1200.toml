@@ -1,10 +1,11 @@
 # ============================================================================
-# lens_warper.toml
-# Sign-off configuration of the flat block
+# lens_warper_1200.toml
+# Sign-off configuration of the 1.2 GHz grade (release 1.5)
 # ============================================================================
 
-include = "signoff/lens_warper.limits.toml"
+include = ["signoff/lens_warper_1200.limits.toml"]
 design = "design.json"
+name = "lens_warper_1200"
 patience = 3
 
 [files]
@@ -12,10 +13,17 @@ synth = "build/synth/lens_warper.v"
 def   = "build/layout/lens_warper.def"
 gds   = "build/layout/lens_warper.gds"
 
-# Modes
+# Drop-in for release 1.4: the same outline, ports, pin shapes and pin order as the layout that
+# make rel14 rebuilds
+[frozen]
+start = "build/rel14/build/eco14/layout/lens_warper.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# Modes: the functional constraints of both grades, with the core period of this one
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833.333" }
 
 [[mode]]
 name = "shift"
@@ -91,13 +99,13 @@ output_ns = [0.0, 1.0]
 
 # Committed views, compared with the ones that make views builds
 [[rebuilt]]
-committed = "views/lens_warper.lef"
+committed = "views/g1200/lens_warper.lef"
 built     = "build/views/lens_warper.lef"
 
 [[rebuilt]]
-committed = "views/lens_warper_slow.lib"
+committed = "views/g1200/lens_warper_slow.lib"
 built     = "build/views/lens_warper_slow.lib"
 
 [[rebuilt]]
-committed = "views/lens_warper_fast.lib"
+committed = "views/g1200/lens_warper_fast.lib"
 built     = "build/views/lens_warper_fast.lib"

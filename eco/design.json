@@ -1,101 +1,0 @@
-{
-  "top": "lens_warper",
-  "files": [
-    "build/eco/src/rtl/clock_gate.v",
-    "build/eco/src/rtl/sync_2ff.v",
-    "build/eco/src/rtl/reset_sync.v",
-    "build/eco/src/rtl/coord_ram.v",
-    "build/eco/src/rtl/cache_ram.v",
-    "build/eco/src/rtl/ahb_regs.v",
-    "build/eco/src/rtl/param_sync.v",
-    "build/eco/src/rtl/tile_sequencer.v",
-    "build/eco/src/rtl/newton_seed_rom.v",
-    "build/eco/src/rtl/newton_fifo.v",
-    "build/eco/src/rtl/newton_mult.v",
-    "build/eco/src/rtl/newton_core.v",
-    "build/eco/src/rtl/newton_step.v",
-    "build/eco/src/rtl/source_map.v",
-    "build/eco/src/rtl/coord_buffer.v",
-    "build/eco/src/rtl/fetch_engine.v",
-    "build/eco/src/rtl/source_cache.v",
-    "build/eco/src/rtl/filter_control.v",
-    "build/eco/src/rtl/key_mask.v",
-    "build/eco/src/rtl/filter_row.v",
-    "build/eco/src/rtl/filter_column.v",
-    "build/eco/src/rtl/output_packer.v",
-    "build/eco/src/rtl/filter_path.v",
-    "build/eco/src/rtl/lens_warper.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 0.941176,
-      "target_ns": 0.941176
-    },
-    {
-      "port": "clk_fabric",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ahb_hresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lens_warper_tb",
-    "files": [
-      "build/eco/src/tb/lens_warper_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases",
-      "eco/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=distortion",
-      "+test=late_fetch",
-      "+test=backpressure",
-      "+test=edges",
-      "+test=chroma",
-      "+test=clip",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_bus",
-      "+test=reset_both",
-      "+test=reset_min"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/lens_model.py",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_256x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_pixel",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
