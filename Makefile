@@ -39,10 +39,11 @@ RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC      = constraints/func.sdc
 FLOW_CONFIG   = flow/config.mk
 BACKEND_CONFIG = flow/backend.mk
-FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
+FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/newton_region.tcl flow/pdn.tcl flow/layer_rc.tcl
 CTS_HOOKS       = tools/router_setup.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/clock_report.tcl \
                   constraints/flow.sdc
-PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl
+PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl \
+                  flow/spare_cells.tcl flow/newton_region.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES)
@@ -164,7 +165,8 @@ run-final:
 	$(MAKE) --no-print-directory publish-layout LAYOUT_RESULTS=$(RESULTS)
 
 # Timing ECO on the routed database, written as the fill stage of its own variant and finished there
-ECO_INPUTS = $(RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/eco.tcl flow/clock_eco.tcl flow/port_drivers.tcl flow/timing_summary.tcl $(TOOLS_DIR)/tools.mk
+ECO_INPUTS = $(RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/eco.tcl flow/clock_eco.tcl flow/port_drivers.tcl flow/timing_summary.tcl \
+             flow/signoff_parasitics.tcl flow/extract_spef.tcl $(TOOLS_DIR)/tools.mk
 
 eco: final
 	$(call staged,eco,$(ECO_INPUTS),$(NUM_CORES) $(ROUTER_VERSION),$(MAKE) --no-print-directory run-eco,$(ECO_RESULTS)/6_final.odb)
@@ -193,6 +195,7 @@ eco-probe: final
 
 # Threshold swap by slack on the routed database, its own variant with the RVT cells loaded
 VT_INPUTS = $(ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) $(BACKEND_CONFIG) flow/vt_swap.tcl flow/timing_summary.tcl \
+            flow/signoff_parasitics.tcl flow/extract_spef.tcl \
             $(TOOLS_DIR)/tools.mk
 
 vtswap: eco
@@ -242,6 +245,22 @@ rel14: rel14-src
 # Its sign-off configuration on the rebuilt layout
 rel14-signoff: rel14
 	env -u CORE_PERIOD_PS signoff run signoff/lens_warper_eco14.toml --out $(BUILD_DIR)/signoff/lens_warper_eco14
+
+# Release 1.4's routed layout timed at the grade's period in a fresh OpenSTA session: its netlist,
+# sign-off's parasitics from the rel14-signoff run, and the grade's SDC (plan section 15.2). The
+# page is copied into doc/ as doc/rel14_at_833.rst.
+REL14_AT_833 = $(BUILD_DIR)/rel14_at_833
+.PHONY: rel14-at-833
+rel14-at-833:
+	mkdir -p $(REL14_AT_833)
+	LIB_FILES="$(SLOW_LIBS)" NETLIST=$(REL14_DIR)/build/eco14/layout/lens_warper.v \
+	  SPEF_FILE=$(BUILD_DIR)/signoff/lens_warper_eco14/parasitics/SS.spef SDC_FILE=$(FUNC_SDC) SPREAD_LIMIT=150 \
+	  STAGE_TABLE=$(REL14_AT_833)/stages.csv STAGE_REGISTERS=$(REL14_AT_833)/registers.csv \
+	  $(STA) scripts/stage_slack.tcl > $(REL14_AT_833)/stage_slack.log 2>&1 || { tail -5 $(REL14_AT_833)/stage_slack.log; exit 1; }
+	grep -E "^(FIGURE|FAIL)" $(REL14_AT_833)/stage_slack.log
+	python3 scripts/stage_report.py --stages $(REL14_AT_833)/stages.csv --registers $(REL14_AT_833)/registers.csv \
+	  --title "Release 1.4's routed layout at 833.333 ps, SS" \
+	  --source "Timed by make rel14-at-833 on the layout of commit ce3707a:" -o $(REL14_AT_833)/stages.rst
 
 include eco/checks.mk
 
@@ -407,6 +426,29 @@ clock-slew: views
 	  LIB_FILES="$(FAST_LIBS)" SDC_FILE=constraints/$$mode.sdc LABEL=ff_$$mode $(CLOCK_SLEW) || failed=1; \
 	done; \
 	exit $$failed
+
+# Insertion delay and skew of each clock at its flops, SS / TT / FF in func; VIEWS_DIR may name
+# release 1.4's views (build/rel14/build/eco14/views) to read that layout beside the grade's
+CLOCK_TREE = NETLIST=$(VIEWS_DIR)/lens_warper.v SPEF_FILE=$(VIEWS_DIR)/lens_warper_slow.spef SDC_FILE=$(FUNC_SDC) \
+             $(STA) scripts/clock_tree.tcl
+.PHONY: clock-tree
+clock-tree: views
+	failed=0; \
+	LIB_FILES="$(SLOW_LIBS)" LABEL=ss $(CLOCK_TREE) || failed=1; \
+	LIB_FILES="$(TYPICAL_LIBS)" LABEL=tt $(CLOCK_TREE) || failed=1; \
+	LIB_FILES="$(FAST_LIBS)" LABEL=ff $(CLOCK_TREE) || failed=1; \
+	exit $$failed
+
+# Distance from every placed cell to the nearest spare of each kind on the final layout (plan
+# section 15.6), and the same measure held to 1 um, which it must fail
+SPARE_REACH ?= 70
+.PHONY: spare-grid spare-grid-probe
+spare-grid: vtswap
+	python3 scripts/spare_grid.py $(LAYOUT_DIR)/lens_warper.def $(SPARE_REACH)
+
+spare-grid-probe: vtswap
+	! python3 scripts/spare_grid.py $(LAYOUT_DIR)/lens_warper.def 1 > $(BUILD_DIR)/spare_grid_probe.log
+	grep -m1 "^FAIL" $(BUILD_DIR)/spare_grid_probe.log
 
 # DEF of the placed design, for the early sign-off run
 early-def: place

@@ -28,7 +28,7 @@ flop, and every input lands in a flop or a skid buffer next to its pin.
      - in
      -
      - west
-     - Core clock, 1.0625 GHz
+     - Core clock, 1.0625 GHz, or 1.2 GHz in the faster grade
    * - ``clk_fabric``
      - in
      -

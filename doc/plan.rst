@@ -18,8 +18,10 @@ separable bicubic kernel. Two copies serve one graphics inserter, each taking
 alternate tile rows of a 3840 x 2160 frame.
 
 The block is one flat ASAP7 macro clocked by ``clk_core`` at 1.0625 GHz
-(941.176 ps). A new output pixel enters the pipeline every four cycles, which
-gives 265.6 Mpixel/s. The copy with 68 of the 135 tile rows needs
+(941.176 ps), or at 1.2 GHz (833.333 ps) in the faster grade of section 15.
+A new output pixel enters the pipeline every four cycles, which gives
+265.6 Mpixel/s, or 300 Mpixel/s in that grade. The copy with 68 of the 135
+tile rows needs
 68 x 16 x 3840 x 50 = 208.9 Mpixel/s. Only a frame-store fetch that ends later
 than the schedule of section 4 allows stalls the output.
 
@@ -716,7 +718,7 @@ The block has two asynchronous clocks and two modes.
      - scan_en
      - scan_mode
    * - ``func``
-     - 941.176 ps
+     - 941.176 ps (833.333 ps in the 1.2 GHz grade)
      - 2.5 ns
      - 0
      - 0
@@ -805,7 +807,7 @@ The minimum length of each reset is derived from what it must clear.
      - 2 clk_fabric cycles (5.0 ns)
      - One ``clk_fabric`` edge clears the fabric logic. The core's handshake
        flops clear at the first ``clk_core`` edge after their synchronizer
-       asserts, within 1 cycle (0.94 ns). Two fabric cycles cover both with
+       asserts, within 1 cycle (0.94 ns, 0.83 ns in the 1.2 GHz grade). Two fabric cycles cover both with
        margin and match the bus convention.
    * - ``rst_core_n``
      - 2 clk_fabric cycles (5.0 ns)
@@ -1112,7 +1114,7 @@ not known. An input with a minimum delay of 0 ps needs delay cells as well.
 
 Both modes limit clock transitions to 60 ps, the bar that sign-off holds at
 the typical corner, and hold it at every corner. Data transitions are limited
-to 160 ps, about a sixth of the core period and a characterization point of
+to 160 ps, about a sixth of the core period (a fifth in the 1.2 GHz grade) and a characterization point of
 the Liberty tables, whose own limit is 320 ps. The tree builder aims at 50 ps
 at the sinks, and the repairs hold data to the limit.
 
@@ -1316,3 +1318,8 @@ next table lists them.
 ================================
 
 .. include:: eco_metal.rst
+
+15 The 1.2 GHz grade
+====================
+
+.. include:: grade1200.rst

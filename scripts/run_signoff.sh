@@ -42,6 +42,8 @@ step hold-margin-probe make hold-margin-probe HOLD_MODES="func shift"
 step eco-probe make eco-probe NUM_CORES="$cores"
 step views make views NUM_CORES="$cores"
 step picture make picture NUM_CORES="$cores"
+step spare-grid make spare-grid NUM_CORES="$cores"
+step spare-grid-probe make spare-grid-probe NUM_CORES="$cores"
 
 # Own checks of what the sign-off command does not measure
 step layout-checks make checks NUM_CORES="$cores"
@@ -50,6 +52,7 @@ step stage-slack-probe make stage-slack-probe
 step stage-slack-probe-depthless make stage-slack-probe-depthless
 step stage-slack-probe-skipped make stage-slack-probe-skipped
 step clock-slew make clock-slew
+step clock-tree make clock-tree
 step views-check make views-check
 step region-density make region-density
 step newton-loop make newton-loop

@@ -22,18 +22,30 @@
 # the stage, and into the registers that load at that depth alone. A stage
 # whose internal slack lies outside the window [floor, floor + SPREAD_LIMIT]
 # of the stage slacks is listed as such; that list does not fail the check.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::env(DESIGN_DB)] && $::env(DESIGN_DB) ne ""} {
+  # A placed database in the router: ideal clocks and the placement's wire estimate (the
+  # layer settings of flow/layer_rc.tcl), to judge a change before the clock tree
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(DESIGN_DB)
+  source $::env(LAYER_RC_TCL)
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_verilog $::env(NETLIST)
+  link_design lens_warper
+  read_spef $::env(SPEF_FILE)
+  set clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    read_sdc $::env(EXTRA_SDC)
+  }
+  set_propagated_clock [all_clocks]
 }
-read_verilog $::env(NETLIST)
-link_design lens_warper
-read_spef $::env(SPEF_FILE)
-set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
-  read_sdc $::env(EXTRA_SDC)
-}
-set_propagated_clock [all_clocks]
 
 # Valid chains of the schedule
 # A chain bit is high in the depth given here. Newton depths count from the
@@ -42,6 +54,10 @@ set chains {
   {newton {^u_newton_step\.u_core\.valid_q\[([0-9]+)\]} 0}
   {newton {^u_newton_step\.start_q()$} 1}
   {filter {^u_filter_path\.u_filter_control\.stage_valid_q\[([0-9]+)\]} 1}
+  {source {^u_source_map\.valid_input()$} 1}
+  {source {^u_source_map\.valid_product()$} 2}
+  {source {^u_source_map\.valid_sum()$} 3}
+  {source {^u_source_map\.valid_round()$} 4}
 }
 if {[info exists ::env(DROP_CHAIN)] && $::env(DROP_CHAIN) ne ""} {
   set kept {}
@@ -61,6 +77,7 @@ if {[info exists ::env(DROP_CHAIN)] && $::env(DROP_CHAIN) ne ""} {
 set issue_sources {
   {newton {^u_tile_sequencer\.}}
   {filter {^u_coord_buffer\.|^u_fetch_engine\.}}
+  {source {^u_newton_step\.}}
 }
 
 proc base_name {name} {
@@ -79,6 +96,9 @@ proc unit_of {name} {
   }
   if {[string match u_filter_path.* $name]} {
     return filter
+  }
+  if {[string match u_source_map.* $name]} {
+    return source
   }
   return ""
 }
@@ -382,6 +402,12 @@ foreach cell [all_registers -cells] {
     exit 1
   }
   set depths [load_depths $unit $cell]
+  # A bit of a valid chain that synthesis merged with other logic is no plain copy; it loads
+  # one depth before the depth that it marks
+  set chain [chain_depth $unit [base_name $name]]
+  if {$depths eq "" && $chain ne "" && $chain > 0} {
+    set depths [list [expr {$chain - 1}]]
+  }
   if {$depths eq ""} {
     lappend unscheduled [list $name $slack]
     continue
@@ -428,10 +454,18 @@ if {[dict size $worst] == 0} {
   exit 1
 }
 
-set slacks [dict values $worst]
+# The spread of plan section 5 is taken over the Newton and filter stages; the source map's
+# stages are listed beside them
+set slacks {}
+dict for {stage value} $worst {
+  if {![string match "source *" $stage]} {
+    lappend slacks $value
+  }
+}
 set best [tcl::mathfunc::max {*}$slacks]
 set least [tcl::mathfunc::min {*}$slacks]
 set spread [expr {$best - $least}]
+set all_least [tcl::mathfunc::min {*}[dict values $worst]]
 
 # Own slacks: port paths are cut, then the registers of one depth alone are read
 set_false_path -from [all_inputs -no_clocks]
@@ -533,7 +567,7 @@ puts [format "FIGURE stage_registers_measured %d" $measured]
 puts [format "FIGURE stage_registers_copies %d" $copies]
 puts [format "FIGURE stage_registers_unscheduled %d" [llength $unscheduled]]
 puts [format "FIGURE stage_count %d" [llength $slacks]]
-puts [format "FIGURE stage_worst_slack_ps %.1f" $least]
+puts [format "FIGURE stage_worst_slack_ps %.1f" $all_least]
 puts [format "FIGURE stage_best_slack_ps %.1f" $best]
 puts [format "FIGURE stage_slack_spread_ps %.1f" $spread]
 puts [format "FIGURE stage_internal_outside %d" [llength $outside]]
