@@ -574,6 +574,25 @@ mutant-110-probe-equivalent:
 	  fetch_address_tb $(FETCH_FILES) > $(SIM_DIR)/mutant_110_equivalent.log
 	grep -q "FAIL the copy passes fetch_address_tb" $(SIM_DIR)/mutant_110_equivalent.log
 
+# Unit test of the coordinate ring's writes at every phase of the eight-cycle frame, and the same
+# test on a copy whose words take the odd pixel into their even half, which it must fail
+COORD_RING_FILES = rtl/clock_gate.v rtl/coord_ram.v tests/models/fakeram_256x128.v tests/models/ICGx2_ASAP7_75t_L.v \
+                   tests/unit/coord_ring_tb.v
+.PHONY: coord-ring coord-ring-probe
+coord-ring:
+	mkdir -p $(SIM_DIR)
+	$(SIMULATE) rtl/coord_buffer.v $(COORD_RING_FILES) --top coord_ring_tb --seed 1 2>&1 | tee $(SIM_DIR)/coord_ring.log
+	grep -q "^0 failed" $(SIM_DIR)/coord_ring.log
+
+coord-ring-probe:
+	mkdir -p $(SIM_DIR)/probe
+	sed -e "s/word_even_xs <= even_xs;/word_even_xs <= sm_xs;/" -e "s/word_even_ys <= even_ys;/word_even_ys <= sm_ys;/" \
+	  rtl/coord_buffer.v > $(SIM_DIR)/probe/coord_buffer.v
+	! cmp -s rtl/coord_buffer.v $(SIM_DIR)/probe/coord_buffer.v
+	$(SIMULATE) $(SIM_DIR)/probe/coord_buffer.v $(COORD_RING_FILES) --top coord_ring_tb --seed 1 > $(SIM_DIR)/coord_ring_probe.log 2>&1 || true
+	grep -m 4 "^FAIL" $(SIM_DIR)/coord_ring_probe.log
+	grep -E "^[1-9][0-9]* failed" $(SIM_DIR)/coord_ring_probe.log
+
 reset-xcheck:
 	mkdir -p $(SIM_DIR)
 	$(SIMULATE) $(RTL_FILES) tests/models/*.v tests/unit/reset_xcheck_tb.v --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck.log

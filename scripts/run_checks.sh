@@ -39,6 +39,8 @@ step newton-saturation-probe make newton-saturation-probe
 step mutant-110 make mutant-110
 step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
+step coord-ring make coord-ring
+step coord-ring-probe make coord-ring-probe
 step reset-xcheck make reset-xcheck
 step flow-to-global-place make ci-flow
 step equivalence make equivalence

@@ -63,6 +63,8 @@ step newton-saturation-probe make newton-saturation-probe
 step mutant-110 make mutant-110
 step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
+step coord-ring make coord-ring
+step coord-ring-probe make coord-ring-probe
 step reset-xcheck make reset-xcheck
 step reset-xcheck-netlist make reset-xcheck-netlist
 step scan-shift make scan-shift
