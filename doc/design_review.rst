@@ -559,3 +559,127 @@ The findings are listed below.
        OKAY on the reads of ``0x000`` to ``0x008`` and ``0x010`` to ``0x054``
        and on the writes of ``0x004``, ``0x008`` and ``0x010`` to ``0x054``,
        and ERROR on every other transfer.
+
+6 Findings on the 1.2 GHz grade
+===============================
+
+Plan section 15 and the sections that it touches were read against the
+requirements alone, at 833.333 ps, for failures between the parts: the
+deeper source map under stall and backpressure, the neighbour-solution loop,
+frame start and parameter take-over, scan and clock gating, and the budgets
+at the ports and in the flow. The Newton loop (30 of 64 cycles, counted in
+cycles), the issue count and both FIFOs, frame start (a new strobe waits for
+the last beat of the frame), scan chain lengths and the copies' reset showed
+no fault. The findings are listed below, with the run of the grade that
+settled each where one did (trial G of run r15, the layout of section 15.8
+before its last changes).
+
+.. list-table:: Findings on the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``sm_valid`` one cycle later, an odd pixel can arrive in frame
+       cycle 3 or 7. A buffer that kept one staged word and wrote it one
+       cycle late would take the next even pixel into the word before the
+       write, and the plan gave neither the write cycle nor the worst depth
+       ``D`` from issue to ring write.
+     - medium
+     - Section 15.3 states the structure (the even pixel is copied into the
+       word when the odd one arrives, and the pending write waits at most
+       five cycles against eight to the next odd pixel) and the worst ``D``
+       of 41 cycles, and section 4.5's fetch lead follows from it.
+     - ``make coord-ring``: 3,072 pixels from every frame cycle, with gaps,
+       stalls and a full ring, every one of 1,536 writes checked at the
+       SRAM pins; ``make coord-ring-probe`` fails on a copy that loads the
+       odd pixel into the even half.
+   * - D2
+     - ``out_ready`` reaches the enables of the packer's head and spare
+       clock gates, whose clock pins lead their registers after the tree, so
+       the registers' placed slack says nothing of those checks.
+     - medium
+     - None needed. Sign-off times the gates' enables against their own
+       clock pins: +51.2 ps (spare) and +60.7 ps (head) at SS in trial G,
+       and ``frame_done_q`` +29.2 ps. Section 15.4 says how they are timed.
+     - Sign-off ``slack`` at SS in ``func`` on every layout of the grade.
+   * - D3
+     - Newton depths 1 and 10 stay at -46.5 ps at placement, beyond the 5%
+       that section 15.3 set itself, and the stage rests on the repair.
+     - medium
+     - Section 15.3 says that the first stages of the multipliers rest on
+       the repair and why the extra stage and the guess copies were not
+       taken; section 15.8 gives the routed figure.
+     - Sign-off ``slack``; ``make stage-slack`` on the routed layout.
+   * - D4
+     - The plane-flag copies were justified by trials that differ in more
+       than the copies, and their count read as four in all.
+     - medium
+     - A pair of trials that differ in the copies alone (C and F): without
+       them the row-0 path from ``tap_chroma_q`` placed at -67.6 ps and the
+       design at -1,994.7 ps in total, with them at -46.5 and -992.5 ps.
+       The table gives four copies in each of the four rows.
+     - Trials C and F of run r15.
+   * - D5
+     - The threshold swap's floor is the lesser of its margin and the
+       starting slack less 6 ps, so it could finish under the +20 ps bar,
+       now that the router times sign-off's parasitics with no cushion.
+     - medium
+     - No round may leave less than ``VT_SWAP_SETUP_BAR`` (20 ps), and the
+       stage fails if the result does; section 15.1 lists the bar.
+     - The swap's own check, ``make timing-gate`` in fresh sessions, and
+       sign-off ``slack``.
+   * - D6
+     - The only SLVT figure was trial A's 26.9% at placement, over the
+       25% target.
+     - medium
+     - Trial C placed 23.9% and trial G ended at 18.2% after the swap;
+       section 15.8 gives the release figure.
+     - ``make checks`` (at most 25%).
+   * - D7
+     - Power, IR drop and the workload's activity were not restated for
+       1.2 GHz.
+     - medium
+     - Section 15.1 lists them as figures of the layout; the workload runs
+       at the first clock's period of ``design.json``, 0.833333 ns, so its
+       activity is that of 1.2 GHz.
+     - Sign-off ``power`` and ``ir`` on the grade's layout.
+   * - D8
+     - A group at each 70 um grid point farther than 70 um from a group
+       leaves cells up to 119.5 um from a spare, and sparse north bands can
+       lie across the macro row from their nearest group.
+     - medium
+     - After the density groups, the placed cell farthest from every group
+       gets a group, until every placed cell is within 60 um of one;
+       ``make spare-grid`` holds 70 um on the final layout.
+     - ``make spare-grid`` and ``make spare-grid-probe``.
+   * - D9
+     - Section 15.2 included a table that was not yet in ``doc/``.
+     - medium
+     - ``make rel14-at-833`` writes it, committed as
+       ``doc/rel14_at_833.rst``.
+     - The page itself.
+   * - D10
+     - Section 15.4 said that every port but one is registered at the
+       boundary while its table showed one gate at two inputs, and
+       ``credit_return_q`` was defined nowhere.
+     - low
+     - The text now introduces the table as the logic before each first
+       register and defines the credit return.
+     - Sign-off port budgets and port-register skew.
+   * - D11
+     - Source-map stages had no origin and no rule for the 150 ps balance.
+     - low
+     - Depths count from ``nt_valid``, and the balance covers the Newton
+       step and the filter path alone, as the requirements state.
+     - ``make stage-slack``.
+   * - D12
+     - Sections 1, 8.1, 8.3 and 9.5, the interface's clock row and section
+       15's fetch lead still gave the 1.0625 GHz figures or rounded wrongly.
+     - low
+     - Each names both grades; the fetch lead is 855 cycles, 0.71 us.
+     - The documents.
