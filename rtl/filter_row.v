@@ -111,12 +111,14 @@ module filter_row (
     .masked_taps     (masked_taps)
   );
 
+  // The plane flag selects 43 weight bits; one copy of it for each tap's
+  // product keeps it off a buffer tree (plan section 15.3).
   reg  [39:0] tap_q;
-  reg         tap_chroma_q;
+  reg  [3:0]  tap_chroma_q;
 
   always @(posedge tap_clk) begin
     tap_q        <= masked_taps;
-    tap_chroma_q <= tap_plane[1];
+    tap_chroma_q <= {4{tap_plane[1]}};
   end
 
   // --------------------------------------------------------------------------
@@ -168,7 +170,10 @@ module filter_row (
   );
 
   // Weight magnitudes: W0 and W3 are never positive, W1 and W2 never negative.
-  wire [42:0] weight = tap_chroma_q ? weight_chroma : weight_luma;
+  wire [42:0] weight = {tap_chroma_q[3] ? weight_chroma[42:34] : weight_luma[42:34],
+                        tap_chroma_q[2] ? weight_chroma[33:22] : weight_luma[33:22],
+                        tap_chroma_q[1] ? weight_chroma[21:9]  : weight_luma[21:9],
+                        tap_chroma_q[0] ? weight_chroma[8:0]   : weight_luma[8:0]};
 
   reg  [18:0] product0_q;
   reg  [22:0] product1_q;

@@ -25,21 +25,27 @@ module newton_mult #(
   localparam HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
   localparam FULL_WIDTH = A_WIDTH + B_WIDTH;
 
-  // Each multiplier keeps its own copy of the parity, so the operand select
-  // does not wait for a buffer tree. The slot counter advances every cycle, so
-  // the next parity is the inverse of this one.
-  reg select_odd;
+  // Each multiplier keeps its own copies of the parity, one for each half of
+  // each operand, so that the operand select, about 12 multiplexers a copy,
+  // does not wait for a buffer tree (plan section 15.3). The slot counter
+  // advances every cycle, so the next parity is the inverse of this one.
+  localparam A_HALF = A_WIDTH / 2;
+  localparam B_HALF = B_WIDTH / 2;
+
+  reg [3:0] select_odd;
 
   always @(posedge clk) begin
     if (!rst_n)
-      select_odd <= 1'b0;
+      select_odd <= 4'b0000;
     else
-      select_odd <= ~slot_odd;
+      select_odd <= {4{~slot_odd}};
   end
 
   // Operand select
-  wire signed [A_WIDTH-1:0] a = select_odd ? odd_a : even_a;
-  wire signed [B_WIDTH-1:0] b = select_odd ? odd_b : even_b;
+  wire signed [A_WIDTH-1:0] a = {select_odd[1] ? odd_a[A_WIDTH-1:A_HALF] : even_a[A_WIDTH-1:A_HALF],
+                                 select_odd[0] ? odd_a[A_HALF-1:0] : even_a[A_HALF-1:0]};
+  wire signed [B_WIDTH-1:0] b = {select_odd[3] ? odd_b[B_WIDTH-1:B_HALF] : even_b[B_WIDTH-1:B_HALF],
+                                 select_odd[2] ? odd_b[B_HALF-1:0] : even_b[B_HALF-1:0]};
 
   wire signed [LOW_WIDTH:0]    b_low = {1'b0, b[LOW_WIDTH-1:0]};
   wire signed [HIGH_WIDTH-1:0] b_high = b[B_WIDTH-1:LOW_WIDTH];

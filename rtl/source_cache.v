@@ -130,13 +130,23 @@ module source_cache (
   // Read data
   // --------------------------------------------------------------------------
 
-  reg data_set_q;
+  // The set select of the read data drives 1,024 multiplexers over the length of the
+  // cache row. One copy of it for each 32-bit word keeps it off a buffer tree (plan
+  // section 15.3); synthesis keeps every copy.
+  reg  [31:0]   data_set_q;
+  wire [1023:0] set_a_data = {data_a3, data_a2, data_a1, data_a0};
+  wire [1023:0] set_b_data = {data_b3, data_b2, data_b1, data_b0};
 
   always @(posedge clk) begin
-    data_set_q <= read_set;
+    data_set_q <= {32{read_set}};
   end
 
-  assign read_data = data_set_q ? {data_b3, data_b2, data_b1, data_b0} :
-                                  {data_a3, data_a2, data_a1, data_a0};
+  genvar word;
+  generate
+    for (word = 0; word < 32; word = word + 1) begin : g_read_word
+      assign read_data[32 * word +: 32] = data_set_q[word] ? set_b_data[32 * word +: 32] :
+                                                             set_a_data[32 * word +: 32];
+    end
+  endgenerate
 
 endmodule

@@ -21,26 +21,32 @@ module source_map (
   output reg  [18:0] sm_ys
 );
 
-  // RNE_6 of a Q.30 sum, then CLAMP to [low, high] in Q.6
-  function [18:0] round_clamp;
+  // RNE_6 of a Q.30 sum, in Q.6
+  function [21:0] round_q6;
     input [45:0] value;
+    reg          round_up;
+    begin
+      round_up = value[23] & ((|value[22:0]) | value[24]);
+      round_q6 = value[45:24] + {21'd0, round_up};
+    end
+  endfunction
+
+  // CLAMP of a rounded Q.6 value to [low, high]
+  function [18:0] clamp_q6;
+    input [21:0] rounded;
     input [11:0] high_pixels;
     input        low_is_minus2;
-    reg          round_up;
-    reg   [21:0] rounded;
     reg   [21:0] low;
     reg   [21:0] high;
     begin
-      round_up = value[23] & ((|value[22:0]) | value[24]);
-      rounded = value[45:24] + {21'd0, round_up};
       low = low_is_minus2 ? -22'sd128 : -22'sd64;
       high = {4'd0, high_pixels, 6'd0};
       if ($signed(rounded) < $signed(low))
-        round_clamp = low[18:0];
+        clamp_q6 = low[18:0];
       else if ($signed(rounded) > $signed(high))
-        round_clamp = high[18:0];
+        clamp_q6 = high[18:0];
       else
-        round_clamp = rounded[18:0];
+        clamp_q6 = rounded[18:0];
     end
   endfunction
 
@@ -48,18 +54,21 @@ module source_map (
   reg valid_input;
   reg valid_product;
   reg valid_sum;
+  reg valid_round;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_input <= 1'b0;
       valid_product <= 1'b0;
       valid_sum <= 1'b0;
+      valid_round <= 1'b0;
       sm_valid <= 1'b0;
     end else begin
       valid_input <= nt_valid;
       valid_product <= valid_input;
       valid_sum <= valid_product;
-      sm_valid <= valid_sum;
+      valid_round <= valid_sum;
+      sm_valid <= valid_round;
     end
   end
 
@@ -137,22 +146,39 @@ module source_map (
   end
 
   // --------------------------------------------------------------------------
-  // Rounding and frame clamp
+  // Rounding, then the frame clamp one cycle later (plan section 15.3)
   // --------------------------------------------------------------------------
+
+  wire        round_clk;
+  reg  [21:0] x_round;
+  reg  [21:0] y_round;
+
+  clock_gate u_round_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (valid_sum),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always @(posedge round_clk) begin
+    x_round <= round_q6(x_sum);
+    y_round <= round_q6(y_sum);
+  end
 
   wire result_clk;
 
   clock_gate u_result_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (valid_sum),
+    .enable    (valid_round),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
 
   always @(posedge result_clk) begin
-    sm_xs <= round_clamp(x_sum, src_width, 1'b1);
-    sm_ys <= round_clamp(y_sum, src_height, 1'b0);
+    sm_xs <= clamp_q6(x_round, src_width, 1'b1);
+    sm_ys <= clamp_q6(y_round, src_height, 1'b0);
   end
 
 endmodule
