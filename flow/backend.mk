@@ -38,10 +38,12 @@ export CLOCK_ECO_WIRE_CAP = 0.12
 export PORT_DRIVER = BUFx4f
 
 # Threshold swap on the routed layout: setup margin at SS in ps in the router's timing, the
+# least slack that a round may leave (the grade's bar), the
 # drift allowed on paths that hold no swapped cell, and the share of the 160 ps data transition
 # limit that a swapped cell's output may reach beforehand. Sign-off reads the result itself,
 # because the router's timing is not sign-off's (runs/r11_recovery.rst).
-export VT_SWAP_SETUP_MARGIN = 42
+export VT_SWAP_SETUP_MARGIN = 30
+export VT_SWAP_SETUP_BAR    = 20
 export VT_SWAP_SETUP_DRIFT  = 6
 export VT_SWAP_SLEW_LIMIT   = 160
 export VT_SWAP_SLEW_SHARE   = 0.75

@@ -58,11 +58,22 @@ export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 
+# Placement guide of the Newton step over the west logic, through global placement only
+# (flow/newton_region.tcl); 0 leaves the placer free (plan section 15.6)
+export NEWTON_REGION     ?= 0
+
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
+# Spare cell groups after global placement, one for every SPARE_SHARE placed cells, and more
+# until every placed cell lies within SPARE_PITCH um of one, 10 um under the reach that make
+# spare-grid holds, for the legalization of the groups and the repair buffers (plan section 15.6)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_SHARE           = 2750
+export SPARE_PITCH           = 60
 
 # Register copies and scan, after the first global placement
 export SCAN_CHAINS   = 20

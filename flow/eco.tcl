@@ -12,17 +12,12 @@ if {[info exists ::env(ROUTER_SETUP_TCL)]} {
   source $::env(ROUTER_SETUP_TCL)
 }
 
-# One set of extraction rules serves every corner
-define_process_corner -ext_model_index 0 X
-proc extract_routed {spef_file} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  read_spef $spef_file
-}
+# Sign-off's parasitics, extracted by OpenROAD from the routed DEF (plan section 15.5)
+source [file join [file dirname [info script]] signoff_parasitics.tcl]
 
 set summary $::env(REPORTS_DIR)/7_eco.txt
 file delete $summary
-extract_routed $::env(RESULTS_DIR)/7_eco_before.spef
+read_signoff_parasitics $::env(RESULTS_DIR)/7_eco_before
 write_timing_summary $summary "Routed, before the ECO"
 
 # Repairs on the extracted wires
@@ -40,7 +35,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_routed $::env(RESULTS_DIR)/7_eco_after.spef
+read_signoff_parasitics $::env(RESULTS_DIR)/7_eco_after
 write_timing_summary $summary "Routed, after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $summary
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $summary

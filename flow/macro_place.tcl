@@ -91,3 +91,6 @@ foreach {inst orientation gap} $row {
   set previous [list $east $orientation]
   set x [expr {$core_lx + ceil(($east + $gap - $core_lx) / $site_width - 1e-6) * $site_width}]
 }
+
+# Placement guide for the Newton step, off unless NEWTON_REGION = 1 (trial of plan section 15.6)
+source [file join [file dirname [info script]] newton_region.tcl]

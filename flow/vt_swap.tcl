@@ -14,10 +14,9 @@ load_design 6_eco.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/9_vt_swap.spef
-read_spef $::env(RESULTS_DIR)/9_vt_swap.spef
+# Sign-off's parasitics, extracted by OpenROAD from the routed DEF (plan section 15.5)
+source [file join [file dirname [info script]] signoff_parasitics.tcl]
+read_signoff_parasitics $::env(RESULTS_DIR)/9_vt_swap
 
 set summary $::env(REPORTS_DIR)/9_vt_swap.txt
 file delete $summary
@@ -28,7 +27,10 @@ set setup_margin $::env(VT_SWAP_SETUP_MARGIN)
 # The router's timing also reads neighbours that switch in a path's window, so a path with no
 # swapped cell on it, beside it or in its fan-in cone can still move. Only a fall of more than
 # VT_SWAP_SETUP_DRIFT under the margin, or under the worst slack at the start, undoes a round.
-set ::setup_floor [expr {min($setup_margin, [sta::worst_slack -max -corner [$slow name]]) - $::env(VT_SWAP_SETUP_DRIFT)}]
+# The floor never falls under VT_SWAP_SETUP_BAR, the release's setup bar at SS, since the
+# router now times sign-off's own parasitics and keeps no cushion over them.
+set ::setup_floor [expr {max($::env(VT_SWAP_SETUP_BAR),
+  min($setup_margin, [sta::worst_slack -max -corner [$slow name]]) - $::env(VT_SWAP_SETUP_DRIFT))}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set slew_share $::env(VT_SWAP_SLEW_SHARE)
 set slew_before [sta::max_slew_violation_count]
@@ -36,8 +38,8 @@ set cap_before [sta::max_capacitance_violation_count]
 set block [ord::get_db_block]
 
 # Candidates
-# Clock buffers and gates stay, so that the tree keeps its skew; so do macros, ties and
-# physical cells.
+# Clock buffers and gates stay, so that the tree keeps its skew; so do macros, ties, spare
+# gates and physical cells.
 proc slower_flavour {master_name} {
   if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
     return ${base}_ASAP7_75t_L
@@ -85,6 +87,10 @@ foreach cell [get_cells *] {
   }
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [string match TIE* [$master getName]]} {
+    continue
+  }
+  # Spare gates are held, so that a later metal fix finds them as placed
+  if {[$inst isDoNotTouch]} {
     continue
   }
   set clock_cell 0
