@@ -39,7 +39,8 @@ RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC      = constraints/func.sdc
 FLOW_CONFIG   = flow/config.mk
 BACKEND_CONFIG = flow/backend.mk
-FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/newton_region.tcl flow/pdn.tcl flow/layer_rc.tcl
+FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/newton_region.tcl flow/pdn.tcl flow/layer_rc.tcl \
+                  flow/pins.tcl flow/pins_release14.tcl
 CTS_HOOKS       = tools/router_setup.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/clock_report.tcl \
                   constraints/flow.sdc
 PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl \
@@ -299,11 +300,11 @@ run-views:
 	cp $(VT_RESULTS)/6_final.gds $(VIEWS_DIR)/lens_warper.gds
 	ls $(VIEWS_DIR)
 
-# Committed copies of the LEF and Liberty views, which sign-off compares with the built ones
+# Committed copies of the grade's LEF and Liberty views, which sign-off compares with the built ones
 .PHONY: commit-views
 commit-views: views
-	mkdir -p views
-	cp $(VIEWS_DIR)/lens_warper.lef $(VIEWS_DIR)/lens_warper_slow.lib $(VIEWS_DIR)/lens_warper_fast.lib views/
+	mkdir -p views/g1200
+	cp $(VIEWS_DIR)/lens_warper.lef $(VIEWS_DIR)/lens_warper_slow.lib $(VIEWS_DIR)/lens_warper_fast.lib views/g1200/
 
 # Picture of the final layout
 picture: vtswap
@@ -449,6 +450,24 @@ spare-grid: vtswap
 spare-grid-probe: vtswap
 	! python3 scripts/spare_grid.py $(LAYOUT_DIR)/lens_warper.def 1 > $(BUILD_DIR)/spare_grid_probe.log
 	grep -m1 "^FAIL" $(BUILD_DIR)/spare_grid_probe.log
+
+# Pin placement commands from release 1.4's DEF, which the floorplan sources (flow/pins.tcl)
+.PHONY: pin-script
+pin-script: rel14
+	python3 scripts/pin_script.py $(REL14_DIR)/build/eco14/layout/lens_warper.def flow/pins_release14.tcl
+
+# The grade's abstract against release 1.4's committed one: size and every pin, so that either
+# grade drops in (plan section 15.1), and a copy with one pin rectangle moved, which must fail
+.PHONY: lef-compare lef-compare-probe
+lef-compare: views
+	python3 scripts/lef_compare.py views/eco14/lens_warper.lef $(VIEWS_DIR)/lens_warper.lef
+
+lef-compare-probe:
+	mkdir -p $(BUILD_DIR)
+	sed '0,/^ *RECT /{s/^\( *RECT  *\)\([0-9]\)/\19\2/}' views/eco14/lens_warper.lef > $(BUILD_DIR)/lef_probe.lef
+	! python3 scripts/lef_compare.py views/eco14/lens_warper.lef $(BUILD_DIR)/lef_probe.lef > $(BUILD_DIR)/lef_probe.log
+	grep "^FAIL" $(BUILD_DIR)/lef_probe.log
+	grep -q "^FAIL pin .*: shapes differ" $(BUILD_DIR)/lef_probe.log
 
 # DEF of the placed design, for the early sign-off run
 early-def: place

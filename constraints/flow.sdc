@@ -15,3 +15,10 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # scan_mode gets no delay and stays untimed.
 set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# scan_en into the fabric's flops
+# The crossing bound of one core period also counts the core clock's mean latency, through the
+# input delay's reference pin, which left the enable's tree to the fabric's flops about 170 ps at
+# 833.333 ps (run r15). Those paths are test paths, which sign-off times in shift mode at 5 ns,
+# so the flow bounds them by one fabric period.
+set_max_delay $fabric_period -from [get_ports scan_en] -to [get_clocks clk_fabric]

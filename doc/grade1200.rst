@@ -285,7 +285,17 @@ The flow of release 1.2 is kept with three changes:
 15.6 Floorplan and spares
 -------------------------
 
-The outline, pins and macro row are those of release 1.4. Release 1.4's
+The outline, pins and macro row are those of release 1.4. Release 1.2 placed
+its pins by side with the pin placer, which orders them within each side by
+the placement, and a new netlist moved 427 of the 434 signal pins in the
+first layout of the grade. The floorplan therefore places every signal pin
+at release 1.4's layer, centre and size (``flow/pins_release14.tcl``, written
+by ``make pin-script`` from release 1.4's DEF), and the pin placer is not run.
+The sign-off configuration holds pins, pin order, ports and outline frozen
+against release 1.4's DEF, and ``make lef-compare`` holds the grade's
+abstract to release 1.4's.
+
+Release 1.4's
 picture shows the band west of the Newton step nearly empty, while the step
 also spreads over the north band above the coordinate SRAMs and the first
 bank pair. A guide that held the Newton step over the west logic through

@@ -82,8 +82,8 @@ export CLONE_FANOUT  = 12
 export CLONE_SLACK   = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/global_place_skip_io.tcl
 
-# Pins and routing layers
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+# Pins of release 1.4, placed in the floorplan, and routing layers
+export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/pins.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 

@@ -80,23 +80,24 @@ def main():
         else:
             top.shapes(unit_layers[unit_of(instance)]).insert(box)
 
-    # Patch and spare cells of an ECO, drawn as 2 um marks over the units
+    # Spare cells, and the patch cells of an ECO, drawn as 3 um marks over the units
     highlight = os.environ.get("PATCH_CELLS")
+    patch_names = set()
     if highlight:
         patch_names = {line.strip() for line in open(highlight) if line.strip()}
-        patch_layer = layout.layer(102, 0)
-        spare_layer = layout.layer(103, 0)
-        mark = 3 * units
-        for instance, master, x, y, orient in pattern.findall(components):
-            name = instance.replace("\\", "")
-            if name.startswith("spare_"):
-                layer = spare_layer
-            elif name in patch_names:
-                layer = patch_layer
-            else:
-                continue
-            centre_x, centre_y = int(x), int(y)
-            top.shapes(layer).insert(db.Box(centre_x - mark // 2, centre_y - mark // 2, centre_x + mark // 2, centre_y + mark // 2))
+    patch_layer = layout.layer(102, 0)
+    spare_layer = layout.layer(103, 0)
+    mark = 3 * units
+    for instance, master, x, y, orient in pattern.findall(components):
+        name = instance.replace("\\", "")
+        if name.startswith("spare_"):
+            layer = spare_layer
+        elif name in patch_names:
+            layer = patch_layer
+        else:
+            continue
+        centre_x, centre_y = int(x), int(y)
+        top.shapes(layer).insert(db.Box(centre_x - mark // 2, centre_y - mark // 2, centre_x + mark // 2, centre_y + mark // 2))
 
     # Spares that a metal patch used, and the wires that it added, in their own colours
     used_file = os.environ.get("USED_SPARES")

@@ -42,6 +42,8 @@ step hold-margin-probe make hold-margin-probe HOLD_MODES="func shift"
 step eco-probe make eco-probe NUM_CORES="$cores"
 step views make views NUM_CORES="$cores"
 step picture make picture NUM_CORES="$cores"
+step lef-compare make lef-compare
+step lef-compare-probe make lef-compare-probe
 step spare-grid make spare-grid NUM_CORES="$cores"
 step spare-grid-probe make spare-grid-probe NUM_CORES="$cores"
 
