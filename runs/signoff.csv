@@ -13,6 +13,20 @@ lens_warper,setup_slack_ns,0.040041
 lens_warper,synth_cells,60436
 lens_warper,timed_endpoints,52772
 lens_warper,wire_length_um,536446
+lens_warper_1200,bench_cycles_per_pixel,4
+lens_warper_1200,cell_area_um2,11533.1
+lens_warper_1200,core_area_um2,62942.7
+lens_warper_1200,die_area_um2,65673
+lens_warper_1200,excepted_endpoints,1808
+lens_warper_1200,exceptions,18
+lens_warper_1200,hold_slack_ns,0.011107
+lens_warper_1200,max_delays_ns,13.9167
+lens_warper_1200,period_ns,0.833333
+lens_warper_1200,power_mw,119.8
+lens_warper_1200,setup_slack_ns,0.027191
+lens_warper_1200,synth_cells,61932
+lens_warper_1200,timed_endpoints,53410
+lens_warper_1200,wire_length_um,551003
 lens_warper_eco,bench_cycles_per_pixel,4
 lens_warper_eco,cell_area_um2,11350.1
 lens_warper_eco,core_area_um2,62942.7

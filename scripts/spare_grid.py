@@ -9,7 +9,7 @@ import sys
 
 import numpy
 
-SPARE = re.compile(r"^spare_\d+_\d+_([a-z]+)\d$")
+SPARE = re.compile(r"^spare_\d+(?:_\d+)?_([a-z]+)\d$")
 
 
 def main():
