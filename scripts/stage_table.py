@@ -14,7 +14,10 @@ import textwrap
 
 SPREAD_LIMIT = 150.0
 
-UNIT_NAMES = {"newton": "Newton", "filter": "filter"}
+UNIT_NAMES = {"newton": "Newton", "filter": "filter", "source": "source map"}
+# The balance of plan section 5 covers the Newton step and the filter path; the source map's stages
+# are listed beside them (plan section 15.3)
+BALANCED = ("newton", "filter")
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "both": "SS and FF", None: "corner not recorded"}
 NOT_RECORDED = "not recorded"
 NUMBER = r"-?\d+(?:\.\d+)?"
@@ -271,11 +274,13 @@ for unit in UNIT_NAMES:
                 fail(f"{unit} depth {depth} is listed as merged but holds a stage")
             stage_rows.append([unit, str(depth), "0", "none", "none", "none", f"merged into depth {into}"])
 
-worst = min(entry[1] for entry in stages.values())
-best = max(entry[1] for entry in stages.values())
+balanced = {key: entry for key, entry in stages.items() if key[0] in BALANCED}
+worst = min(entry[1] for entry in balanced.values())
+best = max(entry[1] for entry in balanced.values())
 spread = best - worst
 outside = [key for key, figures in sorted(internal.items())
-           if any(item is not None and not worst <= item <= worst + SPREAD_LIMIT for item in figures)]
+           if key[0] in BALANCED
+           and any(item is not None and not worst <= item <= worst + SPREAD_LIMIT for item in figures)]
 
 # Flow inputs
 base_logs = os.path.join(args.flow, "logs", "asap7", "lens_warper", "base")
@@ -459,14 +464,15 @@ page += paragraph(
     "not edited by hand.")
 
 page += ["1 Pipeline stages", "=================", ""]
-intro = ("Every stage of the Newton step (``u_newton_step``) and the filter path (``u_filter_path``) is "
-         "listed below by depth with its worst routed setup slack at SS and the endpoint register that sets it")
+intro = ("Every stage of the Newton step (``u_newton_step``), the source map (``u_source_map``) and the "
+         "filter path (``u_filter_path``) is listed below by depth with its worst routed setup slack at SS "
+         "and the endpoint register that sets it")
 if gaps:
     verb = "hold" if len(gaps) > 1 or len(gaps[0][1]) > 1 else "holds"
     missing_depths = join_words([depth_phrase(unit, depths) for unit, depths in gaps])
     intro += f", except {missing_depths}, which {verb} no stage."
 else:
-    intro += ", and every depth of both units holds a stage."
+    intro += ", and every depth of each unit holds a stage."
 page += paragraph(intro)
 page += paragraph(
     "The internal slacks count only paths that start at a register or memory. The first is taken over every "
@@ -476,8 +482,10 @@ page += list_table("Pipeline stages", [8, 6, 9, 10, 10, 10, 47], stage_rows)
 verdict = "within" if spread <= SPREAD_LIMIT else f"{spread - SPREAD_LIMIT:.1f} ps more than"
 page += paragraph(
     f"A register that loads at two depths is counted in both stages. The worst slacks spread over "
-    f"{spread:.1f} ps, from {worst:.1f} ps at {places(stages, worst)} to {best:.1f} ps at "
-    f"{places(stages, best)}, which is {verdict} the {SPREAD_LIMIT:.0f} ps that the specification allows.")
+    f"{spread:.1f} ps, from {worst:.1f} ps at {places(balanced, worst)} to {best:.1f} ps at "
+    f"{places(balanced, best)}, which is {verdict} the {SPREAD_LIMIT:.0f} ps that the specification allows "
+    "for the Newton step and the filter path. The source map's stages are listed beside them and take no "
+    "part in that balance.")
 if outside:
     listed = join_words([f"{UNIT_NAMES[unit]} {depth}" for unit, depth in outside])
     page += paragraph(
