@@ -282,6 +282,45 @@ The flow of release 1.2 is kept with three changes:
   cushion of release 1.2's 1.14 times the wire capacitance remains.
 * Spare cells are placed by cell density (section 15.6).
 
+The hold margin of section 9.4 is derived again from the grade's own
+figures on its routed layout: the router's hold above sign-off's on the same
+parasitics (``make hold-optimism``, over every endpoint within 60 ps of the
+bar), the views' distance from the routed netlist (``make views-check``) and
+the 1 ps bar. The next table gives them.
+
+.. list-table:: Parts of the grade's hold margin (run r15)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - SS
+     - TT
+     - FF
+   * - Optimism over the window (every endpoint)
+     - 0.07 ps (0.37)
+     - 0.16 ps (0.42)
+     - 0.54 ps (0.54)
+   * - Views' distance
+     - 1.29 ps
+     - 1.29 ps
+     - 0.71 ps
+   * - Bar
+     - 1.00 ps
+     - 1.00 ps
+     - 1.00 ps
+   * - Sum
+     - 2.36 ps
+     - 2.45 ps
+     - 2.25 ps
+
+The sum is at most 2.45 ps, so the margin stays 3 ps, with 0.64, 0.55 and
+0.75 ps to spare (release 1.4: 0.71, 0.17 and 1.12 ps). Past the bar, the
+views' distance takes most of it: the slow view's clock-to-output of
+``ahb_hrdata[27]``, 1.29 ps, which the TT check also reads from the slow
+view. Every endpoint of the grade holds the margin in the repairs' timing
+(``make hold-margin``), the worst at 11.1 ps at FF, and the flow repairs
+hold to 4 ps (``HOLD_SLACK_MARGIN``).
+
 15.6 Floorplan and spares
 -------------------------
 
@@ -306,7 +345,12 @@ section 9.1), was tried on trial C's RTL (trial D). It placed at -72.2 ps and
 loads are the sequencer, the coefficient registers, the source map and the
 coordinate ring, all at the west end of the macro row, and the north band
 keeps its wires to them short. The Newton step therefore keeps no region,
-and ``NEWTON_REGION`` stays 0 in ``flow/config.mk``.
+and ``NEWTON_REGION`` stays 0 in ``flow/config.mk``. Trial D was placed
+before the pins of release 1.4 were fixed (below). With them, the release
+layout's Newton step fills the west logic from about 60 um and runs along the
+south band under the coordinate SRAMs and the first bank pair, while the
+tile sequencer, the parameter transfer and the source map take the north
+band; the band west of about 60 um stays nearly empty in both.
 
 Spares come after global placement (``flow/spare_cells.tcl``), in groups of
 the kinds of release 1.3: two NAND2, two NOR2, two INV, an AOI21, an OAI21,
@@ -333,3 +377,48 @@ patches to a copy of its sources and patch the layout. The target stops
 unless the DEF digest is 802cc4ba, that of the signed-off layout, and ``make
 rel14-signoff`` runs ``signoff/lens_warper_eco14.toml`` on it. Both need the
 repository's history.
+
+15.8 Result
+-----------
+
+The grade's layout (run r15, commit fac28e8) meets every target, and the
+sign-off command gives SIGNOFF PASS. The stages planned in section 15.3
+landed as below, on the routed layout with the views' parasitics
+(``make stage-slack``).
+
+.. list-table:: Planned stages on the routed layout
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Stage
+     - Trial C, placed (ps)
+     - Routed (ps)
+     - Worst endpoint
+   * - filter 6 and 7
+     - +55.2, +6.0
+     - +28.2, +37.4
+     - ``far_cube_q``, ``centre_far_q`` of the filter control
+   * - filter 9 to 12
+     - +3.6 to -3.5
+     - +20.5 to +17.4
+     - ``tap_q`` of row 0, ``bank_term[0].product_q`` of the column
+   * - Newton first stages (1, 4, 5, 7, 9, 10, 13, 14, 16, 17, 19, 22, 25,
+       26)
+     - -46.5 to +25.5
+     - +19.2 to +25.5
+     - ``u_mult_update.partial_high`` (depths 25, 26)
+   * - source 3 and 4
+     - +104.6, +147.0
+     - +64.9, +75.0
+     - ``x_round``, ``sm_ys``
+   * - Every Newton and filter stage
+     -
+     - +17.4 to +85.9, a spread of 68.4 ps
+     -
+
+The stage check reads the views' parasitics, which the router extracts with
+1.14 times sign-off's wire capacitance, so its worst stage (+17.4 ps) lies
+under the sign-off figure of +27.2 ps at SS. The fresh OpenSTA gate on
+OpenROAD's extraction reads +27.19 ps, at
+``u_filter_path.u_filter_column.bank_term[0].product_q[18]``, and the
+sign-off command +27.2 ps.

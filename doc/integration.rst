@@ -13,31 +13,35 @@ Lens-distortion warper: integration notes
 ``lens_warper`` is a flat ASAP7 hardened block of 506.736 x 129.600 um that
 holds ten SRAM macros. Two copies are placed between the frame-store arbiter
 and the compositor, and each computes alternate tile rows of a 3840 x 2160
-frame. The block takes ``clk_core`` at 1.0625 GHz (941.176 ps) and
-``clk_fabric`` at 400 MHz (2.5 ns), which are asynchronous to each other.
+frame. The block takes ``clk_core`` and ``clk_fabric`` at 400 MHz (2.5 ns),
+which are asynchronous to each other. It comes in two grades, whose
+``clk_core`` is 1.2 GHz (833.333 ps, release 1.5) or 1.0625 GHz (941.176
+ps, release 1.4), with the same function, ports, pin shapes, pin order,
+outline and abstract (section 1.2).
 
-Release 1.4 is the routed layout of release 1.3 changed in metal alone:
-every transfer to offset ``0x00C`` gets the ERROR response, and ``ID`` reads
-``0x4C445703``. Release 1.3 added the key border mode to release 1.2 as a
-functional ECO: register ``BORDER`` at ``0x054`` (bit 0 ``KEY_ZERO``) makes
-key taps outside the source frame read zero. Pins, outline, pin order and
-the placement of every cell of release 1.3 are unchanged, and the views in
-``views/eco14/`` replace those of release 1.3 in ``views/eco/``. A host
-that programs release 1.3 keeps working unless it accesses ``0x00C``
-(section 5.1). The layout of release 1.4 is built from commit ce3707a (run
-r14). Releases are named by commit: release 1.3 is rebuilt by ``make
-signoff`` in a checkout of commit 0e991dc (layout of 1efa2a3), release 1.2
-of b64a987 (layout of d6eae63), release 1.1 of 6475b2e and release 1.0 of
-ec51cce, each with an empty ``build/`` (``doc/release.rst`` section 5).
+Release 1.5, the 1.2 GHz grade, is a new layout of the same function from
+commit fac28e8 (run r15). Release 1.4 is the routed layout of release 1.3
+changed in metal alone: every transfer to offset ``0x00C`` gets the ERROR
+response, and ``ID`` reads ``0x4C445703``. Release 1.3 added the key border
+mode to release 1.2 as a functional ECO: register ``BORDER`` at ``0x054``
+(bit 0 ``KEY_ZERO``) makes key taps outside the source frame read zero. A
+host that programs release 1.3 keeps working unless it accesses ``0x00C``
+(section 5.1). The layout of release 1.4 is that of commit ce3707a (run
+r14), rebuilt by ``make rel14`` from commit e3349fa. Releases are named by
+commit: release 1.3 is rebuilt by ``make signoff`` in a checkout of commit
+0e991dc (layout of 1efa2a3), release 1.2 of b64a987 (layout of d6eae63),
+release 1.1 of 6475b2e and release 1.0 of ec51cce, each with an empty
+``build/`` (``doc/release.rst`` section 5).
 
 1.1 Views
 ---------
 
-The views are listed below. ``make eco14-views`` builds those of release
-1.4 from its routed layout into ``build/eco14/views/``, in one session for
-each corner and one for the shift constraints, and the LEF and both Liberty
-files are also committed in ``views/eco14/``. The views of release 1.3 stay
-in ``views/eco/`` and those of release 1.2 in ``views/``.
+The views are listed below. ``make views`` builds those of the 1.2 GHz grade
+from its routed layout into ``build/views/``, in one session for each corner
+and one for the shift constraints, and the LEF and both Liberty files are
+also committed in ``views/g1200/``. ``make rel14`` builds those of release
+1.4 into ``build/rel14/build/eco14/views/``, and its LEF and Liberty files
+stay in ``views/eco14/``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -73,6 +77,47 @@ in ``views/eco/`` and those of release 1.2 in ``views/``.
 
 The Liberty views are written in ``func`` with ``scan_en`` and ``scan_mode``
 tied low, so they model functional timing only.
+
+1.2 Grades
+----------
+
+The two grades drop into one floorplan. ``make lef-compare`` holds the
+grade's abstract to release 1.4's: the same size, the same 436 pins with
+the same layers and rectangles, and the sign-off configuration holds ports,
+pins, pin order and outline frozen against release 1.4's DEF. What differs
+for the chip is given below.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.2 GHz (release 1.5)
+     - 1.0625 GHz (release 1.4)
+   * - ``clk_core`` period
+     - 833.333 ps
+     - 941.176 ps
+   * - Timing views
+     - ``views/g1200/``
+     - ``views/eco14/``
+   * - Mean ``clk_core`` arrival at the registers, SS / TT / FF
+       (sign-off, BUFx4 at the port)
+     - 332.9 / 250.7 / 204.5 ps
+     - 333 ps at SS
+   * - Power on the workload at TT
+     - 119.80 mW at 300 Mpixel/s
+     - 112.13 mW at 266 Mpixel/s
+   * - Abstract, pins, outline, supply straps
+     - the same
+     - the same
+   * - ``ID``
+     - ``0x4C445703``
+     - ``0x4C445703``
+
+``ID`` does not tell the grades apart, so the chip's own part record must.
+The port budgets are absolute in both grades, so the chip sees the same
+external delays, while the grade leaves 108 ps less of each cycle inside the
+block.
 
 2 Pins
 ======
@@ -204,7 +249,7 @@ derate of 5% (0.95 early, 1.05 late).
      - scan_en
      - scan_mode
    * - ``func``
-     - 941.176 ps
+     - 833.333 ps (1.2 GHz grade), 941.176 ps (release 1.4)
      - 2.5 ns
      - 0
      - 0
@@ -278,6 +323,57 @@ register clock pin whose arrival lies nearest the mean at both corners.
 
 3.3 Clock insertion delay
 -------------------------
+
+The insertion delay at the flops of the 1.2 GHz grade, beside release 1.4's
+on the same measure, is given below (``make clock-tree``, on each grade's
+views netlist and SPEF, late rising arrival at every flop's clock pin,
+SRAMs apart). The SRAMs are clocked ahead of the flops on purpose (plan
+section 9.3).
+
+.. list-table:: Clock insertion at the flops, 1.2 GHz grade against release 1.4 (ps)
+   :header-rows: 1
+   :widths: 14 8 26 26 13 13
+
+   * - Clock
+     - Corner
+     - Least / mean / greatest, grade
+     - Least / mean / greatest, 1.4
+     - Skew, grade
+     - Skew, 1.4
+   * - clk_core
+     - SS
+     - 338.9 / 355.6 / 374.4
+     - 337.4 / 355.0 / 374.2
+     - 35.5
+     - 36.8
+   * - clk_core
+     - TT
+     - 253.5 / 266.6 / 280.9
+     - 256.7 / 267.3 / 281.2
+     - 27.4
+     - 24.5
+   * - clk_core
+     - FF
+     - 205.7 / 216.7 / 229.1
+     - 208.3 / 218.1 / 229.3
+     - 23.4
+     - 21.0
+   * - clk_fabric
+     - SS
+     - 228.1 / 231.9 / 234.1
+     - 213.1 / 217.9 / 223.4
+     - 6.0
+     - 10.4
+   * - clk_fabric
+     - FF
+     - 140.0 / 143.8 / 145.7
+     - 130.0 / 133.6 / 136.7
+     - 5.7
+     - 6.8
+
+The clock slew at every clock pin, SS / TT / FF, is 49.4 / 41.9 / 39.8 ps
+on the grade and 50.7 / 43.1 / 40.9 ps on release 1.4 (``make clock-slew``,
+limit 60 ps). The rest of this section gives release 1.2's figures.
 
 The insertion delay of each clock at the rising edge on the layout of release
 1.2 (run r12) is given below from two sources. The first four figures come
@@ -405,7 +501,10 @@ the optimism is at most 0.45 ps, and the margin is 3 ps: the optimism, the
 views' distance and the 1 ps bar together fit in it at every corner. Every
 endpoint of release 1.4 holds the margin in that timing, and ``make
 hold-optimism`` passes, with 0.71, 0.17 and 1.12 ps of the margin to spare at
-SS, TT and FF. A chip that reads hold from the views
+SS, TT and FF. On the 1.2 GHz grade the views stand 1.29 ps (SS, on the
+clock-to-output of ``ahb_hrdata[27]``) and 0.71 ps (FF) from the routed
+netlist, the optimism is at most 0.54 ps, and 0.64, 0.55 and 0.75 ps of the
+3 ps margin are left (``doc/plan.rst`` section 15.5). A chip that reads hold from the views
 can trust a slack above 1 ps there.
 
 4 Resets
@@ -568,7 +667,9 @@ centres from 9.680 to 484.880 um. The grid of ``flow/pdn.tcl`` is given below.
      - 21.6
      - 4.32
 
-The static IR-drop limit is 3% per rail (``signoff/lens_warper.limits.toml``).
+The static IR-drop limit is 3% per rail (``signoff/lens_warper_1200.limits.toml``
+and ``signoff/lens_warper.limits.toml``); the grade reads 1.12% and release
+1.4 0.98%.
 The block's IR-drop figure assumes feed along the whole length of each M9
 strap, so the chip's grid must join each strap along its length. Because the
 abstract obstructs the rest of M9, the chip connects at the strap shapes only.
@@ -594,6 +695,35 @@ command's run of release 1.2 (r12), splits as below.
    * - Total
      - 111.99
      - sign-off figure
+
+The same split for the 1.2 GHz grade (run r15) and release 1.4 (run r14)
+is given below. Logic power rises with the clock, and energy a pixel falls,
+because the requirements' SRAM estimates stay at 54 mW.
+
+.. list-table:: Power at TT on the workload, both grades (mW)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - 1.2 GHz grade
+     - Release 1.4
+     - Source
+   * - Logic: clock tree, registers and other cells
+     - 32.03
+     - 28.09
+     - sign-off groups
+   * - SRAMs, from their Liberty and the requirements' estimates
+     - 87.76
+     - 84.04
+     - sign-off group macro
+   * - Total
+     - 119.80
+     - 112.13
+     - sign-off figure
+   * - Energy a pixel, at 300 and 266 Mpixel/s
+     - 0.399 nJ
+     - 0.422 nJ
+     - total over the pixel rate
 
 The SRAM views are abstract, so their power is an estimate, and the limits
 add the requirements' estimates to what the SRAM Liberty already gives, which
@@ -676,13 +806,10 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-No item is open on release 1.4 (run r14). The router's hold optimism, open
-on release 1.3, is closed: the repairs time sign-off's parasitics, and the
-optimism, the views' distance and the bar fit in the 3 ps margin (section
-3.4). Every target of the requirements is met. The stage-slack spread of
-the Newton step and filter, open on release 1.1 at 204.7 ps, is 89.6 ps on
-releases 1.3 and 1.4, against the target of 150 ps. The placed cell count
-(74,540 with 351 spare cells, 8 of them used, against an estimate of about
-52,000) is reported in ``doc/sizing.rst`` and is no target. 316 spare cells
-are left for a later metal fix, within 71 um of every placed cell for each
-kind (``doc/plan.rst`` section 14.5).
+No item is open on release 1.5 (run r15) or release 1.4 (run r14). Every
+target of the requirements is met by both grades. The stage-slack spread of
+the Newton step and filter is 68.4 ps on the grade and 89.6 ps on release
+1.4, against the target of 150 ps. The placed cell count of the grade
+(76,501 with 372 spare cells in 31 groups, against an estimate of about
+52,000) is no target. Every placed cell lies within 62.9 um of a spare of
+each kind (``doc/plan.rst`` section 15.6).

@@ -19,8 +19,9 @@ The record of each run gives its cause, fix and the lines it rests on. A run
 that built several trials has one row, for the layout that it released; the
 ten routed trials of r10 (A to I and E0) stand with the flow's figures in
 the trial table of ``runs/r10_retiming.rst``, the trials of r11 in that
-of ``runs/r11_recovery.rst``, and those of r12 in that of
-``runs/r12_clock_eco.rst``.
+of ``runs/r11_recovery.rst``, those of r12 in that of
+``runs/r12_clock_eco.rst``, and the placement trials A to G of r15 in that
+of ``runs/r15_grade1200.rst``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -191,3 +192,14 @@ of ``runs/r11_recovery.rst``, and those of r12 in that of
      - 0
      - 11,350
      - r14_metal_eco.rst
+   * - r15
+     - fac28e8
+     - whole sign-off, 1.2 GHz grade
+     - sign-off
+     - +27.2
+     - 0
+     - +29.6 / +11.1
+     - 12
+     - 0
+     - 11,533
+     - r15_grade1200.rst
