@@ -416,6 +416,11 @@ landed as below, on the routed layout with the views' parasitics
      - +17.4 to +85.9, a spread of 68.4 ps
      -
 
+The release layout placed at -55.7 ps (6.7% of the period) on the sum stage
+of ``u_mult_x2`` and ``u_mult_scale``, and at -38.3 ps from ``out_ready``,
+against -46.5 ps for trial C, whose pins the pin placer had put by the
+placement. The repair after the tree closed both (table above).
+
 The stage check reads the views' parasitics, which the router extracts with
 1.14 times sign-off's wire capacitance, so its worst stage (+17.4 ps) lies
 under the sign-off figure of +27.2 ps at SS. The fresh OpenSTA gate on

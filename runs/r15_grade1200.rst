@@ -109,6 +109,14 @@ f65eda10, and a second build at eight threads gave the same digest.
      - +27.2 ps
      - +29.6 / +11.1 ps
 
+The release layout placed at -55.7 ps, 6.7% of the period and beyond the 5%
+aimed at, on the sum stage of ``u_mult_x2`` and ``u_mult_scale``
+(``partial_high[0]`` into ``product``), and at -38.3 ps from ``out_ready`` to
+``frame_done_q``; trial C, whose pins the pin placer had put by the
+placement, placed at -46.5 ps. The repair after the tree closed both: those
+stages (Newton depths 2 and 11, and 15 and 16) read +27.0, +33.2 and
++23.6 ps routed, and ``frame_done_q`` +85.9 ps.
+
 Global routing ended with 12 tracks over capacity on 12 gcell edges, as
 release 1.2's did with 14, and the detailed route closed with no violation.
 The swap moved 51,944 cells and left 11,927 SLVT cells of 76,501 (15.59%).
