@@ -123,6 +123,35 @@ The swap moved 51,944 cells and left 11,927 SLVT cells of 76,501 (15.59%).
 Spares: 372 cells in 31 groups, 23 by density and 8 for reach; every placed
 cell lies within 62.9 um of a spare of each kind (limit 70 um).
 
+Stage budget against the result
+===============================
+
+The budget of plan section 15.3 against the routed release layout, with the
+stage check on the views' parasitics (``make stage-slack``):
+
+.. list-table:: Planned stages, placed in trial C and routed
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Stage and change
+     - Trial C, placed (ps)
+     - Release layout, routed (ps)
+   * - filter 6 and 7, set-select copies
+     - +55.2, +6.0
+     - +28.2, +37.4
+   * - filter 9 to 12, plane-flag copies
+     - +3.6 to -3.5
+     - +20.5 to +17.4
+   * - Newton first stages, parity copies and repair
+     - -46.5 to +25.5
+     - +19.2 to +25.5
+   * - source 3 and 4, two-stage rounding
+     - +104.6, +147.0
+     - +64.9, +75.0
+   * - every Newton and filter stage
+     - -46.5 to +172.9
+     - +17.4 to +85.9 (spread 68.4 ps)
+
 Sign-off
 ========
 
