@@ -324,7 +324,11 @@ hold to 4 ps (``HOLD_SLACK_MARGIN``).
 15.6 Floorplan and spares
 -------------------------
 
-The outline, pins and macro row are those of release 1.4. Release 1.2 placed
+The outline, pins and macro row are those of release 1.4. The grade's
+synthesized netlist, 61,942 cells, starts at 54.55% of the core, against the
+54% that fixed the outline at RTL freeze; the outline stays, as drop-in
+needs, so ``make check-floorplan`` holds the outline of RTL freeze and
+reports the start utilization as a figure. Release 1.2 placed
 its pins by side with the pin placer, which orders them within each side by
 the placement, and a new netlist moved 427 of the 434 signal pins in the
 first layout of the grade. The floorplan therefore places every signal pin
@@ -360,7 +364,9 @@ longer side of each share, and each share gets a group at the placed cell
 nearest its centre. Then the placed cell farthest from every group gets a
 group, until every placed cell lies within 60 um of one. Each group holds the
 same kinds in the same numbers, not in proportion to the logic around it.
-``make spare-grid`` measures the Manhattan distance from every placed cell
+The spare flops stay off the scan chains, with their inputs tied low, and
+``make check-floorplan`` counts them apart. ``make spare-grid`` measures the
+Manhattan distance from every placed cell
 to the nearest spare of each kind on the final layout and holds it to
 70 um, which leaves 10 um for the legalization of the groups and for the
 repair's buffers.

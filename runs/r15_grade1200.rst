@@ -237,6 +237,11 @@ What failed or went unchecked
   release 1.3's spare names; it was fixed before the figures above.
 * The rtl check compares 1,604 of 38,639 points by random cycles, not by
   proof. The DRC deck samples windows of the layout.
+* CI's floorplan check failed on the grade twice: the start utilization
+  (54.55%) was held to the 54% of RTL freeze, which fixed an outline that
+  the grade keeps for drop-in, and the 31 spare flops were counted as scan
+  flops off the chains. The check now holds the outline and reports the
+  utilization, and counts the spare flops apart with their inputs tied.
 * The coefficient and weight registers needed no copy: all 319 kept their
   slack at placement, and the largest fanout left is 36 at placement (12 in
   the final netlist, behind the repair's buffers).

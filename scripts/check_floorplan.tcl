@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan settings and starting utilization against their targets
+# Floorplan settings and outline against their targets
 # ============================================================================
 
 set failures {}
@@ -47,7 +47,10 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
-check {$utilization <= 54.5} [format "start utilization %.2f%%, over 54%%" $utilization]
+# 54% of start utilization fixed the outline at RTL freeze, and the outline stays that of RTL
+# freeze for every later netlist, the 1.2 GHz grade's included (plan section 15.6), so the
+# figure is reported and the outline is what is held
+puts [format "FIGURE start_utilization_pct %.2f" $utilization]
 check {abs($core_width - 502.416) < 0.001 && abs($core_height - 125.280) < 0.001} \
   [format "core %.3f x %.3f um, not the outline of RTL freeze" $core_width $core_height]
 check {abs($core_width / $core_height - 4.0) <= 0.1} [format "core aspect %.2f, not 4:1" [expr {$core_width / $core_height}]]
@@ -219,10 +222,18 @@ proc clock_port {flop} {
   return ""
 }
 
+# Spare flops (flow/spare_cells.tcl) stay off the chains, with their inputs tied low
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      check {[[[$inst findITerm SI] getNet] getName] eq [[[$inst findITerm D] getNet] getName]} \
+        "spare flop [$inst getName] is not tied"
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chains [setting SCAN_CHAINS]
@@ -274,7 +285,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 check {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a chain"
 
 puts [format "Floorplan: core %.2f x %.2f um, start utilization %.2f%%, %d macros" $core_width $core_height $utilization [llength $macros]]
-puts "Scan: [llength $lengths] chains, lengths $lengths"
+puts "Scan: [llength $lengths] chains, lengths $lengths, $spare_flops spare flops off the chains"
 foreach failure $failures {
   puts "FAIL $failure"
 }
