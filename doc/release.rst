@@ -71,7 +71,13 @@ release 1.4 has it (plan sections 15.3, 15.5 and 15.6).
 =========
 
 The sign-off command gives SIGNOFF PASS on the grade's layout in the
-recording run of r15 (30 checks). Every target of the requirements and every
+recording run of r15 (30 checks), in ``make signoff`` from a fresh clone of
+commit 1ae7180 with ``build/`` a new link (31 checks, ``record`` among them,
+and all 40 of its own steps, release 1.4's rebuild with its digest and its
+configuration's SIGNOFF PASS among them), and in the release run with
+``--release`` (31 checks, every release bar applied) and a second recording
+run in that clone, whose figures left ``runs/signoff.csv`` unchanged
+(``runs/r15_grade1200.rst``). Every target of the requirements and every
 bar of the release is met: setup at SS +27.2 ps against the bar of +20.0
 ps, hold +29.6 / +16.5 / +11.1 ps at SS / TT / FF, the frozen check against
 release 1.4 (ports, pins, pin order, outline), equivalence with the

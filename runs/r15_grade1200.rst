@@ -223,6 +223,31 @@ the abstract equal to release 1.4's, every scan chain shifting (20 chains of
 585 to 858 flops), a clean four-state reset of the RTL and the netlist, and
 the Newton loop at 30 cycles.
 
+Clean build and release runs
+============================
+
+``make signoff`` ran in a fresh clone of commit 1ae7180 with ``build/`` a
+new link, at eight threads. It rebuilt release 1.4 from commit e3349fa with
+its DEF digest and ran its configuration once, then built the grade with
+the same DEF digest as the working tree, and every one of its 40 steps
+passed:
+
+.. code-block:: text
+
+   802cc4baecace49d84e7443c54371fab  build/rel14/build/eco14/layout/lens_warper.def
+   SIGNOFF PASS lens_warper_eco14: 31 passed; not applicable: antenna, levels, faults
+   f65eda105993916dc3ed49db74ac5fbb  build/layout/lens_warper.def
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS lens_warper_1200: 31 passed; not applicable: antenna, levels, faults
+   failed steps: none
+   40 passed, 0 failed
+
+The clone was then brought to commit e5abb1b, which changes checks and
+documents only, and the sign-off command ran twice more on its layout: with
+``--release`` (SIGNOFF PASS, 31 checks, every release bar applied, ``record``
+16 of 16) and with ``--record`` (SIGNOFF PASS, 30 checks), whose figures left
+``runs/signoff.csv`` unchanged.
+
 What failed or went unchecked
 =============================
 
@@ -233,6 +258,10 @@ What failed or went unchecked
   read 6.66 ps of optimism. The run was stopped, the flow rebuilt at eight
   threads gave the release digest again, and every check on that layout was
   run again. No figure above comes from the four-thread layout.
+* The first clean-clone run stopped in its first step, when the disk filled
+  (``[ERROR ODB-0172] cannot write the database: No space left on device``);
+  old build folders were removed and the run started again from an empty
+  ``build/``.
 * The first ``make spare-grid`` read no spare, because the script matched
   release 1.3's spare names; it was fixed before the figures above.
 * The rtl check compares 1,604 of 38,639 points by random cycles, not by

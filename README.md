@@ -44,10 +44,17 @@ parasitics (`doc/plan.rst` section 15, `runs/r15_grade1200.rst`). Release
 1.4, the 1.0625 GHz grade, is rebuilt from its own commit with its DEF
 digest (802cc4ba) and passes its own sign-off configuration again.
 
-The figures below come from the recording run of r15 on the layout of
-commit fac28e8 (SIGNOFF PASS, 30 checks); later commits change records,
-checks and documents and rebuild the same layout. Release 1.4's are those
-of r14. The SRAM views are typical-only abstracts, so every figure that
+The sign-off command gives SIGNOFF PASS on the grade in the recording run
+of r15 (30 checks), in `make signoff` from a fresh clone of commit 1ae7180
+with `build/` a new link (31 checks, `record` among them, and all 40 of its
+own steps; in the same run release 1.4 was rebuilt with its DEF digest and
+`signoff/lens_warper_eco14.toml` passed with 31 checks), and in the release
+run with `--release` and a second recording run in that clone, brought to
+the last code commit (31 checks with `--release`, every release bar applied,
+and 30 checks with the same figures on `--record`). The figures below come from the
+recording run on the layout of commit fac28e8, which the fresh clone
+rebuilt with the same DEF digest (f65eda10); later commits change records,
+checks and documents only. Release 1.4's figures are those of r14. The SRAM views are typical-only abstracts, so every figure that
 rests on them (SRAM timing, SRAM power, IR drop) is an estimate.
 
 | Target (requirements) | Limit | 1.2 GHz grade (r15) | Release 1.4 (r14) | Source |
