@@ -39,7 +39,12 @@ lib_args=()
 for lib in "${libs[@]}" "${sram_libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top lens_warper "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
+# Memory set of the build (RTL_DEFINES, as for synthesis)
+define_args=()
+for define in ${RTL_DEFINES:-}; do
+  define_args+=(-D "$define")
+done
+gatesyn ref --top lens_warper "${define_args[@]}" "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
   --findings in/ref.found -o in/ref.v "${rtl[@]}" > ref.log 2>&1
 
 # Netlist copy without the scan outputs, whose nets stay as wires

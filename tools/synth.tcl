@@ -41,7 +41,14 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 set_thread_count $threads
-read_rtl -top lens_warper {*}$rtl_files
+# Memory set of the build, such as LW_CACHE_M128 for the derivative's two-macro cache banks
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top lens_warper {*}$define_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates that the wrappers instantiate, also those that look always open
