@@ -24,8 +24,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAMs have a typical view only, so their own delays carry a wider derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
 
 # Scan is off in functional mode, so every flop takes its functional input and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]

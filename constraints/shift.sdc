@@ -17,8 +17,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAMs have a typical view only, so their own delays carry a wider derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
 
 # Shift holds the scan enable and test mode high, so every flop loads its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
