@@ -7,9 +7,14 @@ NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 BUILD     ?= build
 
-# Core clock period of the 1.2 GHz grade in ps, which constraints/func.sdc reads; release 1.4's
+# Core clock period of the 1.2 GHz grades in ps, which constraints/func.sdc reads; release 1.4's
 # stages run without it (rel14 below)
 export CORE_PERIOD_PS := 833.333
+
+# Memory set of the derivative (release 1.6): each cache bank is two 256x128 macros. Synthesis,
+# equivalence and the simulations of the RTL take it; release 1.5 is rebuilt from its own commit
+# (rel15 below).
+export RTL_DEFINES := LW_CACHE_M128
 
 include tools/tools.mk
 
@@ -49,12 +54,26 @@ PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/sc
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES)
 
-# Digest of files and settings, the core period among them; a missing file changes it too
-digest = { sha256sum $(1) 2>&1; echo '$(2) $(CORE_PERIOD_PS)'; } | sha256sum | cut -d' ' -f1
+# Digest of files and settings, the core period and memory set among them; a missing file changes it too
+digest = { sha256sum $(1) 2>&1; echo '$(2) $(CORE_PERIOD_PS) $(RTL_DEFINES)'; } | sha256sum | cut -d' ' -f1
+
+# Every stage of one build folder runs at one thread count, because the flow's results depend on
+# it. The first stage records the count, and a make at another count stops before it changes
+# anything; give such a run a BUILD of its own.
+THREAD_RECORD = $(BUILD_DIR)/threads
+define thread_guard
+	@mkdir -p $(BUILD_DIR)
+	@if [ -f $(THREAD_RECORD) ] && [ "$$(cat $(THREAD_RECORD))" != "$(NUM_CORES)" ]; then \
+	  echo "FAIL $(BUILD_DIR) holds stages built at $$(cat $(THREAD_RECORD)) threads, not NUM_CORES=$(NUM_CORES); use that count or another BUILD"; \
+	  exit 1; \
+	fi
+	@echo "$(NUM_CORES)" > $(THREAD_RECORD)
+endef
 
 # A stage runs again when the digest of its inputs differs from its stamp, whatever the file dates.
 # $(call staged,NAME,INPUT_FILES,SETTINGS,COMMANDS,OUTPUT_FILES)
 define staged
+	$(thread_guard)
 	@mkdir -p $(STAMPS)
 	@sum=$$($(call digest,$(2),$(3))); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1))" ] && ls $(5) > /dev/null 2>&1; then \
@@ -223,7 +242,7 @@ run-vtswap:
 REL14_COMMIT  = e3349fa
 REL14_DEF_MD5 = 802cc4baecace49d84e7443c54371fab
 REL14_DIR     = $(BUILD_DIR)/rel14
-REL14_MAKE    = env -u CORE_PERIOD_PS GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(REL14_DIR)/src BUILD=$(REL14_DIR)/build NUM_CORES=8
+REL14_MAKE    = env -u CORE_PERIOD_PS -u RTL_DEFINES GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(REL14_DIR)/src BUILD=$(REL14_DIR)/build NUM_CORES=8
 
 .PHONY: rel14-src rel14 rel14-signoff
 rel14-src:
@@ -263,6 +282,37 @@ rel14-at-833:
 	  --title "Release 1.4's routed layout at 833.333 ps, SS" \
 	  --source "Timed by make rel14-at-833 on the layout of commit ce3707a:" -o $(REL14_AT_833)/stages.rst
 
+# Release 1.5, the 1.2 GHz grade with 256x256 cache banks, rebuilt by the files and stages of its
+# last commit in a folder of their own, as release 1.4 is above; its stages read release 1.4's
+# pins from a committed script, so they need no rel14 build. The DEF must equal the signed-off
+# one (runs/r15_grade1200.rst).
+REL15_COMMIT  = 2657651
+REL15_DEF_MD5 = f65eda105993916dc3ed49db74ac5fbb
+REL15_DIR     = $(BUILD_DIR)/rel15
+REL15_MAKE    = env -u RTL_DEFINES GIT_DIR=$(ROOT)/.git $(MAKE) --no-print-directory -C $(REL15_DIR)/src BUILD=$(REL15_DIR)/build NUM_CORES=8
+
+.PHONY: rel15-src rel15 rel15-signoff
+rel15-src:
+	$(call staged,rel15-src,,$(REL15_COMMIT),$(MAKE) --no-print-directory run-rel15-src,$(REL15_DIR)/src/Makefile)
+
+.PHONY: run-rel15-src
+run-rel15-src:
+	git cat-file -e $(REL15_COMMIT)^{commit}
+	rm -rf $(REL15_DIR)/src
+	mkdir -p $(REL15_DIR)/src
+	git archive $(REL15_COMMIT) | tar -x -C $(REL15_DIR)/src
+
+# Layout and views of release 1.5, and its DEF digest
+rel15: rel15-src
+	$(REL15_MAKE) vtswap views
+	md5sum $(REL15_DIR)/build/layout/lens_warper.def | tee $(REL15_DIR)/def.md5
+	[ "$$(cut -d' ' -f1 $(REL15_DIR)/def.md5)" = "$(REL15_DEF_MD5)" ] \
+	  || { echo "FAIL the rebuilt release 1.5 differs from its signed-off DEF ($(REL15_DEF_MD5))"; exit 1; }
+
+# Its sign-off configuration on the rebuilt layout, with the working tree's RTL of its memory set
+rel15-signoff: rel15 rel14
+	env -u RTL_DEFINES signoff run signoff/lens_warper_1200.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lens_warper_1200
+
 include eco/checks.mk
 
 # Final files of the last layout stage
@@ -300,17 +350,23 @@ run-views:
 	cp $(VT_RESULTS)/6_final.gds $(VIEWS_DIR)/lens_warper.gds
 	ls $(VIEWS_DIR)
 
-# Committed copies of the grade's LEF and Liberty views, which sign-off compares with the built ones
+# Committed copies of the derivative's LEF and Liberty views, which sign-off compares with the built ones
 .PHONY: commit-views
 commit-views: views
-	mkdir -p views/g1200
-	cp $(VIEWS_DIR)/lens_warper.lef $(VIEWS_DIR)/lens_warper_slow.lib $(VIEWS_DIR)/lens_warper_fast.lib views/g1200/
+	mkdir -p views/m128
+	cp $(VIEWS_DIR)/lens_warper.lef $(VIEWS_DIR)/lens_warper_slow.lib $(VIEWS_DIR)/lens_warper_fast.lib views/m128/
 
 # Picture of the final layout
 picture: vtswap
 	cd $(LAYOUT_DIR) && DEF_FILE=lens_warper.def PICTURE_FILE=lens_warper.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/scripts/picture.tcl
 	$(PYTHON_EXE) scripts/picture_units.py $(LAYOUT_DIR)/lens_warper.def $(LAYOUT_DIR)/lens_warper_units.png 1200 $(LAYOUT_LEFS)
+
+# Picture of the floorplan stage with the macros named (doc/figures/floorplan_m128.png is a copy)
+.PHONY: floorplan-picture
+floorplan-picture: floorplan
+	DESIGN_DB=$(RESULTS)/2_floorplan.odb DEF_FILE=$(BUILD_DIR)/lens_warper_floorplan.def $(ROUTER) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/picture_units.py $(BUILD_DIR)/lens_warper_floorplan.def $(BUILD_DIR)/lens_warper_floorplan.png 1600 $(LAYOUT_LEFS)
 
 # Own checks of the final layout
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -381,11 +437,11 @@ stage-slack-probe-skipped: views
 # Measurements of the recovery (plan section 12): power split from the sign-off report, cells
 # that the flow added, slack over cells, registers behind clock gates and the worst paths into
 # the output packer's counters. The router's hold against sign-off is hold-optimism (eco/checks.mk).
-SIGNOFF_OUT = $(BUILD_DIR)/signoff/lens_warper_1200
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/lens_warper_m128
 .PHONY: power-split repair-cells slack-histogram gated-share packer-paths
 power-split:
 	python3 scripts/power_split.py $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances.tsv \
-	  signoff/lens_warper.limits.toml $(LAYOUT_DIR)/lens_warper.def --csv $(BUILD_DIR)/power_split.csv
+	  signoff/lens_warper_m128.limits.toml $(LAYOUT_DIR)/lens_warper.def --csv $(BUILD_DIR)/power_split.csv
 
 repair-cells: views
 	python3 scripts/repair_cells.py $(LAYOUT_DIR)/lens_warper.def $(SYNTH_DIR)/lens_warper.v $(LOGS) \
@@ -456,16 +512,17 @@ spare-grid-probe: vtswap
 pin-script: rel14
 	python3 scripts/pin_script.py $(REL14_DIR)/build/eco14/layout/lens_warper.def flow/pins_release14.tcl
 
-# The grade's abstract against release 1.4's committed one: size and every pin, so that either
-# grade drops in (plan section 15.1), and a copy with one pin rectangle moved, which must fail
+# The derivative's abstract against release 1.5's committed one (which equals release 1.4's): size
+# and every pin, so that each release drops in (plan section 16), and a copy with one pin rectangle
+# moved, which must fail
 .PHONY: lef-compare lef-compare-probe
 lef-compare: views
-	python3 scripts/lef_compare.py views/eco14/lens_warper.lef $(VIEWS_DIR)/lens_warper.lef
+	python3 scripts/lef_compare.py views/g1200/lens_warper.lef $(VIEWS_DIR)/lens_warper.lef
 
 lef-compare-probe:
 	mkdir -p $(BUILD_DIR)
-	sed '0,/^ *RECT /{s/^\( *RECT  *\)\([0-9]\)/\19\2/}' views/eco14/lens_warper.lef > $(BUILD_DIR)/lef_probe.lef
-	! python3 scripts/lef_compare.py views/eco14/lens_warper.lef $(BUILD_DIR)/lef_probe.lef > $(BUILD_DIR)/lef_probe.log
+	sed '0,/^ *RECT /{s/^\( *RECT  *\)\([0-9]\)/\19\2/}' views/g1200/lens_warper.lef > $(BUILD_DIR)/lef_probe.lef
+	! python3 scripts/lef_compare.py views/g1200/lens_warper.lef $(BUILD_DIR)/lef_probe.lef > $(BUILD_DIR)/lef_probe.log
 	grep "^FAIL" $(BUILD_DIR)/lef_probe.log
 	grep -q "^FAIL pin .*: shapes differ" $(BUILD_DIR)/lef_probe.log
 
@@ -614,7 +671,7 @@ coord-ring-probe:
 
 reset-xcheck:
 	mkdir -p $(SIM_DIR)
-	$(SIMULATE) $(RTL_FILES) tests/models/*.v tests/unit/reset_xcheck_tb.v --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck.log
+	$(SIMULATE) $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) tests/models/*.v tests/unit/reset_xcheck_tb.v --top reset_xcheck_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_xcheck.log
 	grep -q "^0 failed" $(SIM_DIR)/reset_xcheck.log
 
 # Scan shift through every chain of the final netlist
@@ -642,7 +699,18 @@ region-density: place
 # Early sign-off of the placed design's constraints and taps
 .PHONY: early
 early: early-def
-	signoff run signoff/lens_warper_1200.toml --early $(BUILD_DIR)/lens_warper_placed.def --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/lens_warper_m128.toml --early $(BUILD_DIR)/lens_warper_placed.def --out $(BUILD_DIR)/signoff/early
+
+# The thread guard on a scratch build folder that records eight threads: a make at three must stop
+# before its first stage, and leave nothing behind
+.PHONY: thread-guard-probe
+thread-guard-probe:
+	rm -rf $(BUILD_DIR)/guard_probe
+	mkdir -p $(BUILD_DIR)/guard_probe
+	echo 8 > $(BUILD_DIR)/guard_probe/threads
+	! $(MAKE) --no-print-directory synth BUILD=$(BUILD_DIR)/guard_probe NUM_CORES=3 > $(BUILD_DIR)/guard_probe.log 2>&1
+	grep "^FAIL" $(BUILD_DIR)/guard_probe.log
+	[ "$$(ls $(BUILD_DIR)/guard_probe)" = threads ]
 
 # Whole sign-off from a clean checkout: layout, own checks and the sign-off command
 .PHONY: signoff
@@ -653,3 +721,8 @@ signoff:
 .PHONY: test
 test:
 	scripts/run_checks.sh
+
+# Unit benches of the cache bank wrapper and of the fetch engine's windows off the frame, and the
+# probes of the derivative's review (doc/design_review.rst section 7)
+include tests/unit/units.mk
+include tests/unit/review.mk

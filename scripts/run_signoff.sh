@@ -32,7 +32,12 @@ step() {
 step rel14-layout make rel14
 step rel14-signoff make rel14-signoff
 
-# The 1.2 GHz grade: layout, the gate on sign-off's parasitics, views and picture
+# Release 1.5, the 1.2 GHz grade with 256x256 banks, rebuilt from its commit with its DEF digest,
+# and its sign-off configuration once on that layout with the working tree's RTL of its memory set
+step rel15-layout make rel15
+step rel15-signoff make rel15-signoff
+
+# The derivative with 256x128 banks: layout, the gate on sign-off's parasitics, views and picture
 step layout make vtswap NUM_CORES="$cores"
 step timing-gate make -j2 timing-gate
 step slew-check make slew-check
@@ -46,6 +51,7 @@ step lef-compare make lef-compare
 step lef-compare-probe make lef-compare-probe
 step spare-grid make spare-grid NUM_CORES="$cores"
 step spare-grid-probe make spare-grid-probe NUM_CORES="$cores"
+step thread-guard-probe make thread-guard-probe
 
 # Own checks of what the sign-off command does not measure
 step layout-checks make checks NUM_CORES="$cores"
@@ -67,12 +73,23 @@ step mutant-110-probe make mutant-110-probe
 step mutant-110-probe-equivalent make mutant-110-probe-equivalent
 step coord-ring make coord-ring
 step coord-ring-probe make coord-ring-probe
+step cache-bank make cache-bank
+step cache-bank-one-macro make cache-bank-one-macro
+step cache-bank-probe make cache-bank-probe
+step cache-bank-probe-write make cache-bank-probe-write
+step fetch-edges make fetch-edges
+step fetch-edges-probe make fetch-edges-probe
+step half-probes make half-probes
+step bench-two-macro make bench-two-macro
+step bench-two-macro-probe make bench-two-macro-probe
+step cache-netlist make cache-netlist NUM_CORES="$cores"
+step cache-netlist-probe make cache-netlist-probe NUM_CORES="$cores"
 step reset-xcheck make reset-xcheck
 step reset-xcheck-netlist make reset-xcheck-netlist
 step scan-shift make scan-shift
 
 # The sign-off command, whole, then the router's hold optimism against its tables
-step signoff signoff run signoff/lens_warper_1200.toml -j "$cores" --out build/signoff/lens_warper_1200
+step signoff signoff run signoff/lens_warper_m128.toml -j "$cores" --out build/signoff/lens_warper_m128
 step hold-optimism make hold-optimism HOLD_MODES="func shift"
 step hold-optimism-probe make hold-optimism-probe HOLD_MODES="func shift"
 

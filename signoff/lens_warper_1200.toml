@@ -8,10 +8,12 @@ design = "design.json"
 name = "lens_warper_1200"
 patience = 3
 
+# Release 1.5 as make rel15 rebuilds it from its commit; the RTL is the working tree's without
+# the derivative's define, which builds the same banks
 [files]
-synth = "build/synth/lens_warper.v"
-def   = "build/layout/lens_warper.def"
-gds   = "build/layout/lens_warper.gds"
+synth = "build/rel15/build/synth/lens_warper.v"
+def   = "build/rel15/build/layout/lens_warper.def"
+gds   = "build/rel15/build/layout/lens_warper.gds"
 
 # Drop-in for release 1.4: the same outline, ports, pin shapes and pin order as the layout that
 # make rel14 rebuilds
@@ -100,12 +102,12 @@ output_ns = [0.0, 1.0]
 # Committed views, compared with the ones that make views builds
 [[rebuilt]]
 committed = "views/g1200/lens_warper.lef"
-built     = "build/views/lens_warper.lef"
+built     = "build/rel15/build/views/lens_warper.lef"
 
 [[rebuilt]]
 committed = "views/g1200/lens_warper_slow.lib"
-built     = "build/views/lens_warper_slow.lib"
+built     = "build/rel15/build/views/lens_warper_slow.lib"
 
 [[rebuilt]]
 committed = "views/g1200/lens_warper_fast.lib"
-built     = "build/views/lens_warper_fast.lib"
+built     = "build/rel15/build/views/lens_warper_fast.lib"
