@@ -14,6 +14,7 @@ export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12
 export SRAM_CLOCK_LEAD        = 130
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_REACH       = 80
+export SRAM_CLOCK_BUFFER_REACH = 20
 
 # Repair margins in ps, derived in plan section 9.4
 export SETUP_SLACK_MARGIN = 10

@@ -45,14 +45,16 @@ export SYNCHRONIZER_LIST   = $(SYNTH_DIR)/synchronizers.txt
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Floorplan
-# Outline fixed at RTL freeze from 54% starting utilization in a 4:1 strip
+# Outline fixed at RTL freeze from 54% starting utilization in a 4:1 strip. Each cache bank is two
+# 256x128 macros, and each half of a bank faces the same half of its partner bank in the other
+# set across a cache channel (plan section 16.3).
 export CORE_WIDTH         = 502.416
 export CORE_HEIGHT        = 125.280
 export CORE_MARGIN        = 2.16
 export COORD_CHANNEL      = 12
-export FILTER_CHANNEL     = 14.5
-export BACK_GAP           = 4
-export EAST_END           = 10
+export CACHE_CHANNEL      = 8
+export BACK_GAP           = 0
+export EAST_END           = 4
 export MACRO_HALO         = 2
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2

@@ -123,7 +123,10 @@ if {[llength $::sram_clock_pins] > 0} {
     lassign $best distance net arrival centre
 
     # The buffer stands halfway from the branch's driver to the SRAM pin, so that neither
-    # wire is long enough to slow the edge past the clock slew limit
+    # wire is long enough to slow the edge past the clock slew limit, but never farther than
+    # SRAM_CLOCK_BUFFER_REACH from the pin. The east end of the derivative's row has no register
+    # branch within 90 um, and a buffer halfway left the SRAM clock slow, so that the clock ECO
+    # moved it and shifted that SRAM's clock late after the hold repair (plan section 16.5).
     incr count
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
     set buffer_net [odb::dbNet_create $block "sram_clock_$count"]
@@ -137,8 +140,10 @@ if {[llength $::sram_clock_pins] > 0} {
     }
     $iterm connect $buffer_net
     lassign $centre x y
-    set x [expr {($x + $pin_x) / 2}]
-    set y [expr {($y + $pin_y) / 2}]
+    set half [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 2}]
+    set share [expr {$half > $::env(SRAM_CLOCK_BUFFER_REACH) ? $::env(SRAM_CLOCK_BUFFER_REACH) / ($half * 2) : 0.5}]
+    set x [expr {$pin_x + ($x - $pin_x) * $share}]
+    set y [expr {$pin_y + ($y - $pin_y) * $share}]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     lappend buffered [list $inst_name $pin_name [$buffer getName] [$net getName] $arrival $distance]

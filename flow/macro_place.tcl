@@ -43,14 +43,17 @@ proc macro_height {inst} {
 
 # Row from west to east, as instance, orientation and gap to the next macro.
 # SRAM pins sit on the west edge in R0, so MY turns them east. Coordinate SRAM 0 and every
-# bank A are mirrored to face their partner across a channel, and the others stand back to back.
+# half of a bank A are mirrored to face the same half of bank B across a channel, and the
+# others stand back to back. A bank's low half (pixels 0 to 3) stands west of its high half.
 set row [list \
   [find_macro fakeram_256x128 *u_coord_ram0*] MY $::env(COORD_CHANNEL) \
   [find_macro fakeram_256x128 *u_coord_ram1*] R0 $::env(BACK_GAP)]
 for {set bank 0} {$bank < 4} {incr bank} {
-  set next_gap [expr {$bank < 3 ? $::env(BACK_GAP) : 0}]
-  lappend row [find_macro fakeram7_256x256 *u_cache_a${bank}*] MY $::env(FILTER_CHANNEL)
-  lappend row [find_macro fakeram7_256x256 *u_cache_b${bank}*] R0 $next_gap
+  foreach half {lo hi} {
+    set next_gap [expr {$bank < 3 || $half eq "lo" ? $::env(BACK_GAP) : 0}]
+    lappend row [find_macro fakeram_256x128 *u_cache_a${bank}*u_sram_${half}*] MY $::env(CACHE_CHANNEL)
+    lappend row [find_macro fakeram_256x128 *u_cache_b${bank}*u_sram_${half}*] R0 $next_gap
+  }
 }
 
 # Mid-height, in steps of 2.16 um, which are whole rows and whole M4 tracks, so the SRAM pins meet the tracks
@@ -79,8 +82,8 @@ foreach {inst orientation gap} $row {
   set width [macro_width $inst]
   puts [format "  %-45s %s at %.3f %.3f" [$inst getName] $orientation $x $macro_y]
 
-  # Hard blockage over the gap between two SRAMs that stand back to back
-  if {$previous ne "" && [lindex $previous 1] eq "R0" && $orientation eq "MY"} {
+  # Hard blockage over the gap between two SRAMs that stand back to back, where they keep one
+  if {$previous ne "" && [lindex $previous 1] eq "R0" && $orientation eq "MY" && $x > [lindex $previous 0] + 1e-6} {
     set gap_lx [lindex $previous 0]
     odb::dbBlockage_create $block \
       [expr {round($gap_lx * $dbu)}] [expr {round($macro_y * $dbu)}] \

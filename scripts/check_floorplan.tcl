@@ -55,11 +55,13 @@ check {abs($core_width - 502.416) < 0.001 && abs($core_height - 125.280) < 0.001
   [format "core %.3f x %.3f um, not the outline of RTL freeze" $core_width $core_height]
 check {abs($core_width / $core_height - 4.0) <= 0.1} [format "core aspect %.2f, not 4:1" [expr {$core_width / $core_height}]]
 
-# One macro row at mid-height, west to east, facing partners
-set expected {
-  *u_coord_ram0* MY *u_coord_ram1* R0
-  *u_cache_a0* MY *u_cache_b0* R0 *u_cache_a1* MY *u_cache_b1* R0
-  *u_cache_a2* MY *u_cache_b2* R0 *u_cache_a3* MY *u_cache_b3* R0
+# One macro row at mid-height, west to east, facing partners: each half of a bank A faces the
+# same half of bank B
+set expected {*u_coord_ram0* MY *u_coord_ram1* R0}
+foreach bank {0 1 2 3} {
+  foreach half {lo hi} {
+    lappend expected *u_cache_a${bank}*u_sram_${half}* MY *u_cache_b${bank}*u_sram_${half}* R0
+  }
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -68,7 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort -integer -index 0 $macros]
-check {[llength $macros] == 10} "[llength $macros] macros, not 10"
+check {[llength $macros] == 18} "[llength $macros] macros, not 18"
 set row_y ""
 set previous ""
 foreach item $macros {pattern orientation} $expected {
@@ -87,15 +89,17 @@ foreach item $macros {pattern orientation} $expected {
   set middle [expr {([$box yMin] + [$box yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0}]
   check {abs([um $middle]) <= 2.2} [format "macro %s is %.2f um off mid-height" $name [um $middle]]
 
-  # 12 um between the coordinate SRAMs, 4 um and a hard blockage where two stand back to back
+  # The coordinate and cache channels, and 4 um and a hard blockage where two stand back to back
   if {$previous ne ""} {
     set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
     set previous_orientation [$previous getOrient]
     if {[string match *u_coord_ram1* $name]} {
       check {abs($gap - [setting COORD_CHANNEL]) < 0.06} [format "coordinate channel %.3f um" $gap]
+    } elseif {$previous_orientation eq "MY" && $orientation eq "R0"} {
+      check {abs($gap - [setting CACHE_CHANNEL]) < 0.06} [format "cache channel %.3f um before %s" $gap $name]
     } elseif {$previous_orientation eq "R0" && $orientation eq "MY"} {
       check {abs($gap - [setting BACK_GAP]) < 0.06} [format "back-to-back gap %.3f um before %s" $gap $name]
-      set covered 0
+      set covered [expr {$gap < 0.06}]
       foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
         if {![$blockage isSoft] && [$area xMin] <= [[$previous getBBox] xMax] && [$area xMax] >= [$box xMin]} {
