@@ -41,6 +41,18 @@ def read_sizes(lef_files):
     return sizes
 
 
+def macro_label(instance):
+    name = instance.replace("\\", "").replace("/", ".")
+    found = re.search(r"u_coord_ram(\d)", name)
+    if found:
+        return "coord " + found.group(1)
+    found = re.search(r"u_cache_([ab])(\d)(?:\.u_sram_(lo|hi))?", name)
+    if found:
+        label = found.group(1).upper() + found.group(2)
+        return label + (" " + found.group(3) if found.group(3) else "")
+    return name.split(".")[-1]
+
+
 def unit_of(instance):
     name = instance.replace("\\", "").replace("/", ".")
     for index, (prefix, _, _) in enumerate(UNITS):
@@ -62,6 +74,7 @@ def main():
     unit_layers = [layout.layer(index + 1, 0) for index in range(len(UNITS))]
     macro_layer = layout.layer(100, 0)
     outline_layer = layout.layer(101, 0)
+    label_layer = layout.layer(106, 0)
     for edge in (db.Box(die[0], die[1], die[2], die[1] + units), db.Box(die[0], die[3] - units, die[2], die[3]),
                  db.Box(die[0], die[1], die[0] + units, die[3]), db.Box(die[2] - units, die[1], die[2], die[3])):
         top.shapes(outline_layer).insert(edge)
@@ -77,6 +90,11 @@ def main():
         box = db.Box(int(x), int(y), int(x) + round(width_um * units), int(y) + round(height_um * units))
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
+            # Macro names, written upwards along each macro
+            text = db.Text(macro_label(instance), db.Trans(db.Trans.R90, box.center().x + 2 * units, box.center().y))
+            text.size = 5 * units
+            text.halign = db.HAlign.HAlignCenter
+            top.shapes(label_layer).insert(text)
         else:
             top.shapes(unit_layers[unit_of(instance)]).insert(box)
 
@@ -131,7 +149,8 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     for source, colour, pattern_index in (("100/0", 0x505050, 0), ("101/0", 0xC0C0C0, 0),
                                           ("102/0", 0xFFFFFF, 0), ("103/0", 0xFF30FF, 0),
-                                          ("105/0", 0x00FFFF, 0), ("104/0", 0xFFFF00, 0)):
+                                          ("105/0", 0x00FFFF, 0), ("104/0", 0xFFFF00, 0),
+                                          ("106/0", 0xFFFFFF, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour
@@ -139,6 +158,10 @@ def main():
         properties.dither_pattern = pattern_index
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#000000")
+    view.set_config("text-font", "1")
+    view.set_config("apply-text-trans", "true")
+    view.set_config("default-text-size", "5")
+    view.set_config("text-visible", "true")
     view.max_hier()
     view.zoom_fit()
     height = round(width * (die[3] - die[1]) / (die[2] - die[0])) + 8
