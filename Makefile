@@ -49,7 +49,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flo
 CTS_HOOKS       = tools/router_setup.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/clock_report.tcl \
                   constraints/flow.sdc
 PLACE_HOOKS     = flow/global_place_skip_io.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl flow/layer_rc.tcl \
-                  flow/spare_cells.tcl flow/newton_region.tcl
+                  flow/spare_cells.tcl flow/newton_region.tcl flow/global_place_density.tcl flow/global_place_finish.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES)

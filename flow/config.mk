@@ -53,7 +53,7 @@ export CORE_HEIGHT        = 125.280
 export CORE_MARGIN        = 2.16
 export COORD_CHANNEL      = 12
 export CACHE_CHANNEL      = 8
-export BACK_GAP           = 0
+export BACK_GAP           = 0.1
 export EAST_END           = 4
 export MACRO_HALO         = 2
 export MACRO_PLACE_HALO   = 2 2
@@ -73,9 +73,14 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # Spare cell groups after global placement, one for every SPARE_SHARE placed cells, and more
 # until every placed cell lies within SPARE_PITCH um of one, 10 um under the reach that make
 # spare-grid holds, for the legalization of the groups and the repair buffers (plan section 15.6)
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_finish.tcl
 export SPARE_SHARE           = 2750
 export SPARE_PITCH           = 60
+
+# Density limit of global placement over the south band where the filter rows' sums meet the
+# filter column, as x y x y percent in um (flow/global_place_density.tcl, plan section 16.5)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_density.tcl
+export GPL_DENSITY_REGIONS  = 250 2.16 370 23.76 50
 
 # Register copies and scan, after the first global placement
 export SCAN_CHAINS   = 20
