@@ -26,7 +26,9 @@ check {[setting CORE_WIDTH] == 502.416} "CORE_WIDTH is [setting CORE_WIDTH], not
 check {[setting CORE_HEIGHT] == 125.280} "CORE_HEIGHT is [setting CORE_HEIGHT], not 125.280"
 check {[setting CORE_MARGIN] == 2.16} "CORE_MARGIN is [setting CORE_MARGIN], not 2.16"
 check {[setting MACRO_HALO] == 2} "MACRO_HALO is [setting MACRO_HALO], not 2"
-check {[setting BACK_GAP] == 4} "BACK_GAP is [setting BACK_GAP], not 4"
+check {[setting BACK_GAP] == 0.1} "BACK_GAP is [setting BACK_GAP], not 0.1"
+check {[setting CACHE_CHANNEL] == 8} "CACHE_CHANNEL is [setting CACHE_CHANNEL], not 8"
+check {[setting EAST_END] == 4} "EAST_END is [setting EAST_END], not 4"
 check {[setting COORD_CHANNEL] == 12} "COORD_CHANNEL is [setting COORD_CHANNEL], not 12"
 check {[setting SCAN_CHAINS] == 20} "SCAN_CHAINS is [setting SCAN_CHAINS], not 20"
 check {[setting MAX_ROUTING_LAYER] eq "M7"} "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not M7"
@@ -112,6 +114,13 @@ foreach item $macros {pattern orientation} $expected {
   set previous $inst
 }
 
+# East end of the row
+if {$previous ne ""} {
+  set east_end [um [expr {[$core xMax] - [[$previous getBBox] xMax]}]]
+  # Each gap is rounded up to the site grid, which takes up to a site from the east end
+  check {$east_end > [setting EAST_END] - 1.0 && $east_end < [setting EAST_END] + 0.06} [format "east end %.3f um" $east_end]
+}
+
 # Macro halos free of cells
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
 set intruders 0
@@ -147,7 +156,8 @@ proc span {pattern} {
 }
 lassign [span *u_coord_ram*] coord_west coord_east
 lassign [span *u_cache_*] bank_west bank_east
-set quarter [expr {($bank_east - $bank_west) / 4}]
+# Stream and read data pins stand over the cache row. They are release 1.5's (drop-in), which
+# stood over the middle half of its shorter row.
 set die [$block getDieArea]
 set wrong_pins {}
 set max_layer [[[$block getTech] findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
@@ -178,9 +188,9 @@ foreach bterm [$block getBTerms] {
   if {[string match fs_req_* $name]} {
     set right [expr {$on_north && $x >= $coord_west && $x <= $coord_east}]
   } elseif {[string match fs_rd_* $name]} {
-    set right [expr {$on_north && $x >= $bank_west + $quarter && $x <= $bank_east - $quarter}]
+    set right [expr {$on_north && $x >= $bank_west && $x <= $bank_east}]
   } elseif {[string match out_* $name]} {
-    set right [expr {$on_south && $x >= $bank_west + $quarter && $x <= $bank_east - $quarter}]
+    set right [expr {$on_south && $x >= $bank_west && $x <= $bank_east}]
   } else {
     set right $on_west
   }
