@@ -96,9 +96,36 @@ set sites [spare_shares $::spare_points $share_count]
 set density_sites [llength $sites]
 
 # Sparse bands: a group at the placed cell farthest from every group, until every placed cell
-# lies within SPARE_PITCH of one (Manhattan distance, as make spare-grid measures it)
+# lies within SPARE_PITCH of one (Manhattan distance, as make spare-grid measures it). The
+# channels between macros are empty at global placement, but repairs later put buffers there,
+# so points every 10 um down each channel's centre count as placed cells here.
+set reach_points $::spare_points
+set macro_boxes {}
+foreach inst [$::spare_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set least_channel [expr {round((2 * $::env(MACRO_HALO) + 1) * $::spare_dbu)}]
+set step [expr {round(10 * $::spare_dbu)}]
+set channel_points 0
+foreach west [lrange $macro_boxes 0 end-1] east [lrange $macro_boxes 1 end] {
+  lassign $west west_lx west_ly west_ux west_uy
+  lassign $east east_lx east_ly east_ux east_uy
+  if {$east_lx - $west_ux < $least_channel || $east_ly >= $west_uy || $west_ly >= $east_uy} {
+    continue
+  }
+  set x [expr {($west_ux + $east_lx) / 2}]
+  for {set y [expr {max($west_ly, $east_ly) + $step / 2}]} {$y < min($west_uy, $east_uy)} {incr y $step} {
+    lappend reach_points [list $x $y]
+    incr channel_points
+  }
+}
+
 set nearest {}
-foreach point $::spare_points {
+foreach point $reach_points {
   lassign $point px py
   set best inf
   foreach site $sites {
@@ -120,11 +147,11 @@ while {1} {
   if {$farthest_distance <= $pitch} {
     break
   }
-  set site [lindex $::spare_points $farthest]
+  set site [lindex $reach_points $farthest]
   lappend sites $site
   lassign $site sx sy
   set updated {}
-  foreach point $::spare_points distance $nearest {
+  foreach point $reach_points distance $nearest {
     lappend updated [expr {min($distance, abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy))}]
   }
   set nearest $updated
@@ -176,5 +203,6 @@ foreach site [lsort -integer -index 0 $sites] {
   }
 }
 global_connect
+puts "Spares: $channel_points channel points measured for reach"
 puts [format "Spares: %d cells in %d groups (%d by density, one a %d cells, and %d for reach), each with its tie cell" \
   $spare_count $group_index $density_sites $share_cells [expr {$group_index - $density_sites}]]
