@@ -302,12 +302,14 @@ run-rel15-src:
 	mkdir -p $(REL15_DIR)/src
 	git archive $(REL15_COMMIT) | tar -x -C $(REL15_DIR)/src
 
-# Layout and views of release 1.5, and its DEF digest
+# Layout and views of release 1.5, its DEF digest, and a copy of that DEF without its 256x256
+# cache macros, which the derivative's [frozen] table starts from
 rel15: rel15-src
 	$(REL15_MAKE) vtswap views
 	md5sum $(REL15_DIR)/build/layout/lens_warper.def | tee $(REL15_DIR)/def.md5
 	[ "$$(cut -d' ' -f1 $(REL15_DIR)/def.md5)" = "$(REL15_DEF_MD5)" ] \
 	  || { echo "FAIL the rebuilt release 1.5 differs from its signed-off DEF ($(REL15_DEF_MD5))"; exit 1; }
+	python3 scripts/def_frame.py $(REL15_DIR)/build/layout/lens_warper.def $(REL15_DIR)/frame.def fakeram7_256x256
 
 # Its sign-off configuration on the rebuilt layout, with the working tree's RTL of its memory set
 rel15-signoff: rel15 rel14

@@ -55,3 +55,17 @@ lens_warper_eco14,setup_slack_ns,0.047886
 lens_warper_eco14,synth_cells,60744
 lens_warper_eco14,timed_endpoints,53168
 lens_warper_eco14,wire_length_um,549533
+lens_warper_m128,bench_cycles_per_pixel,4
+lens_warper_m128,cell_area_um2,11507.5
+lens_warper_m128,core_area_um2,62942.7
+lens_warper_m128,die_area_um2,65673
+lens_warper_m128,excepted_endpoints,1808
+lens_warper_m128,exceptions,18
+lens_warper_m128,hold_slack_ns,0.008664
+lens_warper_m128,max_delays_ns,13.9167
+lens_warper_m128,period_ns,0.833333
+lens_warper_m128,power_mw,147.198
+lens_warper_m128,setup_slack_ns,0.030075
+lens_warper_m128,synth_cells,61450
+lens_warper_m128,timed_endpoints,53570
+lens_warper_m128,wire_length_um,524454

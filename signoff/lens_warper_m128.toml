@@ -14,9 +14,10 @@ def   = "build/layout/lens_warper.def"
 gds   = "build/layout/lens_warper.gds"
 
 # Drop-in for release 1.5: the same outline, ports, pin shapes and pin order as the layout that
-# make rel15 rebuilds
+# make rel15 rebuilds. The start is that DEF without its eight 256x256 cache macros and their net
+# pins (scripts/def_frame.py), because this configuration's macro views hold no 256x256.
 [frozen]
-start = "build/rel15/build/layout/lens_warper.def"
+start = "build/rel15/frame.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # Modes: the functional constraints of every grade, with the core period of this one
