@@ -683,3 +683,360 @@ before its last changes).
      - low
      - Each names both grades; the fetch lead is 855 cycles, 0.71 us.
      - The documents.
+
+7 Review of the 256x128-cache derivative
+========================================
+
+Plan section 16 was read against the requirements, together with the RTL of
+the cache path from the fetch engine's fill to the filter rows, the macro
+placement, the clock tree hooks and the settings that carry the memory set
+to synthesis, equivalence, simulation and sign-off. The cases worked through
+were a write of one half alone, a set swap against a busy half, the two
+halves' read data on different cycles, scan and clock gating of the bank,
+an address fault on one half, the timing of the longer row, the power
+statements, the channels and pin access, and the define at every tool. The
+flow settings changed while they were read, and the findings give the values
+that each one concerns.
+
+7.1 Findings
+------------
+
+The findings use three trials of the working tree's flow, each at four
+threads in a build folder of its own, with no band blockages. The next table
+gives their settings.
+
+.. list-table:: Trials of the review
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Trial
+     - Cache channel
+     - East end
+     - Placement density
+     - Last stage
+   * - P
+     - 7.5 um
+     - 10 um
+     - 0.80
+     - placement
+   * - Q
+     - 6.0 um
+     - 4 um
+     - 0.80
+     - placement
+   * - R
+     - 6.0 um
+     - 4 um
+     - 0.72
+     - global routing
+
+The findings are listed below.
+
+.. list-table:: Findings on the 256x128-cache derivative
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Effect and fix
+     - Covered by
+   * - E1
+     - The plan ends with section 15. Its last line includes the page of the
+       1.2 GHz grade, and no line includes the page that holds section 16,
+       which has no section title of its own either. The plan that
+       ``design_m128.json`` names as the specification therefore holds no
+       word of the derivative, and the references to section 16 and its
+       parts in ``rtl/cache_ram.v``, the flow scripts and settings and the
+       Makefile point to nothing.
+     - high
+     - The derivative's memory set, floorplan and release rule are not
+       specified. A title "16 The 256x128-cache derivative" and an include
+       of ``derivative_m128.rst`` must follow section 15.
+     - Open, because the plan was not changed in this review. The built plan
+       itself, once the include is in.
+   * - E2
+     - Section 16.3 says "Channels of 6.0 um and a 4 um east end give the
+       west logic 105.4 um again (section 16.5 gives the trials)". Section
+       16.5 gives no trial, ``runs/`` holds no run of the derivative, and the
+       settings were first 7.5 um and 10 um, the floorplan of the failed
+       placement. They now hold 6 um and 4 um, but also a placement density
+       of 0.72 and band blockages (``BAND_BLOCKAGES``) that cite section 16.5,
+       which names neither, and a row offset from mid-height
+       (``MACRO_ROW_STEPS``) that cites section 16.3, which does not name
+       it. The floorplan check compares each cache channel with
+       ``CACHE_CHANNEL`` and never reads ``EAST_END``, so it passes any
+       channel width and east end.
+     - high
+     - The floorplan of the derivative rests on no recorded run. Trial P
+       placed at -121.9 ps and -8,679.0 ps with 87.43 um of west logic.
+       Trial Q gave 105.41 um of west logic and placed at -92.2 ps and
+       -2,804.7 ps, 36.5 ps worse than release 1.5's -55.7 ps, on
+       ``u_param_sync.active_out_dx_q`` into ``prime_x`` and ``main_x`` of the
+       tile sequencer. Trial R, at the density of 0.72, placed at -111.6 ps
+       and -3,624.9 ps on the same path, within the 30 ps by which trials of
+       one RTL differ, and after the tree reached +24.0 ps of setup with no
+       negative slack, and +25.0 ps (SS) and +9.0 ps (FF) of hold, at global
+       routing. Section 16.5 must give these trials and the reason for the
+       density and blockages, a run record must hold them, and the
+       floorplan check must hold ``CACHE_CHANNEL`` to 6.0 um and
+       ``EAST_END`` to 4 um as it holds ``BACK_GAP`` and ``COORD_CHANNEL``.
+     - Trials P, Q and R. The floorplan check only once it reads both
+       values. Sign-off ``slack`` on the routed layout.
+   * - E3
+     - Section 16.3 says that the first placement's miss was "most of it in
+       the Newton step's multipliers". Its two worst endpoints were not.
+       They are ``u_filter_control.gap_q[1]`` into ``u_coord_buffer.ring_space``
+       (22 cells, -121.9 ps) and into ``occupancy[10]`` (-104.3 ps), the
+       combinational ``cb_ready`` of the filter control through ``cb_take``
+       and ``occupancy_next`` of the coordinate buffer.
+     - medium
+     - A handshake that crosses from the filter control to the coordinate
+       buffer was the worst path of the longer row, and the plan does not
+       name it. In trials Q and R it is no longer among the ten worst placed
+       paths. Section 16.3 must name it and give its slack in the chosen
+       floorplan.
+     - Trials P, Q and R (``3_place_summary.txt``).
+   * - E4
+     - Section 16.1 says that both halves take their inputs "on the same
+       edge", and section 16.4 that both enabled "keeps the two halves'
+       timing alike". After the tree, each SRAM clock pin gets a buffer of
+       its own on the nearby branch whose arrival is closest to 130 ps
+       ahead of the mean register arrival, and nothing keeps the two halves
+       of a bank on one branch. In trial R (mean register arrival 370.3 ps)
+       ``u_cache_a3.u_sram_lo`` took its clock at 315.3 ps and
+       ``u_sram_hi`` at 373.2 ps, 57.9 ps apart, and bank B3 at 328.0 ps and
+       373.1 ps. Both high halves of bank 3 hang on a branch 122 and 128 um
+       away and have no lead at all. The script cites section 16.5 for its
+       20 um buffer reach (``SRAM_CLOCK_BUFFER_REACH``) and for the east end
+       without a register branch within 90 um, and section 16.5 says neither.
+     - medium
+     - The halves of one bank launch read data and take address, enable and
+       write up to 57.9 ps apart, and the 50 ps hold of a half without lead
+       rests on the hold repair instead of the tree (plan section 9.3).
+       Section 16.5 must state the SRAM clock rule of the derivative and a
+       bound on the difference between the two halves of a bank.
+     - Trial R (``Clock tree:`` lines of ``4_1_cts.log``). Sign-off setup
+       at SS and hold at SS and FF. The bound is open until the plan gives
+       one.
+   * - E5
+     - The macro table of section 16.2 gives 13 ps of setup and hold for
+       both kinds. The kit's Liberty gives 50 ps setup and 50 ps hold on
+       ``addr_in``, ``wd_in``, ``ce_in`` and ``we_in`` of both (0.013 is the
+       pins' energy in pJ), as plan section 7 says. The budget of 565 ps in
+       section 16.2 also leaves out the SRAM clock lead, which gives the
+       read data more time and takes the same from every path into a macro.
+     - low
+     - The two kinds still compare alike, but the paths into the macros
+       have 833.333 - 28 - 130 - 50 = 625 ps less clock to output, wire and
+       OCV with the full lead, and 755 ps at a half without lead. Section
+       16.2 must give 50 ps and both budgets.
+     - Sign-off setup and hold, which read the Liberty.
+   * - E6
+     - Section 16.2 says that each bank's address, enable and write "drive
+       two macros 24 um apart", and that the cache macros "spread over
+       341 um of row in place of 280 um, so the fetch engine's fill bus is
+       longer by about a fifth". The pin edges of the two halves of a bank
+       stand 16.72 + 6.0 + 16.72 + 4 = 43.4 um apart (44.98 um in trial P).
+       The cache row is 336.0 um in release 1.5 and 343.5 um at 6.0 um
+       channels. Each fill data bit reaches only its own half, from the
+       first pin edge to the last 266.6 um at 6.0 um (277.1 um at 7.5 um)
+       against 269.5 um in release 1.5.
+     - low
+     - The claim that these paths need no register rests on wrong lengths.
+       The address wire is longer than stated and the fill wire is not
+       longer. Section 16.2 must take the lengths from the row.
+     - Placement timing of each trial, sign-off ``slack``.
+   * - E7
+     - Section 16.3 derives "the same routing density needs 7.25 um" and then
+       takes 6.0 um with no routing result. At release 1.5's 1,046 pins in
+       14.5 um, the 534 pins of two 256x128 halves need 7.40 um. At 6.0 um
+       a channel carries 89 pins a micron, 23% more, and leaves 2.0 um of
+       row between the halos for the set multiplexers that section 16.3
+       places there (10.5 um in release 1.5).
+     - low
+     - The stated reason does not support the width. Trial R routed
+       globally with 8 tracks over capacity on 8 gcell edges, two in the
+       south band below bank 2's high halves and six in the north band over
+       the coordinate SRAMs, none in a cache channel, against 12 in release
+       1.5. The width therefore holds at global routing.
+       Section 16.3 must give that result in place of the pin rule.
+     - Trial R (``5_1_grt.log``). Detailed routing of the derivative,
+       which no run has reached.
+   * - E8
+     - Section 16.4 gives the macros' 60.4 mW by the Liberty against 33.6 mW
+       in release 1.5, but no power or IR drop of the block, and does not
+       say that sign-off's ``ir`` check takes the requirements' 3.0 mW for
+       each 256x128 from the limits (54 mW in all). Each 256x128 draws its
+       3.36 mW through three strap pairs, where a 256x256 had six.
+     - low
+     - The 3% IR limit and the README's power figure are not shown for the
+       derivative. Release 1.5 measured 112.13 mW at TT and 0.98%, and the
+       derivative adds about 27 mW of SRAM power by the Liberty. Section
+       16.4 must list the block's power and drop as figures of the layout,
+       as section 15.1 does.
+     - Sign-off ``power`` and ``ir`` on the derivative's layout.
+   * - E9
+     - The derivative's sign-off configuration compares the built LEF and
+       Liberty with ``views/m128``, which is not in the tree.
+     - low
+     - Sign-off's check of the rebuilt views fails until ``make
+       commit-views`` has run on the final layout and its files are
+       committed.
+     - Sign-off ``rebuilt`` on ``lens_warper_m128``.
+
+7.2 Cases that showed no fault
+------------------------------
+
+The wrapper drives both halves of a bank from one enable, one write and one
+address, adds no register and no state, and gives each half the ungated core
+clock. A half therefore can neither be written, read nor stopped alone in
+the RTL, and the faults below were made on purpose in copies of
+``cache_ram.v`` to show that the tests would see them. The next table gives
+each case and what covers it.
+
+.. list-table:: Cases of one half
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Why it cannot fail, and the copy that fails
+     - Covered by
+   * - Write of one half without the other
+     - One write pin for both halves. A copy whose high half never writes
+       gives 49,152 failures, and one whose high half is enabled only to
+       write gives 40,960, all in pixels 4 to 7.
+     - ``make cache-bank``, ``half-write-probe`` and ``half-enable-probe``
+   * - Set swap while a half is busy
+     - Neither half holds state. Sets are handed out and released by the
+       fetch engine as in release 1.5, and a fill of its set can follow the
+       last read only from the cycle after ``set_release``.
+     - ``make cache-bank`` (fill of each set while the other is read)
+       and the block testbench runs below
+   * - Read data of the halves on different cycles
+     - One cycle of latency in each half and one registered set select. A
+       copy whose high half's read data comes one cycle late gives 40,960
+       failures. A copy that trades the halves' read data fails all 768
+       beats of the ``chroma`` run.
+     - ``half-late-probe``, ``bench-two-macro`` and
+       ``bench-two-macro-probe``
+   * - Scan and clock gating
+     - No clock gate, ``scan_en`` or ``scan_mode`` reaches the bank. In shift
+       mode both halves are clocked and may be written at random, as the
+       256x256 was, and every set is filled before it is read. Equivalence
+       compares each macro's clock and inputs.
+     - ``cache-netlist`` (equivalent, 18 macros compared at their pins)
+       and sign-off ``hold`` in ``shift``
+   * - Address fault on one half
+     - A stuck bit on the high half gives 26,688 failures. One inverted bit
+       reads back correctly and fails only the check of the macro contents
+       (8,192 failures) and equivalence, which stops at ``addr_in[0]`` of every
+       high half. Sign-off's mutant analysis sets such a mutant aside, so
+       the block testbench is not asked to kill it.
+     - ``half-stuck-probe``, ``half-address-probe``,
+       ``cache-netlist-probe``
+   * - Define at every tool
+     - The Makefile exports ``RTL_DEFINES`` to synthesis and equivalence,
+       the unit benches and ``reset-xcheck`` pass it, and
+       ``design_m128.json`` gives it to sign-off. The synthesized netlist
+       holds sixteen halves ``u_cache_*.u_sram_lo`` and ``u_sram_hi`` and no
+       256x256.
+     - ``cache-netlist`` and ``bench-two-macro``
+   * - Read of one half only
+     - Section 16.4 holds. The Liberty puts the read energy on the clock pin
+       and gives ``ce_in`` 0.013 pJ, so a half left idle saves nothing.
+     - None needed
+
+7.3 Runs of this review
+-----------------------
+
+The next table lists what was run and what it gave. The probes of this
+review stand in ``tests/unit/review.mk`` and run with
+``make -f Makefile -f tests/unit/review.mk TARGET``. Sign-off was not run,
+and no layout of the derivative was routed in detail.
+
+.. list-table:: Runs of the review
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Result
+   * - ``cache-bank``, ``cache-bank-one-macro``
+     - 0 failed, 81,920 lane and 16,384 placement checks each
+   * - ``cache-bank-probe``, ``cache-bank-probe-write``
+     - Both fail their copies as they must
+   * - ``half-write-probe``, ``half-enable-probe``, ``half-stuck-probe``,
+       ``half-address-probe``, ``half-late-probe``
+     - Every copy fails in pixels 4 to 7 alone (table above)
+   * - ``cache-netlist``
+     - Sixteen cache halves, no 256x256, equivalent to the RTL with the
+       define (18 macros compared at their pins)
+   * - ``cache-netlist-probe``
+     - Not equivalent (exit 1) at ``addr_in[0]`` of the eight high halves
+   * - ``bench-two-macro``, ``bench-two-macro-probe``
+     - ``chroma`` on the two-macro RTL, 768 beats and 0 failures. The copy
+       with traded halves fails 768 of 768
+   * - Block testbench runs ``edges`` and ``workload`` on the two-macro RTL
+     - 12,288 beats and 0 failures, and 2,048 beats and 0 failures at
+       4.0000 cycles a pixel
+   * - ``fetch-edges``, ``fetch-edges-probe``
+     - 0 failed, and the copy fails 376 checks
+   * - Trial P, to placement
+     - -121.9 ps, -8,679.0 ps, west logic 87.43 um
+   * - Trial Q, to placement
+     - -92.2 ps, -2,804.7 ps, west logic 105.41 um
+   * - Trial R, to global routing
+     - Placed at -111.6 ps and -3,624.9 ps. Global routing +24.0 ps setup,
+       +25.0 ps (SS) and +9.0 ps (FF) hold, 8 tracks over on 8 gcell edges,
+       no antenna fault
+
+7.4 Resolution
+--------------
+
+Each finding was dealt with after the review as the next table gives. The
+figures are those of run r16 on the release layout.
+
+.. list-table:: Resolution of findings E1 to E9
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Resolution
+   * - E1
+     - ``doc/plan.rst`` includes ``derivative_m128.rst`` as section 16.
+   * - E2
+     - Section 16.5 gives the floorplan trials with their placed slack and
+       overflow, and ``runs/r16_derivative_m128.rst`` records them. The band
+       blockages and the row offset were trials and are gone; the density
+       limit of global placement over the south band is in the flow with its
+       reason. The floorplan check holds ``CACHE_CHANNEL`` (8 um),
+       ``BACK_GAP`` (0.1 um) and ``EAST_END`` (4 um).
+   * - E3
+     - Section 16.5 names the first floorplan's worst path (``gap_q`` into
+       ``ring_space``, -121.9 ps). It is not among the ten worst placed paths
+       of the release layout.
+   * - E4
+     - Each SRAM clock buffer now stands within 20 um of its pin
+       (``SRAM_CLOCK_BUFFER_REACH``, section 16.5). The two halves of a bank
+       still take their clocks from branches of their own, up to 42.4 ps
+       apart in the clock tree stage's estimate (bank 1). No bound is set,
+       because each half's inputs and outputs are timed against its own
+       clock pin, and sign-off's setup (+30.1 ps) and hold (+8.7 ps) cover
+       every half at SS, TT and FF. The SRAMs' clocks stand 64.4 ps ahead of
+       the flops' mean at SS (``make clock-tree``).
+   * - E5
+     - Section 16.2 gives 50 ps of setup and hold and both budgets with the
+       SRAM clock lead.
+   * - E6
+     - Section 16.2 takes the lengths from the row: the two channels of a
+       bank are 41.6 um apart.
+   * - E7
+     - The channels are 8 um. Global routing of the release layout left no
+       overflow in a cache channel, and the detailed route no violation.
+   * - E8
+     - Section 16.4 gives the block's power (147.20 mW) and IR drop (1.27%)
+       from sign-off, and says that the ``ir`` check takes 3 mW a macro from
+       the limits.
+   * - E9
+     - ``views/m128/`` holds the release layout's LEF and Liberty views, and
+       sign-off's ``rebuilt`` check passes.

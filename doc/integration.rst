@@ -10,16 +10,21 @@ Lens-distortion warper: integration notes
 1 Block
 =======
 
-``lens_warper`` is a flat ASAP7 hardened block of 506.736 x 129.600 um that
-holds ten SRAM macros. Two copies are placed between the frame-store arbiter
+``lens_warper`` is a flat ASAP7 hardened block of 506.736 x 129.600 um. Two copies are placed between the frame-store arbiter
 and the compositor, and each computes alternate tile rows of a 3840 x 2160
 frame. The block takes ``clk_core`` and ``clk_fabric`` at 400 MHz (2.5 ns),
-which are asynchronous to each other. It comes in two grades, whose
-``clk_core`` is 1.2 GHz (833.333 ps, release 1.5) or 1.0625 GHz (941.176
-ps, release 1.4), with the same function, ports, pin shapes, pin order,
-outline and abstract (section 1.2).
+which are asynchronous to each other. It comes as three designs with the
+same function, ports, pin shapes, pin order, outline and abstract (section
+1.2): release 1.6, the 1.2 GHz derivative whose source cache is built of
+``fakeram_256x128`` macros alone (eighteen macros in all), release 1.5, the
+1.2 GHz grade with eight ``fakeram7_256x256`` cache macros and two
+``fakeram_256x128`` (ten macros), and release 1.4, the 1.0625 GHz grade with
+the same ten.
 
-Release 1.5, the 1.2 GHz grade, is a new layout of the same function from
+Release 1.6 is a new layout of the working tree's RTL built with the define
+``LW_CACHE_M128``, which makes each cache bank two 256x128 halves (run r16,
+``doc/plan.rst`` section 16). Release 1.5 is rebuilt by ``make rel15`` from
+its commit 2657651 with its DEF digest f65eda10. Release 1.5, the 1.2 GHz grade, is a new layout of the same function from
 commit fac28e8 (run r15). Release 1.4 is the routed layout of release 1.3
 changed in metal alone: every transfer to offset ``0x00C`` gets the ERROR
 response, and ``ID`` reads ``0x4C445703``. Release 1.3 added the key border
@@ -36,12 +41,13 @@ release 1.1 of 6475b2e and release 1.0 of ec51cce, each with an empty
 1.1 Views
 ---------
 
-The views are listed below. ``make views`` builds those of the 1.2 GHz grade
-from its routed layout into ``build/views/``, in one session for each corner
-and one for the shift constraints, and the LEF and both Liberty files are
-also committed in ``views/g1200/``. ``make rel14`` builds those of release
-1.4 into ``build/rel14/build/eco14/views/``, and its LEF and Liberty files
-stay in ``views/eco14/``.
+The views are listed below. ``make views`` builds those of the derivative
+(release 1.6) from its routed layout into ``build/views/``, in one session
+for each corner and one for the shift constraints, and the LEF and both
+Liberty files are also committed in ``views/m128/``. ``make rel15`` builds
+those of release 1.5 into ``build/rel15/build/views/`` (LEF and Liberty in
+``views/g1200/``), and ``make rel14`` those of release 1.4 into
+``build/rel14/build/eco14/views/`` (LEF and Liberty in ``views/eco14/``).
 
 .. list-table:: Views
    :header-rows: 1
@@ -81,40 +87,55 @@ tied low, so they model functional timing only.
 1.2 Grades
 ----------
 
-The two grades drop into one floorplan. ``make lef-compare`` holds the
-grade's abstract to release 1.4's: the same size, the same 436 pins with
-the same layers and rectangles, and the sign-off configuration holds ports,
-pins, pin order and outline frozen against release 1.4's DEF. What differs
-for the chip is given below.
+The three designs drop into one floorplan. ``make lef-compare`` holds the
+derivative's abstract to release 1.5's, which equals release 1.4's: the
+same size, the same 436 pins with the same layers and rectangles. Each
+sign-off configuration holds ports, pins, pin order and outline frozen
+against the release before it. What differs for the chip is given below.
 
-.. list-table:: What differs between the grades
+.. list-table:: What differs between the designs
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Item
-     - 1.2 GHz (release 1.5)
-     - 1.0625 GHz (release 1.4)
+     - Release 1.6, derivative
+     - Release 1.5, 1.2 GHz
+     - Release 1.4, 1.0625 GHz
+   * - Commit of the layout
+     - 98f296c (DEF 046ab66d)
+     - fac28e8 (DEF f65eda10)
+     - ce3707a (DEF 802cc4ba)
    * - ``clk_core`` period
      - 833.333 ps
+     - 833.333 ps
      - 941.176 ps
+   * - SRAM macros
+     - 18 ``fakeram_256x128``
+     - 2 ``fakeram_256x128``, 8 ``fakeram7_256x256``
+     - as release 1.5
    * - Timing views
+     - ``views/m128/``
      - ``views/g1200/``
      - ``views/eco14/``
    * - Mean ``clk_core`` arrival at the registers, SS / TT / FF
        (sign-off, BUFx4 at the port)
+     - 354.3 / 266.7 / 217.1 ps
      - 332.9 / 250.7 / 204.5 ps
      - 333 ps at SS
    * - Power on the workload at TT
+     - 147.20 mW at 300 Mpixel/s
      - 119.80 mW at 300 Mpixel/s
      - 112.13 mW at 266 Mpixel/s
    * - Abstract, pins, outline, supply straps
      - the same
      - the same
+     - the same
    * - ``ID``
      - ``0x4C445703``
      - ``0x4C445703``
+     - ``0x4C445703``
 
-``ID`` does not tell the grades apart, so the chip's own part record must.
+``ID`` does not tell the designs apart, so the chip's own part record must.
 The port budgets are absolute in both grades, so the chip sees the same
 external delays, while the grade leaves 108 ps less of each cycle inside the
 block.
@@ -696,31 +717,40 @@ command's run of release 1.2 (r12), splits as below.
      - 111.99
      - sign-off figure
 
-The same split for the 1.2 GHz grade (run r15) and release 1.4 (run r14)
-is given below. Logic power rises with the clock, and energy a pixel falls,
-because the requirements' SRAM estimates stay at 54 mW.
+The same split for the derivative (run r16), the 1.2 GHz grade (run r15)
+and release 1.4 (run r14) is given below. Logic power rises with the clock,
+and energy a pixel falls, because the requirements' SRAM estimates stay at
+54 mW. The derivative's logic takes within 0.6 mW of the grade's, and its
+eighteen macros take 26.8 mW more than the grade's ten by their Liberty,
+which charges each macro the same clock energy whatever its size
+(``doc/plan.rst`` section 16.4).
 
-.. list-table:: Power at TT on the workload, both grades (mW)
+.. list-table:: Power at TT on the workload (mW)
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 37 16 16 16 15
 
    * - Part
-     - 1.2 GHz grade
+     - Release 1.6
+     - Release 1.5
      - Release 1.4
      - Source
    * - Logic: clock tree, registers and other cells
+     - 32.61
      - 32.03
      - 28.09
      - sign-off groups
    * - SRAMs, from their Liberty and the requirements' estimates
+     - 114.59
      - 87.76
      - 84.04
      - sign-off group macro
    * - Total
+     - 147.20
      - 119.80
      - 112.13
      - sign-off figure
-   * - Energy a pixel, at 300 and 266 Mpixel/s
+   * - Energy a pixel, at 300, 300 and 266 Mpixel/s
+     - 0.491 nJ
      - 0.399 nJ
      - 0.422 nJ
      - total over the pixel rate
@@ -780,8 +810,10 @@ propagated, so their insertion delay comes from the netlist and SPEF.
 8 SRAM views
 ============
 
-The ten SRAM macros are eight ``fakeram7_256x256`` for the source cache and
-two ``fakeram_256x128`` for the coordinate ring. Their views are typical-only
+The derivative's eighteen SRAM macros are all ``fakeram_256x128``: two for
+the coordinate ring and two for each of the eight source cache banks. The
+ten of releases 1.4 and 1.5 are eight ``fakeram7_256x256`` for the source
+cache and two ``fakeram_256x128`` for the coordinate ring. Their views are typical-only
 abstracts, with 218 ps clock to output and 50 ps setup and hold. Both SDCs
 derate the SRAM cell delays by 10% (0.90 early, 1.10 late) against 5% on the
 rest of the block. Every figure that rests on these views is an estimate,
@@ -806,7 +838,8 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-No item is open on release 1.5 (run r15) or release 1.4 (run r14). Every
+Release 1.6's open items are listed in ``doc/release.rst`` section 4. No
+item is open on release 1.5 (run r15) or release 1.4 (run r14). Every
 target of the requirements is met by both grades. The stage-slack spread of
 the Newton step and filter is 68.4 ps on the grade and 89.6 ps on release
 1.4, against the target of 150 ps. The placed cell count of the grade

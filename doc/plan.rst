@@ -1323,3 +1323,8 @@ next table lists them.
 ====================
 
 .. include:: grade1200.rst
+
+16 The 256x128-cache derivative
+===============================
+
+.. include:: derivative_m128.rst
