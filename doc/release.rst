@@ -1,21 +1,23 @@
 ===================================
-Lens-distortion warper: release 1.5
+Lens-distortion warper: release 1.6
 ===================================
 
 .. ===========================================================================
 .. release.rst
-.. Contents and verdict of release 1.5, the 1.2 GHz grade
+.. Contents and verdict of release 1.6, the 256x128-cache derivative
 .. ===========================================================================
 
 1 Contents
 ==========
 
-Release 1.5 is the 1.2 GHz grade of ``lens_warper``: ``clk_core`` at
-833.333 ps, the function of release 1.4 bit for bit, in release 1.4's
-outline, ports, pin shapes and pin order. Its layout is built from commit
-fac28e8 by the working tree's flow; later commits change records, checks and
-documents and rebuild the same layout. Release 1.4 stays the 1.0625 GHz
-grade (section 5). The release contains the items below.
+Release 1.6 is a derivative of ``lens_warper`` for a chip whose memory plan
+qualifies one SRAM kind, the ``fakeram_256x128``. Each of the eight source
+cache banks is two such macros, eighteen macros in all, with the function,
+``clk_core`` (833.333 ps), outline, ports, pin shapes and pin order of
+release 1.5. Its layout is built from commit 98f296c by the working tree's
+flow. Release 1.5 (the 1.2 GHz grade with 256x256 cache banks) and release
+1.4 (the 1.0625 GHz grade) stay as they are and are rebuilt from their own
+commits (section 5). The release contains the items below.
 
 .. list-table:: Release contents
    :header-rows: 1
@@ -24,113 +26,131 @@ grade (section 5). The release contains the items below.
    * - Item
      - Where
    * - RTL and testbench
-     - ``rtl/`` (the grade's RTL, with the release 1.3 and 1.4 changes
-       folded in), ``tb/`` (release 1.4's testbench), ``tests/``, and the
+     - ``rtl/`` (one RTL for every design; ``LW_CACHE_M128`` selects the
+       derivative's banks), ``tb/`` (release 1.4's testbench), ``tests/``
+       with the unit benches of the cache banks and the fetch edges, and the
        key border cases in ``eco/cases/``
+   * - Design files
+     - ``design_m128.json`` (the derivative, with the define),
+       ``design.json`` (release 1.5's memory set)
    * - Reference model
      - ``model/``
    * - Specification and interface
-     - ``doc/plan.rst`` (the grade in section 15), ``doc/interface.rst``
+     - ``doc/plan.rst`` (the derivative in section 16), ``doc/interface.rst``
    * - Review, integration notes and stage table
-     - ``doc/design_review.rst`` (section 6), ``doc/integration.rst``,
+     - ``doc/design_review.rst`` (section 7), ``doc/integration.rst``,
        ``doc/stages.rst``
    * - Constraints
-     - ``constraints/func.sdc`` (both grades, the period from
+     - ``constraints/func.sdc`` (every design, the period from
        ``CORE_PERIOD_PS``), ``constraints/shift.sdc``,
        ``constraints/flow.sdc``
    * - Abstract and timing views
-     - ``views/g1200/lens_warper.lef``, ``views/g1200/lens_warper_slow.lib``,
-       ``views/g1200/lens_warper_fast.lib``
+     - ``views/m128/lens_warper.lef``, ``views/m128/lens_warper_slow.lib``,
+       ``views/m128/lens_warper_fast.lib``
    * - GDS, netlist, SPEF and hand-off SDCs
-     - built by ``make views`` into ``build/views/``, not committed
+     - built by ``make views`` into ``build/views/``, a folder of the
+       derivative's own, not committed
    * - Sign-off configuration and limits
-     - ``signoff/lens_warper_1200.toml`` with the locked limits of the grade
-       and its ``[frozen]`` table against release 1.4
+     - ``signoff/lens_warper_m128.toml`` with the locked limits of the
+       derivative and its ``[frozen]`` table against release 1.5
    * - Run records
-     - ``runs/``, with this release in ``runs/r15_grade1200.rst``
+     - ``runs/``, with this release in ``runs/r16_derivative_m128.rst``
 
-2 Changes from release 1.4
+2 Changes from release 1.5
 ==========================
 
 The function, register map and ``ID`` (``0x4C445703``) are those of release
-1.4, so software cannot tell the grades apart from the register map. The
-port budgets stay absolute, so 108 ps less of each clock cycle is left
-inside the block at each port (plan section 15.4).
-
-The RTL keeps its schedule, with four changes: 32 copies of the source
-cache's set select, four copies of the plane flag in each filter row, four
-copies of the parity in each Newton multiplier, and the source map's
-rounding and clamp in two stages, so ``nt_valid`` to ``sm_valid`` takes 5
-cycles. The Newton loop stays 30 cycles, and the workload runs at four
-cycles a pixel. The flow's ECO and threshold swap time sign-off's
-parasitics, the swap keeps 30 ps and never leaves less than the +20 ps bar,
-spare groups follow the cell density, and every signal pin is placed where
-release 1.4 has it (plan sections 15.3, 15.5 and 15.6).
+1.5, so software cannot tell the releases apart. ``cache_ram`` instantiates
+``u_sram_lo`` (pixels 0 to 3) and ``u_sram_hi`` (pixels 4 to 7) with one
+enable, write and address, so no register, latency or control state is
+added. The macro row holds the coordinate pair and, for each bank, the low
+halves of sets A and B across one 8 um channel and the high halves across
+the next, with back-to-back halves 0.128 um apart. Global placement is held
+to 50% density over the south band where the filter rows meet the filter
+column, each SRAM clock buffer stands within 20 um of its pin, and the spare
+groups also reach the cache channels (plan sections 16.3 and 16.5).
 
 3 Verdict
 =========
 
-The sign-off command gives SIGNOFF PASS on the grade's layout in the
-recording run of r15 (30 checks), in ``make signoff`` from a fresh clone of
-commit 1ae7180 with ``build/`` a new link (31 checks, ``record`` among them,
-and all 40 of its own steps, release 1.4's rebuild with its digest and its
-configuration's SIGNOFF PASS among them), and in the release run with
-``--release`` (31 checks, every release bar applied) and a second recording
-run in that clone, whose figures left ``runs/signoff.csv`` unchanged
-(``runs/r15_grade1200.rst``). Every target of the requirements and every
-bar of the release is met: setup at SS +27.2 ps against the bar of +20.0
-ps, hold +29.6 / +16.5 / +11.1 ps at SS / TT / FF, the frozen check against
-release 1.4 (ports, pins, pin order, outline), equivalence with the
-synthesis and with the RTL, gate simulation, every bench run bit-exact at
-0.833333 ns, coverage 99.87% / 99.69%, mutants 93.3% / 90.0% of the new
-draw, SLVT 15.59%, IR drop 1.12%, every scan chain shifting and a clean
-four-state reset. The figures stand in ``runs/signoff.csv``.
+In the working tree, on the layout of commit 98f296c, the sign-off
+command's recording run passed every check but ``frozen``, which could not
+read release 1.5's DEF with the derivative's macro views. With its start
+changed to that DEF without the 256x256 instances, the frozen check passes
+(``runs/r16_derivative_m128.rst``). The release's own verdict, ``make
+signoff`` in a fresh clone followed by ``--record`` and ``--release`` runs,
+is not on record yet, so release 1.6 is not signed off.
 
-4 Open items and figures above release 1.4
+Setup at SS is +30.1 ps against the bar of +20.0 ps, hold +25.3 / +16.1 /
++8.7 ps at SS / TT / FF, equivalence with the synthesis and with the RTL,
+gate simulation and every bench run at 0.833333 ns pass, coverage is
+99.87% / 99.69%, mutants 93.3% / 90.0% of the new draw, SLVT 19.47%, IR
+drop 1.27%, every scan chain shifts and the four-state reset is clean.
+
+4 Open items and figures above release 1.5
 ==========================================
 
-No item is open, and ``tb/pending`` holds no row. The figures that stand
-above release 1.4's are listed below.
+``tb/pending`` holds the locked row ``*``. The items below are open.
 
-.. list-table:: Figures above release 1.4
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Whole sign-off in a fresh clone, release and second recording run
+     - not yet on record
+   * - Placed slack within about 5% of the period
+     - -62.4 ps (7.5%) on the chroma weights into the filter rows and the
+       sum stage of ``u_mult_poly``; sign-off setup +30.1 ps
+   * - No overflow in global routing before the detailed route
+     - 2 tracks on 2 M2 edges in the Newton step's cluster over coordinate
+       SRAM 0, with free tracks; 0 router violations
+
+The figures that stand above release 1.5's are listed below.
+
+.. list-table:: Figures above release 1.5
    :header-rows: 1
    :widths: 30 20 50
 
-   * - Item (release 1.4)
-     - Release 1.5
+   * - Item (release 1.5)
+     - Release 1.6
      - Cause
-   * - Power on the workload (112.13 mW)
-     - 119.80 mW
-     - The clock is 12.9% faster; energy a pixel falls from 0.422 to
-       0.399 nJ.
-   * - Static IR drop (0.98%)
-     - 1.12%
-     - The same grid carries the faster clock's current.
-   * - SLVT share (13.05%)
-     - 15.59%
-     - The repair after the tree takes SLVT cells where the shorter period
-       needs them.
-   * - Slow view's distance (1.13 ps)
-     - 1.29 ps
-     - On the clock-to-output arc of ``ahb_hrdata[27]``; within its
-       tolerance.
+   * - Power on the workload (119.80 mW)
+     - 147.20 mW
+     - Eighteen macros take 26.8 mW more than ten by their Liberty, which
+       charges each the same clock energy whatever its size.
+   * - IR drop (1.12%)
+     - 1.27%
+     - Each 256x128 takes three strap pairs where a 256x256 took six.
+   * - SLVT share (15.59%)
+     - 19.47%
+     - The repair after the tree on the longer cache row.
+   * - ``clk_core`` insertion at SS (355.6 ps)
+     - 380.0 ps
+     - The cache row's registers spread over a longer row.
 
 5 Rebuilding
 ============
 
 Every view is rebuilt from a clean checkout with the installed tools alone,
 and the checkout needs its history. ``build/`` may be a link to a larger
-disk.
+disk. The flow repeats exactly at eight threads, the default of
+``NUM_CORES``, and a build folder keeps the thread count of its first stage.
 
 .. code-block:: text
 
-   make views    # the grade: synthesis, layout, ECO, threshold swap, views
-   make signoff  # release 1.4 and its sign-off, then the grade, the project's checks and the sign-off command
+   make views          # the derivative: synthesis with LW_CACHE_M128, layout, ECO, threshold swap, views
+   make signoff        # releases 1.4 and 1.5 and their sign-off, then the derivative, the project's checks and the sign-off command
 
-The flow repeats exactly at eight threads, the default of ``NUM_CORES``, and
-``make rel14`` always runs release 1.4's stages at eight threads. A build at
-another thread count gives another layout, so the committed views then
-differ from the built ones and sign-off's rebuilt check fails.
+Release 1.5, the 1.2 GHz grade, is rebuilt by the files and stages of its
+last commit, 2657651, in ``build/rel15/``, and signed off on that layout with
+the working tree's RTL built without the define:
+
+.. code-block:: text
+
+   make rel15          # release 1.5 from commit 2657651, stopped unless its DEF digest is f65eda10
+   make rel15-signoff  # signoff/lens_warper_1200.toml on that layout
 
 Release 1.4, the 1.0625 GHz grade, is rebuilt by the files and stages of its
 last commit, e3349fa, in ``build/rel14/`` (plan section 15.7):

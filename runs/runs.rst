@@ -20,8 +20,9 @@ that built several trials has one row, for the layout that it released; the
 ten routed trials of r10 (A to I and E0) stand with the flow's figures in
 the trial table of ``runs/r10_retiming.rst``, the trials of r11 in that
 of ``runs/r11_recovery.rst``, those of r12 in that of
-``runs/r12_clock_eco.rst``, and the placement trials A to G of r15 in that
-of ``runs/r15_grade1200.rst``.
+``runs/r12_clock_eco.rst``, the placement trials A to G of r15 in that
+of ``runs/r15_grade1200.rst``, and the floorplan trials A to I of r16 in that
+of ``runs/r16_derivative_m128.rst``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -203,3 +204,14 @@ of ``runs/r15_grade1200.rst``.
      - 0
      - 11,533
      - r15_grade1200.rst
+   * - r16
+     - 98f296c
+     - whole sign-off, 256x128-cache derivative
+     - sign-off
+     - +30.1
+     - 0
+     - +25.3 / +8.7
+     - 2
+     - 0
+     - 11,508
+     - r16_derivative_m128.rst
