@@ -90,7 +90,8 @@ drop 1.27%, every scan chain shifts and the four-state reset is clean.
 4 Open items and figures above release 1.5
 ==========================================
 
-``tb/pending`` holds the locked row ``*``. The items below are open.
+``tb/pending`` is empty, so no check of the sign-off command may stay open.
+The items below are open.
 
 .. list-table:: Open items
    :header-rows: 1

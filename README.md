@@ -101,8 +101,8 @@ the limits add it on top of the Liberty's figure (`doc/plan.rst` section
 Open items and weaknesses of release 1.6:
 
 * The whole sign-off in a fresh clone (`make signoff`, then `--record` and
-  `--release`) has not yet given its verdict; `tb/pending` holds the locked
-  row `*` until it does.
+  `--release`) has not yet given its verdict. `tb/pending` is empty, so no
+  check of the sign-off command may stay open.
 * The layout placed at -62.4 ps, 7.5% of the period, on the chroma weights
   of the filter control into the filter rows and the sum stage of
   `u_mult_poly`, and global routing left two tracks over capacity on two M2
