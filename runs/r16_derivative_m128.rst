@@ -264,6 +264,16 @@ being the separate run above on the same layout:
    * - Cycles a pixel
      - 4.0
 
+The grid check found every supply pin of the eighteen macros on its net and
+no pin or shape cut off (``grid connected/VDD`` and ``/VSS``: 0), and the
+macro check no supply fault. The IR drop is read per rail with the
+requirements' 3 mW for each macro:
+
+.. code-block:: text
+
+   ir drop/VDD | 1.1977 % (at most 3), 8.38 mV at load_slew43861 (437.184, 87.75)
+   ir drop/VSS | 1.2744 % (at most 3), 8.92 mV at sram_clock_buffer_5 (312.606, 95.58)
+
 The own steps gave: hold margin of plan 9.4 held at every endpoint, with
 optimism at most 0.64 ps and the views' distance 1.18 / 0.65 ps against the
 3 ps margin (reserves 0.69 / 0.68 / 0.71 ps at SS / TT / FF), SLVT 19.47%,
