@@ -838,7 +838,9 @@ leave the drivers to the chip.
 10 Open items
 =============
 
-Release 1.6's open items are listed in ``doc/release.rst`` section 4. No
+Release 1.6 is signed off (run r16), and its open items, which are the
+project's own rules to judge a layout at placement, are listed in
+``doc/release.rst`` section 4. No
 item is open on release 1.5 (run r15) or release 1.4 (run r14). Every
 target of the requirements is met by both grades. The stage-slack spread of
 the Newton step and filter is 68.4 ps on the grade and 89.6 ps on release

@@ -73,13 +73,17 @@ groups also reach the cache channels (plan sections 16.3 and 16.5).
 3 Verdict
 =========
 
-In the working tree, on the layout of commit 98f296c, the sign-off
-command's recording run passed every check but ``frozen``, which could not
-read release 1.5's DEF with the derivative's macro views. With its start
-changed to that DEF without the 256x256 instances, the frozen check passes
-(``runs/r16_derivative_m128.rst``). The release's own verdict, ``make
-signoff`` in a fresh clone followed by ``--record`` and ``--release`` runs,
-is not on record yet, so release 1.6 is not signed off.
+The sign-off command gives SIGNOFF PASS on the derivative's layout in
+``make signoff`` from a fresh clone of commit 98f296c with ``build/`` a new
+link (31 checks, ``frozen`` and ``record`` among them, and all 54 of its own
+steps; in the same run release 1.4 and release 1.5 were rebuilt with their
+DEF digests and their configurations gave SIGNOFF PASS), then in that clone,
+brought to commit 83c6d2b, with ``--release`` (31 checks, every release
+bar applied) and ``--record`` (30 checks, ``runs/signoff.csv``
+unchanged). The first recording run in the working tree failed ``frozen``
+only, on release 1.5's DEF, whose 256x256 macros the derivative's views do
+not hold; the start is now that DEF without them
+(``runs/r16_derivative_m128.rst``).
 
 Setup at SS is +30.1 ps against the bar of +20.0 ps, hold +25.3 / +16.1 /
 +8.7 ps at SS / TT / FF, equivalence with the synthesis and with the RTL,
@@ -99,8 +103,6 @@ The items below are open.
 
    * - Item
      - State
-   * - Whole sign-off in a fresh clone, release and second recording run
-     - not yet on record
    * - Placed slack within about 5% of the period
      - -62.4 ps (7.5%) on the chroma weights into the filter rows and the
        sum stage of ``u_mult_poly``; sign-off setup +30.1 ps

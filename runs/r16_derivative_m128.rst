@@ -217,18 +217,20 @@ below. Sign-off's own worst is +30.1 ps, at
 Sign-off
 ========
 
-The first recording run on the layout of trial H failed one check,
-``frozen``: sign-off reads the start DEF with the configuration's macro
-views, which hold no ``fakeram7_256x256``, so release 1.5's DEF could not be
-read (``unknown library cell referenced (fakeram7_256x256)``). A frame that
-held only pins and rows was refused as holding no cell. The start is now
-release 1.5's DEF without its eight 256x256 instances and their 4,184 net
-pins (``scripts/def_frame.py``, written by ``make rel15``), and the frozen
-check passes with 4 of 4 items. That run's other checks passed, and the
-layout then changed for the spare reach (trial I).
+A recording run on trial H's layout in the working tree was stopped after
+its timing checks had passed, when the spare reach changed the layout
+(trial I). The recording run on the release layout in the working tree then
+failed one check, ``frozen``: sign-off reads the start DEF with the
+configuration's macro views, which hold no ``fakeram7_256x256``, so release
+1.5's DEF could not be read (``unknown library cell referenced
+(fakeram7_256x256)``). A frame that held only pins and rows was refused as
+holding no cell. The start is now release 1.5's DEF without its eight
+256x256 instances and their 4,184 net pins (``scripts/def_frame.py``,
+written by ``make rel15``), and the frozen check passed with 4 of 4 items in
+a run of its own on the release layout. Every other check of that recording
+run passed, and the whole sign-off passed in the fresh clone below.
 
-The recording run on the release layout gave these lines, the frozen check
-being the separate run above on the same layout:
+The recording run on the release layout gave these lines:
 
 .. code-block:: text
 
@@ -286,6 +288,40 @@ its copy.
 Release 1.5 was rebuilt in the working tree by ``make rel15`` with its
 digest f65eda10, and ``signoff/lens_warper_1200.toml`` gave SIGNOFF PASS (31
 checks) on it, with the working tree's RTL built without the define.
+
+Clean build and release runs
+============================
+
+``make signoff`` ran in a fresh clone of commit 98f296c with ``build/`` a
+new link to an empty folder, at eight threads. Release 1.4 was rebuilt with
+its DEF digest 802cc4ba and ``signoff/lens_warper_eco14.toml`` passed,
+release 1.5 was rebuilt with its digest f65eda10 and
+``signoff/lens_warper_1200.toml`` passed, and the derivative was rebuilt with
+the working tree's digest 046ab66d and passed, with all 54 of the project's
+own steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS lens_warper_eco14: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS lens_warper_1200: 31 passed; not applicable: antenna, levels, faults
+   PASS  frozen       4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS lens_warper_m128: 31 passed; not applicable: antenna, levels, faults
+   failed steps: none
+   54 passed, 0 failed
+
+The clone was then brought to commit 83c6d2b, which changes documents, run
+records and the pending list only (``tb/pending`` emptied). The release run
+and a second recording run gave:
+
+.. code-block:: text
+
+   signoff run signoff/lens_warper_m128.toml --release
+   SIGNOFF PASS lens_warper_m128: 31 passed; not applicable: antenna, levels, faults
+   signoff run signoff/lens_warper_m128.toml --record
+   SIGNOFF PASS lens_warper_m128: 30 passed; not applicable: antenna, levels, faults, record
+
+The recording run left ``runs/signoff.csv`` unchanged.
 
 What failed or went unchecked
 =============================

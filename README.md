@@ -41,17 +41,17 @@ does not tell them apart.
 
 ## Status
 
-**Release 1.6, the derivative, is not signed off yet: its clean-clone
-`make signoff`, release run and second recording run are open.** In the
-working tree, on the layout of commit 98f296c, sign-off's recording run
-passed every check but `frozen`, which could not read release 1.5's DEF
-(it holds 256x256 macros that this configuration's views lack); with the
-start changed to that DEF without its 256x256 instances the frozen check
-passes (run r16). Release 1.5 was rebuilt in the working tree by `make
-rel15` with its DEF digest (f65eda10) and `signoff/lens_warper_1200.toml`
-gave SIGNOFF PASS (31 checks) on it with the working tree's RTL built
-without the define. Release 1.4 is rebuilt by `make rel14` with its digest
-(802cc4ba).
+**Release 1.6, the derivative, is signed off: SIGNOFF PASS.** `make
+signoff` in a fresh clone of commit 98f296c with `build/` a new link passed
+all 54 of its own steps: release 1.4 rebuilt with its DEF digest (802cc4ba)
+and `signoff/lens_warper_eco14.toml` SIGNOFF PASS, release 1.5 rebuilt with
+its digest (f65eda10) and `signoff/lens_warper_1200.toml` SIGNOFF PASS with
+the working tree's RTL built without the define, and the derivative rebuilt
+with the working tree's digest (046ab66d) and `signoff/lens_warper_m128.toml`
+SIGNOFF PASS (31 checks, `frozen` and `record` among them). The clone,
+brought to commit 83c6d2b (documents and the emptied pending list only),
+then gave SIGNOFF PASS with `--release` (31 checks, every release bar
+applied) and with `--record` (30 checks, `runs/signoff.csv` unchanged).
 
 The figures below are from the recording run of r16 on the layout of
 commit 98f296c (DEF digest 046ab66d) and the project's own checks on it;
@@ -73,7 +73,7 @@ estimate.
 | Copies of coefficient and weight registers | from placed timing, reported | none: all 319 met their slack at the first placement; largest fanout 36 there, 13 in the final netlist | none; 36 and 12 | `make checks` |
 | Cells, synthesis / placed | <= 104,000 | 61,450 / 75,026 (384 spares) | 61,942 / 76,501 | synthesis, placement |
 | Die area | <= 65,673 um2 | 65,673 um2 | 65,673 um2 | goals |
-| Frozen against release 1.5 (1.5 against 1.4) | ports, pins, pin order, outline | pass (separate run, see r16) | pass | frozen |
+| Frozen against release 1.5 (1.5 against 1.4) | ports, pins, pin order, outline | pass | pass | frozen |
 | Abstract against release 1.5's | same size and pins | 436 pins, the same | | `make lef-compare` |
 | Equivalence with synthesis and with the RTL | pass | pass, pass | pass, pass | equiv, rtl |
 | Gate simulation, every bench run | pass | pass | pass | gatesim |
@@ -100,9 +100,6 @@ the limits add it on top of the Liberty's figure (`doc/plan.rst` section
 
 Open items and weaknesses of release 1.6:
 
-* The whole sign-off in a fresh clone (`make signoff`, then `--record` and
-  `--release`) has not yet given its verdict. `tb/pending` is empty, so no
-  check of the sign-off command may stay open.
 * The layout placed at -62.4 ps, 7.5% of the period, on the chroma weights
   of the filter control into the filter rows and the sum stage of
   `u_mult_poly`, and global routing left two tracks over capacity on two M2
