@@ -204,6 +204,14 @@ A determinant with ``|det| < 2^-8`` (an integer value between -1024 and 1024
 exclusive) is singular. The step then returns the guess unchanged and sets the
 frame's SINGULAR flag.
 
+The output follows the inverse of the lens only for a lens model that is
+invertible over the output frame, and for which no value of the step saturates
+and no determinant is singular along the chain of any row. Even then the first
+columns of a row can lie more than ten pixels off where the row starts far from
+its solution. For any other lens the output is still the bit-exact result of
+this section, but whole rows can sample the source far from the inverse, and
+SINGULAR can stay clear.
+
 3.4 Determinant reciprocal
 --------------------------
 
@@ -423,9 +431,10 @@ coordinates are then limited as in section 3.7, and the sticky flag
 
 The fetch engine issues one read request for each window row, from the top.
 Row ``RT + o`` is read from source row ``CLAMP(RT + o, 0, H - 1)`` at
-``FS_BASE + row * FS_STRIDE + 32 WL`` with ``2 NW`` beats. Beat ``b`` of it is
-half ``b mod 2`` of word ``b / 2`` of the window row. Window row ``o`` is held
-by bank ``o mod 4`` of the tile's set at address ``16 (o / 4) + b / 2``.
+``FS_BASE + row * FS_STRIDE + 32 WL``, taken modulo 2^32, with ``2 NW``
+beats. Beat ``b`` of it is half ``b mod 2`` of word ``b / 2`` of the window
+row. Window row ``o`` is held by bank ``o mod 4`` of the tile's set at address
+``16 (o / 4) + b / 2``.
 
 The fetch of tile ``T`` starts when its last coordinate is written, the fetch
 before it is complete, and set ``T mod 2`` has been released by the filter
@@ -768,7 +777,7 @@ The next table gives what each reset clears.
    * - Logic
      - ``ahb_hresetn``
      - ``rst_core_n``
-   * - Bus slave, pending set, CTRL, STATUS
+   * - Bus slave, pending set, CTRL, sticky STATUS flags
      - cleared
      - kept
    * - Held set
