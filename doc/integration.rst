@@ -585,10 +585,10 @@ A frame is set up and started as follows:
    cleared by writing 1.
 
 A write to a parameter register clears COMMIT. A strobe with COMMIT clear
-starts the frame with the set of the last committed strobe and sets
-START_STALE,
-so a strobe that arrives while the host is still writing runs the frame with a
-complete set. A strobe while a frame is open or the core is in reset is
+starts the frame with the held set and sets START_STALE, so a strobe that
+arrives while the host is still writing runs the frame with a complete set.
+``doc/interface.rst`` section 4.3 gives which set that is, also after a core
+reset. A strobe while a frame is open or the core is in reset is
 dropped and sets START_BUSY or START_RESET. The pending set may be rewritten
 while a frame runs, and the writes take effect at the next committed frame
 start.

@@ -265,7 +265,8 @@ returns the pending value.
        specification); with 0, the key repeats the edge samples like the
        fill. Bits 31:1 are reserved.
 
-Every register resets to zero except ID.
+Every register resets to zero except ID and STATUS bits 0 and 1, which follow
+the frame and the core's reset.
 
 Software that walks the map reads ``ID`` first. From release 1.4 on, only
 32-bit transfers to offsets ``0x000`` to ``0x008`` and ``0x010`` to ``0x054``
@@ -287,11 +288,15 @@ read ``0x00C`` as zero, must not take that read as a register value.
    * - START_BUSY
      - a strobe arrives while a frame is open; the strobe is dropped
    * - START_RESET
-     - a strobe arrives while the core is in reset; the strobe is dropped
+     - a strobe arrives while the core is in reset; the strobe is dropped.
+       START_BUSY is not set, even while the frame that the reset ended still
+       reads BUSY
    * - START_STALE
      - a frame starts with COMMIT clear. The held set is not updated, so the
        frame runs with the set of the last strobe that was taken with COMMIT
-       set, even when a bus reset kept that strobe's frame from starting
+       set since the last core reset, even when a bus reset kept that strobe's
+       frame from starting. A core reset clears the held set, so a strobe with
+       COMMIT clear after it starts a frame without tiles
    * - WINDOW_CLIPPED
      - a tile of a frame had its window clipped (section 4.4 of the
        specification)
@@ -312,8 +317,11 @@ strobe starts a frame when no frame is open, the core is out of reset and
 then copies the pending set into the held set if COMMIT is set, and starts the
 frame in any case. A frame is open from the strobe until the core's
 acknowledge of its last output beat returns through the synchronizer, which
-STATUS.BUSY shows. A frame with ``TILE_COLS`` or ``TILE_ROWS`` of zero has no
-output beats and ends at once.
+STATUS.BUSY shows. BUSY reads 0 at most one ``clk_core`` cycle plus three
+``clk_fabric`` cycles after the last beat is taken. A frame with
+``TILE_COLS`` or ``TILE_ROWS`` of zero has no output beats and ends when its
+acknowledge returns, at most five ``clk_core`` cycles plus three
+``clk_fabric`` cycles after its strobe acts.
 
 A write changes its register at the ``clk_fabric`` edge that ends its data
 phase, and a write to a parameter register clears COMMIT at that edge. A
@@ -324,7 +332,9 @@ that edge.
 The fabric side sees the core leave reset through its reset synchronizer. A
 ``frame_start`` edge first sampled at the first ``clk_fabric`` edge after
 ``rst_core_n`` rises is still dropped with START_RESET, and one first sampled
-at the second edge or later can start a frame.
+at the second edge or later can start a frame. STATUS.CORE_RESET reads 1 from
+the first ``clk_fabric`` edge after ``rst_core_n`` falls until the third edge
+after it rises, at which such a strobe acts.
 
 6 Outcomes where requests meet
 ==============================
@@ -364,7 +374,8 @@ register or resource.
        held set keeps the copied set, and a later strobe with COMMIT clear
        runs it.
    * - Bus reset during a frame
-     - The frame runs to its end with its active set. BUSY then reads 0.
+     - The frame runs to its end with its active set. BUSY reads 1 until
+       then, and a strobe in that time is dropped with START_BUSY.
    * - Core reset during a frame
      - The frame ends at once without its remaining beats; BUSY reads 0 once
        the request and acknowledge have cleared.
